@@ -1,0 +1,377 @@
+==================================
+Rochlitz-NCM specification
+==================================
+
+Rochlitz-NCM measures neighbor cells from their SS/PBCH blocks. One instance serves every measured carrier. It stores the SSS and PBCH-DMRS resource elements (REs) of a capture for two receive antennas, correlates each listed cell against references generated on the fly, cancels each detected cell from the stored residual before the next cell is correlated, and filters RSRP, RSRQ, RSSI and SINR per cell and beam. The block is the flat level ``rochlitz_ncm`` in ASAP7, clocked at 1.0625 GHz (941 ps). Ports, word layouts and registers are given in the interface document. The reference model (``model/ncm_model.py``) computes every output of this specification bit for bit.
+
+1 Overview
+==========
+
+1.1 Data flow
+-------------
+
+Captures enter on the west edge. The capture unit sums each symbol's power for the RSSI stream and writes the kept REs into one half of the eight residual banks. When a capture is complete, the scheduler runs one pass over the residual for every cell of the capture's carrier, strongest first, and a closing pass. In each pass the lanes subtract the previous cell's reconstruction, write the residual back, and correlate the current cell. The reduction turns the correlations into per-RB channel estimates and energies. The energy accumulator adds each cell's energies into SRAM per {cell, beam}. At the end of a measurement period the filter turns the sums into measurements, filters them and writes two-beat records into the report queue, which feeds the east edge.
+
+1.2 Units
+---------
+
+The RTL modules under ``rochlitz_ncm`` are listed below with the cell estimates of the plan. Section 10 gives the trial-synthesis counts.
+
+==========================  ==========================================================================  ==========
+Module                      Function                                                                    Estimate
+==========================  ==========================================================================  ==========
+``ncm_capture``             Input register, framing, symbol RSSI, staging lines, bank line writes       5,500
+``ncm_seqgen``              SSS and PBCH-DMRS references, 8 REs a cycle, replay of the previous cell    3,500
+``ncm_lane`` (x 8)          Residual bank, cancel, write back, correlate, residual energy               16,000
+``ncm_reduce``              Cross-lane bin sums, channel estimates, cell energies, I+N sum              10,000
+``ncm_energy``              Read-modify-write of the energy SRAMs, period end, pending period ends      3,000
+``ncm_sched``               Cell list, cell set and order, pass sequencing, cancel decision, halves     4,500
+``ncm_filter``              Measurements, layer-1 filter, filter-state SRAM                             4,000
+``ncm_report``              Report queue and output skid buffer                                         4,000
+``ncm_regs``                Register port, clock-domain crossing, configuration and counters            2,500
+``ncm_sram_*``              SRAM wrappers with the macros' pin names                                    --
+``ncm_clock_gate``          Integrated clock gate wrapper                                               --
+``ncm_sync``                Two-flop synchronizer wrapper                                               --
+==========================  ==========================================================================  ==========
+
+1.3 Parameters
+--------------
+
+The main sizes follow from the capture format and the hand-off figures.
+
+===================  ========  ========================================================================
+Name                 Value     Derivation
+===================  ========  ========================================================================
+LANES                8         Eight single-read-port banks supply at most 8 REs a cycle
+Kept REs             271       127 SSS REs and 144 DMRS REs of the capture's shift
+Read cycles          34        ceil(271 / 8)
+Loop interval        46        34 reads plus the 12 cycles that the hand-off sheet allows
+16-cell capture      782       16 x 46 + 34 + 12, below the 800 cycles of the hand-off sheet
+RSSI latency         7         Hand-off sheet, section 3 of this document
+===================  ========  ========================================================================
+
+Below 8 lanes a pass takes at least 68 read cycles at 4 lanes, and a 16-cell capture needs 1,360 cycles, so LANES cannot be smaller. Above 8 lanes the banks cannot deliver more than 8 REs a cycle, so it cannot usefully be larger.
+
+2 Capture
+=========
+
+2.1 Kept REs
+------------
+
+An SS/PBCH block spans 240 subcarriers in symbols 1 to 3. The capture of DMRS shift v keeps the REs listed below, which the extractor flags with KEEP.
+
+==========  =====================================================  =====
+Symbol      Kept subcarriers                                       Count
+==========  =====================================================  =====
+1           sc mod 4 = v                                           60
+2           sc < 48 or sc >= 192, with sc mod 4 = v                24
+2           56 <= sc <= 182 (SSS)                                  127
+3           sc mod 4 = v                                           60
+==========  =====================================================  =====
+
+The kept index i counts kept REs in arrival order from 0 to 270. Indices 0 to 59 are symbol 1, 60 to 71 the low DMRS of symbol 2, 72 to 198 the SSS, 199 to 210 the high DMRS of symbol 2, and 211 to 270 symbol 3. The DMRS index m counts the DMRS REs in the same order, so m = i for i < 72, and m = i - 127 for i >= 199. The SSS index is n = i - 72.
+
+2.2 Residual banks
+------------------
+
+Eight banks of 128 x 64 bits (``u_res_bank[0..7]``, one read and one write port) hold two halves, A in words 0 to 63 and B in words 64 to 127. RE i of a half lives in bank i mod 8 at word 64 x half + i div 8. A word holds one RE for both antennas, in the layout of ``re_data``. Slot 271 (bank 7, word 33 of the half) is never written, and is masked out of every sum and of the write-back.
+
+The capture gathers kept REs into 8-RE lines (line L holds i = 8L to 8L + 7) and writes a whole line, one word in each bank, in a cycle when no lane writes. Four staging lines are enough, because the lanes hold the write ports for at most 34 consecutive cycles while the capture fills at most 4.25 lines. ``re_ready`` falls while two RE slots are still free, as the interface document requires.
+
+2.3 RSSI
+--------
+
+Every RE beat in frame counts toward its symbol's RSSI. The RSSI word of a symbol is
+
+    RSSI = (sum over the 240 REs of I0^2 + Q0^2 + I1^2 + Q1^2) >> 8
+
+from the clamped components. The maximum sum is 240 x 4 x 32767^2, so the word fits 32 bits. The word is sent only for a symbol received complete and in frame. The capture's RSSI is ``cap_rssi = (RSSI1 + RSSI2 + RSSI3) >> 2``, which also fits 32 bits.
+
+The RSSI path never waits. Its stages are given below, counted from the edge at which the last RE of the symbol is accepted.
+
+======  ==============================================================
+Cycle   Stage
+======  ==============================================================
+0       RE accepted into the west input register
+1       Four squares
+2       Sum of the squares
+3       Symbol accumulator
+4       Shift and RSSI word
+5       Spine register near the middle of the die
+6       Spine register near the east edge
+7       East output register, ``rssi_valid`` high
+======  ==============================================================
+
+2.4 Halves and hand-over
+------------------------
+
+A header claims a free half, lowest first. The scheduler then reads the cell set and order during the fill (section 4.1). When the capture ends in frame with 271 kept REs and its last line is written, it is handed over to processing with its carrier, beam, shift, EOP flag and ``cap_rssi``. A capture with a framing error returns its half at once. A header that finds no free half opens a capture without a half, which is received for RSSI and framing and then discarded and counted. The half returns to free when the capture's closing pass ends, or at hand-over when the capture has no cell.
+
+3 References
+============
+
+3.1 SSS
+-------
+
+With PCI = 3 N1 + N2 (N1 = PCI div 3, N2 = PCI mod 3), the SSS bit of index n (0 to 126) is
+
+    s(n) = x0((n + m0) mod 127) xor x1((n + m1) mod 127)
+
+with m0 = 15 (N1 div 112) + 5 N2 and m1 = N1 mod 112. The m-sequences follow x0(j + 7) = x0(j + 4) xor x0(j) and x1(j + 7) = x1(j + 1) xor x1(j), from x(0) = 1 and x(1..6) = 0. The unscaled reference of SSS RE n is u = 1 - 2 s(n), real.
+
+3.2 PBCH-DMRS
+-------------
+
+The DMRS bits of index m (0 to 143) are b0 = c(2m) and b1 = c(2m + 1). The Gold sequence is c(n) = x1(n + 1600) xor x2(n + 1600), with x1(j + 31) = x1(j + 3) xor x1(j) from x1(0) = 1 and x1(1..30) = 0, and x2(j + 31) = x2(j + 3) xor x2(j + 2) xor x2(j + 1) xor x2(j) from the bits of
+
+    c_init = 2^11 (BEAM + 1) (PCI div 4 + 1) + 2^6 (BEAM + 1) + (PCI mod 4)
+
+with x2(j) the bit j of c_init. The unscaled reference is u = (1 - 2 b0) + j (1 - 2 b1), which is the standard reference times sqrt(2). The generator applies the 1600-step advance to x1 as a constant and to x2 as a fixed linear map of c_init.
+
+3.3 Reference words
+-------------------
+
+The generator writes a cell's reference as 34 words of 16 bits, one per group of 8 kept REs, with bits 2j and 2j + 1 for lane j. For an SSS RE bit 2j is s(n) and bit 2j + 1 is 0. For a DMRS RE the bits are b0 and b1. Slot 271 is 0. The replay store keeps the previous cell's 34 words, so that pass k can cancel cell k - 1 and correlate cell k in the same cycle.
+
+4 Processing
+============
+
+4.1 Cell set and order
+----------------------
+
+The cell set of a capture is every valid cell-list entry whose CARR equals the capture's carrier, read at the start of the fill. A cell whose PCI mod 4 equals the capture's shift is measured. A cell of another shift is correlated and cancelled on the SSS REs only, because its SSS lies in the same REs while its DMRS does not. Its DMRS products are forced to 0, and it gives no energies and no record.
+
+Cells are processed in decreasing order of the key below, and by increasing entry index where keys are equal. The filtered RSRP is the upper 16 bits of the RSRP word of the entry's filter state at {entry, beam}, read during the fill.
+
+==========================  ===========================================
+Filter state of {e, beam}   Key (17 bits, unsigned)
+==========================  ===========================================
+valid                       {1, RSRP + 0x8000}, 16 bits of offset binary
+not valid                   {0, 11'b0, 31 - RANK}
+==========================  ===========================================
+
+4.2 Passes
+----------
+
+A capture with n cells takes n + 1 passes. Pass k (1 to n) correlates cell k. Pass k also cancels cell k - 1 when k > 1 and that cell was detected, and measures the interference-plus-noise (I+N) of cell k - 1. Pass n + 1 is the closing pass, which only cancels cell n and measures its I+N. Every pass reads all 34 words of the half, 8 REs a cycle.
+
+For RE i of bin b (section 4.3), antenna a, residual r = rI + j rQ and previous cell's reference u', the lanes compute:
+
+1. The reconstruction c = h'(b, a) u', from the previous cell's estimate h'. For an SSS RE c = u' h'. For a DMRS RE c = (h'I u'I - h'Q u'Q) + j (h'I u'Q + h'Q u'I). c is 0 in the first pass and when the previous cell was not detected.
+2. The new residual r' = sat(r - c), each component saturated to -32767 to 32767. r' is written back to the same word, except for slot 271.
+3. The product with the current cell's reference u. For an SSS RE p = u r'. For a DMRS RE p = r' conj(u) = (r'I uI + r'Q uQ) + j (r'Q uI - r'I uQ), forced to 0 for a cell of another shift. p is 0 in the closing pass.
+4. The residual energy r'I^2 + r'Q^2, summed for the previous cell's I+N.
+
+4.3 Bins and estimates
+----------------------
+
+A bin is one RB (12 subcarriers) of one signal, per antenna. The SSS has 12 bins, RB 4 to 15, and the DMRS has 20 bins, RB 0 to 19 over all three symbols. Since DMRS REs lie every fourth subcarrier, DMRS index m in its symbol falls in RB (position in symbol) div 3 for every shift. The bins and their reciprocal constants are listed below.
+
+==============  ===============  =====  ===============  ======
+Signal          RB               REs    Divisor N        R_b
+==============  ===============  =====  ===============  ======
+SSS             4                4      4                16384
+SSS             5 to 14          12     12               5461
+SSS             15               3      3                21845
+DMRS            0 to 3, 16 to 19 9      18               3641
+DMRS            4 to 15          6      12               5461
+==============  ===============  =====  ===============  ======
+
+R_b is round(65536 / N). The DMRS divisor is twice the RE count, because the unscaled DMRS reference has magnitude sqrt(2). For each bin and antenna the products are summed to H(b, a), and the channel estimate is
+
+    h(b, a) = sat16((H x R_b + 2^15) >>> 16)
+
+for each of the real and imaginary parts, with an arithmetic shift and saturation to -32767 to 32767. The estimates of cell k are held for pass k + 1.
+
+4.4 Energies and I+N
+--------------------
+
+The energies of cell k come from its estimates:
+
+    e_sss = (sum over SSS bins and both antennas of hI^2 + hQ^2) >> 8
+    e_dmrs = (sum over DMRS bins and both antennas of hI^2 + hQ^2) >> 8
+
+e_sss fits 28 bits and e_dmrs 29 bits. The I+N of cell k is measured in pass k + 1 from the residual written back there:
+
+    e_in = (sum over i = 0 to 270 and both antennas of r'I^2 + r'Q^2) >> 12
+
+which fits 29 bits.
+
+4.5 Cancel decision
+-------------------
+
+Cell k is detected, and cancelled in pass k + 1, when e_sss + e_dmrs >= DETECT_THRESHOLD. With the reset value 0 every cell is cancelled.
+
+4.6 Cancellation loop
+---------------------
+
+The loop-carried dependency is the cancel decision and the last estimates of cell k, which the subtract stage of pass k + 1 needs. The first read of pass k + 1 is at most 46 cycles after the first read of pass k. The stage budget below counts from the first read address of pass k at cycle 0.
+
+=========  ==============================================================
+Cycle      Stage
+=========  ==============================================================
+0 to 33    Read addresses of pass k
+34         Last read data registered
+35         Subtract previous cell, write back
+36         Correlate with reference k
+37 to 38   Cross-lane sum, segmented by bin
+39         Bin accumulate, last bin complete
+40 to 41   Estimate scaling and bin squares
+42         Energy sum of cell k
+43         Detection compare
+44         Cancel decision registered
+45         Scheduler issues cell k + 1
+46         First read address of pass k + 1
+=========  ==============================================================
+
+No stage may be added to this loop. A pass may start later only while the energy accumulator cannot take a result (section 6.3).
+
+5 Energy accumulator
+====================
+
+5.1 Words
+---------
+
+Three 256 x 64 SRAMs hold the sums of a period per {cell, beam}, at address 8 x entry + beam. Their words are listed below.
+
+=================  ===========  ==============================================
+SRAM               Bits         Field
+=================  ===========  ==============================================
+``u_sss_energy``   31:0         S, sum of e_sss
+``u_sss_energy``   36:32        C, captures in the period, saturating at 31
+``u_sss_energy``   63           Sticky saturation flag, written 0
+``u_dmrs_energy``  31:0         D, sum of e_dmrs
+``u_dmrs_energy``  63           Sticky saturation flag, written 0
+``u_inoise``       31:0         N, sum of e_in
+``u_inoise``       63:32        R, sum of cap_rssi
+=================  ===========  ==============================================
+
+Unlisted bits are written 0. An energy valid flag per {cell, beam} in flops marks words that hold a sum. A word whose flag is 0 reads as all zero.
+
+5.2 Accumulation
+----------------
+
+For each measured, non-stale cell of a capture the accumulator adds e_sss, e_dmrs, e_in and cap_rssi to S, D, N and R, and adds 1 to C. The sums wrap modulo 2^32 in the frozen design. The update of cell k is made once its I+N is known, after pass k + 1.
+
+5.3 Period end
+--------------
+
+In a capture whose header has EOP, the update of each measured cell is also its period end. The accumulator hands the new sums to the filter and clears the energy valid flag. The filter then writes one record, within the same 46-cycle pass.
+
+5.4 Pending period end
+----------------------
+
+A capture that is discarded (framing error or no free half) loses its energies, and normalizing by C keeps the other captures of the period correct. If the discarded capture had EOP, a pending flag is set for its {carrier, beam, shift}. The next processed capture with that key takes the flag at its start. For each of its measured cells:
+
+======  ==========  ==================================================================
+EOP     Pending     Action
+======  ==========  ==================================================================
+0       0           Add the capture to the sums
+1       0           Add, then end the period with the new sums
+1       1           Add, then end the period with the new sums, which span both periods
+0       1           End the period with the old sums (if C > 0), then start a new period holding only this capture
+======  ==========  ==================================================================
+
+A cell with C = 0 at its period end gives no record.
+
+6 Filter and reports
+====================
+
+6.1 Measurements
+----------------
+
+At a period end with sums S, D, N, R and count C, and RECIP(C) = round(65536 / C):
+
+    rsrp_m = min(2^32 - 1, ((S + D) x RECIP(C)) >> 16)
+    rssi_m = (R x RECIP(C)) >> 16
+    in_m   = (N x RECIP(C)) >> 16
+
+The log function lg(x) of a 32-bit value is 0 for x = 0, and otherwise (p << 8) + f, where p is the position of the leading 1 and f is the 8 bits below it (zeros filled in from the right). The four measurements are 16-bit signed values in Q8.8 log2 units:
+
+    M_RSRP = lg(rsrp_m)
+    M_RSSI = lg(rssi_m)
+    M_RSRQ = lg(rsrp_m) - lg(rssi_m)
+    M_SINR = lg(rsrp_m) - lg(in_m)
+
+The values are relative. The controller adds the fixed offsets of its receiver gain and of the scaling shifts above.
+
+6.2 Layer-1 filter
+------------------
+
+The filter state of {cell, beam} holds four 32-bit signed values F in ``u_filter_state`` (RSRP in bits 31:0, RSSI in 63:32, RSRQ in 95:64, SINR in 127:96), each M scaled by 2^16. With weight K = FILTER_K:
+
+    F' = M << 16                          when the filter valid flag is 0, or K = 0
+    F' = F + (((M << 16) - F) >>> K)      otherwise
+
+computed in 33-bit signed arithmetic with an arithmetic shift. The record carries F'[31:16] of each value. The filter valid flag is then set.
+
+6.3 Report queue and output
+---------------------------
+
+Each period end writes one record (two beats) into ``u_report_queue``, 64 beats deep. The filter takes a period end only while the queue has room for a whole record. Otherwise the accumulator holds the result and the scheduler holds the next pass of that capture. The output stage reads the queue ahead into a two-entry skid buffer and loads the output register whenever ``rpt_valid`` is 0 or ``rpt_ready`` is 1.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+============  ==========  ============  ===================================================
+Clock         Source      Period        Use
+============  ==========  ============  ===================================================
+``clk``       south pin   941 ps        Every unit and every SRAM
+``ctrl_clk``  south pin   4.0 ns        Front end of the register port, asynchronous
+============  ==========  ============  ===================================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+7.2 Crossings
+-------------
+
+The request is synchronized into ``clk`` by two flops. Address, write enable and write data are held stable by the controller while the request is high and are captured under the synchronized request. Read data is held by the core while its acknowledge is high and is captured in ``ctrl_clk`` under the synchronized acknowledge. Every crossing path and both reset inputs are bounded by ``set_max_delay`` of one core period (0.941 ns) with ``-ignore_clock_latency``, and their hold checks are removed with ``set_false_path -hold``.
+
+7.3 Resets
+----------
+
+``rst_n`` and ``ctrl_rst_n`` are asynchronous at the pins. In each domain a two-flop synchronizer (``ncm_sync``) is followed by one more register, and every other register is reset synchronously, so every flop has a scan equivalent. The port handshake registers (``re_ready``, ``rpt_valid``, ``rssi_valid``, ``reg_ack``) take their reset from the synchronizer's output, which is asserted one cycle before the reset of the rest of the logic and released together with it. They therefore fall a cycle before the logic behind them and are released no earlier. Only control state is reset. SRAM contents are random after power-up.
+
+The core clears its acknowledge and read-data registers only while the synchronized request is low, and it abandons, without acknowledging, an access during which it saw the request low.
+
+7.4 Modes
+---------
+
+Two modes are signed off. In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at 100 MHz. Clock gates are ``ICGx*`` cells behind ``ncm_clock_gate``, with their SE pin on ``scan_en``.
+
+8 Implementation
+================
+
+8.1 Floorplan
+-------------
+
+The outline is a 2:1 rectangle, long side east-west, at 54% utilization of the trial-synthesis netlist before scan, with taps and macros. Macros sit flush with the north and south core edges and keep a band through the middle free for logic and the pipeline registers of long wires. Orientation is R0 (pins west) or MY (pins east), facing the logic that uses them, and no macro is rotated by 90 degrees. A pin-side channel of at least 8 um leaves room for hold buffers. Region widths come from the unit areas of trial synthesis, so that each region's cells fill at most 65% of its free area at global placement. West to east the regions are the west band (input registers, framing, RSSI, staging lines), the residual field (four bank columns, banks 0 to 3 on the north edge and 4 to 7 on the south edge, each lane beside its bank), the center (reduction, scheduler with ``u_cell_list``, register port under the north pins) and the east field (``u_sss_energy`` over ``u_dmrs_energy``, ``u_inoise`` over ``u_report_queue``, ``u_filter_state`` alone, and the output registers along the east edge). The accumulator region beside the energy SRAMs is placed at lower density for the late change.
+
+Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are on M9.
+
+8.2 Power and clock tree
+------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps. Each macro gets M5 straps over its M4 supply pins. Static IR drop is at most 3% per rail at the workload's power, with 2.5 mW per 1R1W macro, 3 mW per 256 x 64, 5 mW for the 256 x 128 and 1 mW for the 32 x 46, which are estimates.
+
+The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree after clock tree synthesis, so they are not clocked ahead of their flops. Port registers lie within 30 ps of the mean arrival, and clock slew at the typical corner is at most 60 ps.
+
+8.3 Scan
+--------
+
+Nine chains are stitched by location after global placement. Chains 0 to 7 are on ``clk`` and chain 8 on ``ctrl_clk``. No chain ends on a synchronizer's first stage. LVT is the base library, SLVT is used only where timing needs it (at most 28% of cells), and RVT serves hold buffers.
+
+9 Late change
+=============
+
+After sign-off the beam energy accumulators must saturate instead of wrapping, and set the record's reserved flag. In the frozen design they wrap, and the sticky bit of each energy word is written 0. The formatter already copies the sticky bits into SAT, so the change touches only the accumulator beside the beam SRAMs, which is placed with spare room. Outline, pins and macros stay unchanged.
+
+10 Size
+=======
+
+Trial synthesis replaces the estimates of section 1.2. The figures and the run that gave them are in the run records.

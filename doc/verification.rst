@@ -1,0 +1,74 @@
+==============================
+Rochlitz-NCM verification plan
+==============================
+
+The block is verified at its ports by one self-checking testbench (``tb/ncm_tb.sv``) against the reference model (``model/ncm_model.py``). The model computes every record and RSSI word of the specification bit for bit, and its generator (``model/gen_cases.py``) writes the testbench's input and expected output into ``tests/cases/``. The testbench sees only ports. It checks every report beat and RSSI word in order, the handshake rules at every port, the latencies, and the register values that a case states.
+
+1 Case files
+============
+
+A case is a text file ``tests/cases/NAME.txt`` of commands, one per line, run in order. Fields are hexadecimal without a prefix. A line that starts with ``#`` is a comment. The commands are listed below.
+
+====================  ==========================================================================
+Command               Action
+====================  ==========================================================================
+``wr A D``            Register write of D to address A, waits for the acknowledge to fall
+``rd A D M``          Register read of address A, checks that the data ANDed with M equals D
+``wrbg A D``          Register write started in the background, the commands go on at once
+``hdr D``             Header beat with ``re_data`` = D
+``re D``              RE beat with ``re_data`` = D and the tag of the next position in frame
+``beat T D``          Beat with explicit ``re_tag`` = T and ``re_data`` = D (framing cases)
+``idle N``            N cycles with ``re_valid`` low
+``pace N``            From now on a header is offered no earlier than N cycles after the previous
+                      header was accepted (0 turns pacing off)
+``rpt D``             Expected next report beat (64 bits)
+``rssi D``            Expected next RSSI word (32 bits)
+``drain``             Wait until every expected beat and word has arrived and HALF_BUSY reads 0
+``corereset N``       Hold ``rst_n`` low for N cycles at once, then forget the expected beats
+                      and words that have not arrived
+``ctrlreset N``       Hold ``ctrl_rst_n`` low for N ``ctrl_clk`` cycles at once
+``ready P``           Set the ``rpt_ready`` pattern: ``1`` always, ``0`` never, ``r`` random,
+                      ``011`` repeating 0, 1, 1
+====================  ==========================================================================
+
+``re`` computes the tag from the position in the capture and the header's shift, following the interface document, section 2.2. Beats are offered back to back unless ``idle`` separates them. Expected beats are checked as they arrive, so ``rpt`` and ``rssi`` lines may stand before the traffic that causes them.
+
+2 Runs
+======
+
+The bench runs are listed below. Each is one plusargs entry of the design description, and all of them together take under 40 seconds in Verilator.
+
+====================  ==============================================================================
+Run                   Content
+====================  ==============================================================================
+``test=workload``     Sustained 16-cell captures with period ends on every beam, ``rpt_ready`` high.
+                      Prints FIGURE capture_cycles, loop_cycles and rssi_latency, and gives the
+                      activity for power
+``test=cancel``       Two- and three-cell captures, beam order flip, RSRQ with two beams, full
+                      scale with -32768 components
+``test=framing``      Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture
+``test=backpressure`` ``rpt_ready`` low across two periods, then random and 0-1-1 patterns
+``test=core_reset``   Core reset in mid-capture and during a report, captures before the cell
+                      list is written, access in the first cycle after the reset
+``test=ctrl_reset``   One-cycle control reset during an acknowledge, read in the first cycle after
+``test=cell_list``    Cell-list writes during a capture, a cell replaced between periods
+``test=period``       Discarded period-ending capture, count normalization
+``test=shift``        Strong cell of another DMRS shift cancelled from the SSS
+``test=registers``    Register map, reset values, write clears and unmapped addresses
+====================  ==============================================================================
+
+3 Figures
+=========
+
+The workload run prints the lines below, which the sign-off command reads.
+
+====================================  ==================================================================
+Line                                  Measured as
+====================================  ==================================================================
+``FIGURE capture_cycles N``           LAST_CAPTURE_CYCLES read after the last 16-cell capture. The
+                                      run also checks at the ports that captures paced at 799 cycles,
+                                      header to header, are never dropped (CAPTURES_DROPPED reads 0)
+``FIGURE loop_cycles N``              MAX_LOOP_CYCLES read at the end of the run
+``FIGURE rssi_latency N``             Largest number of edges from a symbol's last accepted RE to the
+                                      edge before ``rssi_valid`` is seen high, over the run
+====================================  ==================================================================
