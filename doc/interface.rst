@@ -80,7 +80,7 @@ Tag bits      Name      Meaning
 
 An RE beat's ``re_data`` holds antenna 0 I in bits 15:0, antenna 0 Q in 31:16, antenna 1 I in 47:32 and antenna 1 Q in 63:48, each 16-bit two's complement. The value -32768 is clamped to -32767 on entry.
 
-After a header the block expects symbol 1, subcarrier 0, then every subcarrier in order to 239, then symbols 2 and 3 alike. An RE beat is in frame when SYMBOL and SC equal the expected values, KEEP equals the expected keep flag (specification, section 3.1), LAST_SYM is 1 exactly at subcarrier 239 and LAST_CAP is 1 exactly at symbol 3, subcarrier 239. A beat that is out of frame, or a header before LAST_CAP, is a framing error. The capture is then discarded and FRAMING_ERRORS counts it. A header that arrives early starts a new capture. Beats that are not headers are dropped without a count while no capture is open, which is the state after reset and after a framing error.
+After a header the block expects symbol 1, subcarrier 0, then every subcarrier in order to 239, then symbols 2 and 3 alike. An RE beat is in frame when SYMBOL and SC equal the expected values, KEEP equals the expected keep flag (specification, section 2.1), LAST_SYM is 1 exactly at subcarrier 239 and LAST_CAP is 1 exactly at symbol 3, subcarrier 239. A beat that is out of frame, or a header before LAST_CAP, is a framing error. The capture is then discarded and FRAMING_ERRORS counts it. A header that arrives early starts a new capture. Beats that are not headers are dropped without a count while no capture is open, which is the state after reset and after a framing error.
 
 3 RSSI stream (east)
 ====================
@@ -212,7 +212,7 @@ With ``rpt_ready`` low the report queue fills (32 records). When it cannot take 
 6.4 No free half
 ----------------
 
-A header that arrives while both halves are busy still opens a capture for RSSI and framing. The capture is discarded at its end and counted in CAPTURES_DROPPED. If its header had EOP, the period end is kept pending for its carrier, beam and shift (specification, section 6.4).
+A header that arrives while both halves are busy still opens a capture for RSSI and framing. The capture is discarded at its end and counted in CAPTURES_DROPPED. If its header had EOP, the period end is kept pending for its carrier, beam and shift (specification, section 5.4).
 
 6.5 Two passes of ordering and filtering
 ----------------------------------------

@@ -165,7 +165,7 @@ For RE i of bin b (section 4.3), antenna a, residual r = rI + j rQ and previous 
 4.3 Bins and estimates
 ----------------------
 
-A bin is one RB (12 subcarriers) of one signal, per antenna. The SSS has 12 bins, RB 4 to 15, and the DMRS has 20 bins, RB 0 to 19 over all three symbols. Since DMRS REs lie every fourth subcarrier, DMRS index m in its symbol falls in RB (position in symbol) div 3 for every shift. The bins and their reciprocal constants are listed below.
+A bin is one RB (12 subcarriers) of one signal, per antenna. The SSS has 12 bins, RB 4 to 15, and the DMRS has 20 bins, RB 0 to 19 over all three symbols. A kept RE of subcarrier sc falls in RB sc div 12. Since DMRS REs lie every fourth subcarrier, every DMRS bin holds three REs per symbol for every shift, and the bin of each kept index is the same for every shift. The bins and their reciprocal constants are listed below.
 
 ==============  ===============  =====  ===============  ======
 Signal          RB               REs    Divisor N        R_b
@@ -261,7 +261,7 @@ In a capture whose header has EOP, the update of each measured cell is also its 
 5.4 Pending period end
 ----------------------
 
-A capture that is discarded (framing error or no free half) loses its energies, and normalizing by C keeps the other captures of the period correct. If the discarded capture had EOP, a pending flag is set for its {carrier, beam, shift}. The next processed capture with that key takes the flag at its start. For each of its measured cells:
+A capture that is discarded (framing error or no free half) loses its energies, and normalizing by C keeps the other captures of the period correct. If the discarded capture had EOP, a pending flag is set for its {carrier, beam, shift}. The next capture with that key to start processing takes the flag at its start, also when it has no cell. For each of its measured cells:
 
 ======  ==========  ==================================================================
 EOP     Pending     Action

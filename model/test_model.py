@@ -1,0 +1,407 @@
+# ======================================================================
+# test_model.py  Self-tests of the reference model and cases
+# ======================================================================
+
+import json
+import pathlib
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import gen_cases  # noqa: E402
+import ncm_model as model  # noqa: E402
+
+
+# ======================================================================
+# Sequences
+# ======================================================================
+
+def test_sss_m_sequences_are_maximal():
+    for sequence in model.sss_m_sequences():
+        assert len(sequence) == 127
+        assert sum(sequence) == 64
+        states = {tuple(sequence[(j + t) % 127] for t in range(7)) for j in range(127)}
+        assert len(states) == 127
+
+
+def test_sss_of_distinct_pcis_differ():
+    sequences = {model.sss_bits(pci) for pci in range(1008)}
+    assert len(sequences) == 1008
+
+
+def test_sss_pci_fields():
+    # PCI 0 uses m0 = m1 = 0, so bit n is x0(n) xor x1(n)
+    x0, x1 = model.sss_m_sequences()
+    assert model.sss_bits(0) == tuple(a ^ b for a, b in zip(x0, x1))
+    # PCI 3 x 112 + 2 has N1 = 112, so m0 = 25 and m1 = 0
+    bits = model.sss_bits(3 * 112 + 2)
+    assert bits == tuple(x0[(n + 25) % 127] ^ x1[n] for n in range(127))
+
+
+def test_c_init():
+    assert model.dmrs_c_init(0, 0) == 2048 + 64
+    assert model.dmrs_c_init(1007, 7) == 2 ** 11 * 8 * 252 + 2 ** 6 * 8 + 3
+
+
+def test_gold_advance_as_linear_map():
+    rng = random.Random(5)
+    direct_x1, _ = model._gold_states_after_advance([1] + [0] * 30, [0] * 31)
+    assert model.gold_x1_advanced() == sum(bit << j for j, bit in enumerate(direct_x1))
+    for _ in range(20):
+        c_init = rng.getrandbits(31)
+        _, direct = model._gold_states_after_advance([0] * 31,
+                                                     [(c_init >> j) & 1 for j in range(31)])
+        assert model.gold_x2_advanced(c_init) == sum(bit << j for j, bit in enumerate(direct))
+        x1 = model.gold_x1_advanced()
+        x2 = model.gold_x2_advanced(c_init)
+        sequence = model.gold_sequence(c_init, 31)
+        assert sequence == tuple(((x1 ^ x2) >> j) & 1 for j in range(31))
+
+
+def test_dmrs_of_beams_differ():
+    assert model.dmrs_bits(10, 0) != model.dmrs_bits(10, 1)
+    assert model.dmrs_bits(10, 0) != model.dmrs_bits(14, 0)
+
+
+# ======================================================================
+# Kept REs, bins and reference words
+# ======================================================================
+
+@pytest.mark.parametrize("shift", range(4))
+def test_kept_index_tables(shift):
+    positions = model.kept_positions(shift)
+    assert len(positions) == 271
+    assert sum(model.is_sss(i) for i in range(271)) == 127
+    assert sum(not model.is_sss(i) for i in range(271)) == 144
+    assert all(symbol == 1 and sc % 4 == shift for symbol, sc in positions[:60])
+    assert all(symbol == 2 and sc < 48 for symbol, sc in positions[60:72])
+    assert [sc for _, sc in positions[72:199]] == list(range(56, 183))
+    assert all(symbol == 2 and sc >= 192 for symbol, sc in positions[199:211])
+    assert all(symbol == 3 for symbol, _ in positions[211:])
+    assert sorted(model.dmrs_index(i) for i in range(271) if not model.is_sss(i)) \
+        == list(range(144))
+
+
+def test_bank_location():
+    assert model.bank_location(0, 0) == (0, 0)
+    assert model.bank_location(271, 0) == (7, 33)
+    assert model.bank_location(13, 1) == (5, 65)
+
+
+@pytest.mark.parametrize("shift", range(4))
+def test_bins(shift):
+    counts = model.bin_counts(shift)
+    assert counts[:12] == [4] + [12] * 10 + [3]
+    assert counts[12:] == [9] * 4 + [6] * 12 + [9] * 4
+    for number in range(model.BINS):
+        assert model.BIN_RECIP[number] == round(65536 / model.bin_divisor(number, shift))
+
+
+def test_reference_words():
+    for pci, beam in ((0, 0), (517, 3), (1007, 7)):
+        words = model.reference_words(pci, beam)
+        assert len(words) == 34
+        assert all(0 <= word < 1 << 16 for word in words)
+        assert words[33] >> 14 == 0
+        values = model.reference(pci, beam)
+        for index in range(271):
+            word = words[index // 8]
+            lane = index % 8
+            first = (word >> (2 * lane)) & 1
+            second = (word >> (2 * lane + 1)) & 1
+            if model.is_sss(index):
+                assert second == 0
+                assert values[index] == (1 - 2 * first, 0)
+            else:
+                assert values[index] == (1 - 2 * first, 1 - 2 * second)
+
+
+# ======================================================================
+# Arithmetic
+# ======================================================================
+
+def test_clamp_and_saturation():
+    assert model.clamp_input(0x8000) == -32767
+    assert model.clamp_input(0x8001) == -32767
+    assert model.clamp_input(0x7FFF) == 32767
+    assert model.sat16(40000) == 32767
+    assert model.sat16(-40000) == -32767
+
+
+def test_rssi_fits():
+    full = [[32767] * 4] * 240
+    assert model.symbol_rssi(full) == 240 * 4 * 32767 ** 2 >> 8
+    assert model.symbol_rssi(full) < 1 << 32
+    assert model.capture_rssi([model.symbol_rssi(full)] * 3) < 1 << 32
+
+
+def test_estimate_rounding_and_saturation():
+    assert model.estimate(9 * 65534, 3641) == 32767
+    assert model.estimate(-9 * 65534, 3641) == -32767
+    assert model.estimate(12 * 1000, 5461) == 1000
+    assert model.estimate(-1, 5461) == 0
+    assert model.estimate(-12, 5461) == -1
+
+
+def test_energy_widths():
+    full = [[(32767, -32767)] * 2 for _ in range(model.BINS)]
+    e_sss, e_dmrs = model.cell_energies(full)
+    assert e_sss < 1 << 28
+    assert e_dmrs < 1 << 29
+    assert model.inoise(271 * 4 * 32767 ** 2) < 1 << 29
+
+
+def single_cell_residual(pci, beam, shift, gain):
+    reference = model.reference(pci, beam)
+    residual = []
+    for index in range(271):
+        u_i, u_q = reference[index]
+        if model.is_sss(index):
+            value = complex(u_i) * gain
+        else:
+            value = complex(u_i, u_q) * gain
+        residual.append([int(value.real), int(value.imag)] * 2)
+    return residual
+
+
+def test_clean_cell_is_estimated_and_cancelled():
+    residual = single_cell_residual(12, 2, 0, complex(1000, -500))
+    results, final = model.process_cells(residual, 0, 2, [(3, 12, True)], 0)
+    assert len(results) == 1
+    result = results[0]
+    assert all(h == [(1000, -500)] * 2 for h in result.estimates)
+    assert result.e_sss == 24 * 1250000 >> 8
+    assert result.e_dmrs == 40 * 1250000 >> 8
+    assert result.e_in == 0
+    assert all(row == [0, 0, 0, 0] for row in final)
+
+
+def test_other_shift_cell_has_no_dmrs_energy():
+    residual = single_cell_residual(12, 2, 0, complex(1000, 0))
+    results, _ = model.process_cells(residual, 0, 2, [(3, 12, False)], 0)
+    assert results[0].e_dmrs == 0
+    assert results[0].e_sss > 0
+    assert all(h == [(0, 0)] * 2 for h in results[0].estimates[12:])
+
+
+def test_undetected_cell_is_not_cancelled():
+    residual = single_cell_residual(12, 2, 0, complex(1000, 0))
+    energy = sum(model.re_power(row) for row in residual)
+    results, final = model.process_cells(residual, 0, 2, [(3, 12, True)], 1 << 31)
+    assert not results[0].detected
+    assert results[0].e_in == energy >> 12
+    assert final == residual
+
+
+def test_order():
+    keys = [(0, model.order_key(False, 0, 5)), (1, model.order_key(True, -300, 0)),
+            (2, model.order_key(True, 100, 0)), (3, model.order_key(False, 0, 5)),
+            (4, model.order_key(False, 0, 0))]
+    assert model.cell_order(keys) == [2, 1, 4, 0, 3]
+    assert model.order_key(True, -32768, 0) == 1 << 16
+    assert model.order_key(False, 0, 31) == 0
+
+
+def test_accumulate_cell_table():
+    old = model.EnergySums(10, 2, 20, 30, 40)
+    ended, stored = model.accumulate_cell(old, 1, 2, 3, 4, 0, 0)
+    assert ended == [] and stored == model.EnergySums(11, 3, 22, 33, 44)
+    ended, stored = model.accumulate_cell(old, 1, 2, 3, 4, 1, 0)
+    assert ended == [model.EnergySums(11, 3, 22, 33, 44)] and stored is None
+    ended, stored = model.accumulate_cell(old, 1, 2, 3, 4, 1, 1)
+    assert ended == [model.EnergySums(11, 3, 22, 33, 44)] and stored is None
+    ended, stored = model.accumulate_cell(old, 1, 2, 3, 4, 0, 1)
+    assert ended == [old] and stored == model.EnergySums(1, 1, 2, 3, 4)
+    ended, stored = model.accumulate_cell(None, 1, 2, 3, 4, 0, 1)
+    assert ended == [] and stored == model.EnergySums(1, 1, 2, 3, 4)
+    full = model.EnergySums(0xFFFFFFFF, 31, 5, 0, 0)
+    _, stored = model.accumulate_cell(full, 1, 0, 0, 0, 0, 0)
+    assert stored.s == 0 and stored.count == 31
+
+
+def test_recip():
+    assert model.recip(1) == 65536
+    assert model.recip(2) == 32768
+    assert model.recip(3) == 21845
+    assert model.recip(6) == 10923
+    assert model.recip(31) == 2114
+    assert all(model.recip(c) == round(65536 / c) for c in range(1, 32))
+
+
+def test_lg():
+    assert model.lg(0) == 0
+    assert model.lg(1) == 0
+    assert model.lg(2) == 256
+    assert model.lg(3) == 384
+    assert model.lg(5) == 2 << 8 | 0x40
+    assert model.lg(0x1FF) == 8 << 8 | 0xFF
+    assert model.lg(0x12345678) == 28 << 8 | 0x23
+    assert model.lg(0x80000000) == 31 << 8
+    assert model.lg(0xFFFFFFFF) == 31 << 8 | 0xFF
+
+
+def test_measurements():
+    sums = model.EnergySums(s=3000, count=2, d=1000, n=500, r=8000)
+    rsrp, rssi, interference = model.measurement_values(sums)
+    assert (rsrp, rssi, interference) == (2000, 4000, 250)
+    values = model.measurements(sums)
+    assert values == (model.lg(2000), model.lg(4000), model.lg(2000) - model.lg(4000),
+                      model.lg(2000) - model.lg(250))
+    big = model.EnergySums(s=0xFFFFFFFF, count=1, d=0xFFFFFFFF, n=0, r=0)
+    assert model.measurement_values(big)[0] == 0xFFFFFFFF
+
+
+def test_filter():
+    assert model.filter_update(12345, 100, 4, False) == 100 << 16
+    assert model.filter_update(12345, 100, 0, True) == 100 << 16
+    assert model.filter_update(0, 256, 4, True) == (256 << 16) >> 4
+    assert model.filter_update(0, -1, 4, True) == -4096
+    assert model.filter_output(-4096) == 0xFFFF
+    assert model.filter_update(-8191 << 16, 8191, 1, True) == 0
+    assert model.filter_update(3 << 16, 2, 15, True) == (3 << 16) - 2
+
+
+def test_record_round_trip():
+    rng = random.Random(9)
+    for _ in range(200):
+        fields = dict(seq=rng.randrange(256), entry=rng.randrange(32), pci=rng.randrange(1008),
+                      carrier=rng.randrange(8), beam=rng.randrange(8), sat=0,
+                      count=rng.randrange(1, 32))
+        values = [rng.randrange(-8192, 8192) for _ in range(4)]
+        beat0, beat1 = model.pack_record(*fields.values(), *(v & 0xFFFF for v in values))
+        unpacked = model.unpack_record(beat0, beat1)
+        assert unpacked["index0"] == 0 and unpacked["index1"] == 1
+        assert unpacked["seq1"] == fields["seq"]
+        assert unpacked["zero0"] == 0 and unpacked["zero1"] == 0
+        for name, value in fields.items():
+            assert unpacked[name] == value
+        assert [unpacked[name] for name in ("rsrp", "rssi", "rsrq", "sinr")] == values
+
+
+def test_tags():
+    assert model.re_tag(1, 0, 0) == 1 << 13 | 1 << 4
+    assert model.re_tag(3, 239, 3) == 3 << 13 | 239 << 5 | 1 << 4 | 1 << 3 | 1 << 2
+    assert model.re_tag(2, 50, 2) == 2 << 13 | 50 << 5
+    assert model.re_tag(2, 100, 1) & 0x10
+
+
+# ======================================================================
+# Block model
+# ======================================================================
+
+def one_cell_capture(level=2000, eop=1, framing_fault=None):
+    case = gen_cases.Case("probe", "probe")
+    channel = gen_cases.Channel(77)
+    cell = gen_cases.Cell(4 * 9 + 1, [level], rank=3)
+    case.cell(7, model.cell_entry(cell.pci, 2, cell.rank))
+    if framing_fault is None:
+        case.capture(channel, [cell], 2, 5, 1, eop)
+    else:
+        case.broken_capture(channel, [cell], 2, 5, 1, eop, framing_fault)
+    case.drain()
+    return case
+
+
+def test_block_record_fields():
+    case = one_cell_capture()
+    beats = case.model.report_beats
+    assert len(beats) == 2
+    record = model.unpack_record(*beats)
+    assert (record["seq"], record["entry"], record["pci"], record["carrier"],
+            record["beam"], record["count"]) == (0, 7, 37, 2, 5, 1)
+    assert len(case.model.rssi_words) == 3
+    assert case.model.read(model.ADDR_DONE)[0] == 1
+
+
+def test_block_framing_error():
+    case = one_cell_capture(framing_fault=lambda number, tag: None if number == 300 else tag)
+    assert case.model.report_beats == []
+    assert len(case.model.rssi_words) == 1
+    assert case.model.read(model.ADDR_FRAMING)[0] == 1
+    assert case.model.read(model.ADDR_DONE)[0] == 0
+
+
+def test_block_timing_guard():
+    case = gen_cases.Case("probe", "probe")
+    channel = gen_cases.Channel(78)
+    cell = gen_cases.Cell(8, [1000], rank=0)
+    case.cell_list(0, [cell])
+    case.capture(channel, [cell], 0, 0, 0, 1)
+    with pytest.raises(model.Ambiguous):
+        case.capture(channel, [cell], 0, 0, 0, 1)
+
+
+# ======================================================================
+# Cases
+# ======================================================================
+
+@pytest.fixture(scope="module")
+def cases():
+    return {case.name: case for case in gen_cases.build_cases()}
+
+
+def test_cases_are_up_to_date(cases):
+    for name, case in cases.items():
+        path = gen_cases.CASE_DIR / f"{name}.txt"
+        assert path.exists(), f"{path} is missing"
+        assert path.read_text() == case.text(), f"{path} is stale, run model/gen_cases.py"
+
+
+def test_case_files_replay(cases):
+    for name in cases:
+        lines = (gen_cases.CASE_DIR / f"{name}.txt").read_text().splitlines()
+        replayed = model.NcmModel()
+        beats, words, wrong_reads = replayed.replay(lines)
+        assert beats == replayed.report_beats, name
+        assert words == replayed.rssi_words, name
+        assert wrong_reads == [], name
+
+
+def test_every_run_has_a_case(cases):
+    description = gen_cases.CASE_DIR.parent.parent / "design.json"
+    plusargs = json.loads(description.read_text())["bench"]["plusargs"]
+    runs = [entry.removeprefix("+test=") for entry in plusargs]
+    assert sorted(runs) == sorted(cases)
+
+
+def test_case_lines_parse(cases):
+    commands = {"wr": 2, "rd": 3, "wrbg": 2, "hdr": 1, "re": 1, "beat": 2, "idle": 1,
+                "pace": 1, "rpt": 1, "rssi": 1, "drain": 0, "corereset": 1,
+                "ctrlreset": 1, "ready": 1}
+    for case in cases.values():
+        lines = case.text().splitlines()
+        assert lines[0] == gen_cases.FIRST_LINE
+        for line in lines:
+            if line.startswith("#"):
+                continue
+            name, *fields = line.split()
+            assert len(fields) == commands[name], line
+            if name != "ready":
+                for value in fields:
+                    int(value, 16)
+
+
+def test_workload_shape(cases):
+    case = cases["workload"]
+    text = case.text()
+    assert "pace 31f" in text and "ready 1" in text
+    assert case.summary.captures >= 6
+    assert len(case.model.report_beats) == 2 * 16 * case.summary.captures
+
+
+def test_full_scale_is_exercised(cases):
+    case = cases["cancel"]
+    assert case.summary.minimum > 0
+    assert case.model.stats.residual_saturations > 0
+    assert case.model.stats.estimate_saturations > 0
+    for name, other in cases.items():
+        if name != "cancel":
+            assert other.summary.clipped == 0, name
+
+
+def test_case_budget(cases):
+    assert sum(case.summary.captures for case in cases.values()) <= 70
+    assert sum(len(case.text()) for case in cases.values()) < 5_000_000
