@@ -27,6 +27,8 @@ Command               Action
 ``corereset N``       Hold ``rst_n`` low for N cycles at once, then forget the expected beats
                       and words that have not arrived
 ``ctrlreset N``       Hold ``ctrl_rst_n`` low for N ``ctrl_clk`` cycles at once
+``ackreset N``        Wait until ``reg_ack`` is 1, then hold ``ctrl_rst_n`` low for N ``ctrl_clk``
+                      cycles
 ``ready P``           Set the ``rpt_ready`` pattern: ``1`` always, ``0`` never, ``r`` random,
                       ``011`` repeating 0, 1, 1
 ====================  ==========================================================================

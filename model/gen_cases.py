@@ -201,6 +201,9 @@ class Case:
 
     def ctrlreset(self, cycles):
         self.lines.append(f"ctrlreset {cycles:x}")
+
+    def ackreset(self, cycles):
+        self.lines.append(f"ackreset {cycles:x}")
         self.model.ctrl_reset(cycles)
 
     # ------------------------------------------------------------------
@@ -494,8 +497,7 @@ def case_ctrl_reset():
     # depend on whether the reset abandons it
     case.comment("control reset during the acknowledge of a write")
     case.wrbg(model.ADDR_THRESHOLD, 0x100)
-    case.idle(20)
-    case.ctrlreset(1)
+    case.ackreset(1)
     case.rd(model.ADDR_THRESHOLD, 0x100)
     case.rd(model.ADDR_STATUS, 0, 1)
     case.rd(model.ADDR_CONTROL, 3)

@@ -1122,7 +1122,7 @@ class NcmModel:
                 self.drain()
             elif name == "corereset":
                 self.core_reset(values[0])
-            elif name == "ctrlreset":
+            elif name in ("ctrlreset", "ackreset"):
                 self.ctrl_reset(values[0])
             elif name == "rpt":
                 expected_beats.append(values[0])

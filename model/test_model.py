@@ -370,7 +370,7 @@ def test_every_run_has_a_case(cases):
 def test_case_lines_parse(cases):
     commands = {"wr": 2, "rd": 3, "wrbg": 2, "hdr": 1, "re": 1, "beat": 2, "idle": 1,
                 "pace": 1, "rpt": 1, "rssi": 1, "drain": 0, "corereset": 1,
-                "ctrlreset": 1, "ready": 1}
+                "ctrlreset": 1, "ackreset": 1, "ready": 1}
     for case in cases.values():
         lines = case.text().splitlines()
         assert lines[0] == gen_cases.FIRST_LINE
