@@ -207,7 +207,7 @@ The block does not acknowledge while the core is in reset. A request raised duri
 6.3 Report backpressure
 -----------------------
 
-With ``rpt_ready`` low the report queue fills (32 records). When it cannot take a record, the filter stops, and so do the passes of a capture whose header had EOP. The capture, the RSSI stream and ``re_ready`` are not affected. Captures that arrive while both halves are busy are discarded and counted in CAPTURES_DROPPED.
+With ``rpt_ready`` low the report path fills after 32 to 34 records. When it cannot take a record, the filter stops, and so do the passes of a capture whose header had EOP. The capture, the RSSI stream and ``re_ready`` are not affected. Captures that arrive while both halves are busy are discarded and counted in CAPTURES_DROPPED.
 
 6.4 No free half
 ----------------

@@ -308,7 +308,7 @@ computed in 33-bit signed arithmetic with an arithmetic shift. The record carrie
 6.3 Report queue and output
 ---------------------------
 
-Each period end writes one record (two beats) into ``u_report_queue``, 64 beats deep. The filter takes a period end only while the queue has room for a whole record. Otherwise the accumulator holds the result and the scheduler holds the next pass of that capture. The output stage reads the queue ahead into a two-entry skid buffer and loads the output register whenever ``rpt_valid`` is 0 or ``rpt_ready`` is 1. The queue, the skid buffer and the output register together hold at most 67 beats, so with ``rpt_ready`` held low the filter stops after 33 records.
+Each period end writes one record (two beats) into ``u_report_queue``, 64 beats deep. The filter takes a period end only while the queue has room for a whole record. Otherwise the accumulator holds the result and the scheduler holds the next pass of that capture. The output stage reads the queue ahead into a two-entry skid buffer and loads the output register whenever ``rpt_valid`` is 0 or ``rpt_ready`` is 1. The filter takes a period end only while the queue holds at most 60 beats. With ``rpt_ready`` held low, the queue, the output stage and the results in flight in the filter, the accumulator and the scheduler take between 32 and 34 period ends before the passes of a period-ending capture stop.
 
 7 Clocks, resets and modes
 ==========================
