@@ -224,7 +224,7 @@ Cycle      Stage
 46         First read address of pass k + 1
 =========  ==============================================================
 
-No stage may be added to this loop. A pass may start later only while the energy accumulator cannot take a result (section 6.3).
+No stage may be added to this loop. A pass may start later only while the energy accumulator cannot take a result (section 6.3). A capture of n cells processed without such a stall takes between 46 n + 34 and 46 (n + 1) cycles from its first read to the end of its closing pass, which LAST_CAPTURE_CYCLES reports.
 
 5 Energy accumulator
 ====================
