@@ -257,7 +257,7 @@ module ncm_capture (
     assign line_we = bank_free & (line_count != 3'd0);
 
     always_ff @(posedge clk) begin
-        if (header | error | complete) begin
+        if (rst | header | error | complete) begin
             kept_index <= '0;
         end else if (kept) begin
             kept_index <= kept_index + 9'd1;

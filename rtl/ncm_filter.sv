@@ -286,7 +286,8 @@ module ncm_filter (
     // ==================================================================
 
     // The four values share one subtract and one add, a value a cycle.
-    // With the flag clear the shift is 0, which gives exactly M << 16.
+    // With the flag clear the old state reads 0 and the shift is 0, which
+    // gives exactly M << 16 also when the SRAM word was never written.
     logic [1:0]  select_m;
     logic [1:0]  select_d;
     logic [1:0]  select_a;
@@ -325,7 +326,7 @@ module ncm_filter (
     always_ff @(posedge clk) begin
         for (int j = 0; j < 4; j++) begin
             if (own_data) begin
-                state[32*j +: 32] <= state_read[32*j +: 32];
+                state[32*j +: 32] <= old_valid ? state_read[32*j +: 32] : 32'd0;
             end else if (busy & (step >= 4'd7) & (step <= 4'd10) & (select_a == 2'(j))) begin
                 state[32*j +: 32] <= update;
             end
