@@ -1,0 +1,82 @@
+# ======================================================================
+# rochlitz_ncm.toml  Sign-off configuration of the flat block
+# ======================================================================
+
+include = "signoff/rochlitz_ncm.limits.toml"
+design = "design.json"
+
+# the database under judgement; -D layout=placed judges the placed design
+[vars]
+layout = "final"
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/synth/rochlitz_ncm.v"
+def   = "build/layout/$layout.def"
+gds   = "build/layout/$layout.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/rochlitz_ncm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/rochlitz_ncm_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+# the platform's register-file models have the wrong ports, and its
+# fakeram models OR each write into the old word
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["macros/fakeram_32x46.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["re_tag[0]", "re_tag[1]", "reg_addr[0]", "reg_addr[1]"]
+reason = "reserved tag bits and the byte-address bits below a word are ignored by the interface"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctrl_rst_n"]
+reason = "reset pins are asynchronous and enter a two-flop synchronizer per domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.forward_req", "u_regs.core_ack"]
+reason = "four-phase request into clk and acknowledge into ctrl_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.pin_we", "u_regs.pin_addr", "u_regs.pin_wdata"]
+reason = "held stable by the controller while the request is high, captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+reason = "held by the core while its acknowledge is high, captured under the synchronized acknowledge"
