@@ -1,0 +1,170 @@
+# ======================================================================
+# layout.mk  Layout stages from floorplan to GDS, pictures and checks
+# ======================================================================
+
+LAYOUT_DIR     ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/rochlitz_ncm.v
+LAYOUT_SDC     ?= flow/constraints/rochlitz_ncm_func.sdc
+LAYOUT_PYTHON  ?= python3
+OPENROAD       ?= openroad
+
+LAYOUT_COMMON    := flow/settings.tcl flow/libraries.tcl
+FLOORPLAN_FILES  := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PICTURE_FILES    := flow/settings.tcl flow/picture.tcl
+STAGE_COMMON     := flow/settings.tcl flow/corners.tcl flow/repair.tcl flow/report.tcl
+CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl
+ROUTE_FILES      := $(STAGE_COMMON) flow/route.tcl
+FINISH_FILES     := $(STAGE_COMMON) flow/finish.tcl
+FLOORPLAN_BAD    := tests/cases/floorplan_bad.def
+
+.PHONY: floorplan place picture cts route finish layout check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
+	$(call stamp,$@,$(LAYOUT_NETLIST) $(FLOORPLAN_FILES),$(TOOL_VERSIONS))
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
+	rm -f $@
+	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
+	    $(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+	cat $(LAYOUT_DIR)/floorplan_outline.txt
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+
+# ----------------------------------------------------------------------
+# Scan, global placement and timing
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/floorplan.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/floorplan.odb $(SDC_FILES) $(PLACE_FILES),$(TOOL_VERSIONS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sha256
+	rm -f $@
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=$(LAYOUT_SDC) \
+	    $(PNR) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
+	cat $(LAYOUT_DIR)/place_timing.txt $(LAYOUT_DIR)/region_density.txt
+
+$(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/place.odb
+
+place: $(LAYOUT_DIR)/place.odb
+
+# ----------------------------------------------------------------------
+# Picture of the placed layout
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/picture.sha256: $(LAYOUT_DIR)/place.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/placed.def $(PICTURE_FILES),$(OPENROAD))
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/picture.sha256
+	rm -f $@
+	PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	test -s $@
+
+picture: $(LAYOUT_DIR)/placed.png
+
+# ----------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/place.odb $(SDC_FILES) $(CTS_FILES),$(TOOL_VERSIONS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha256
+	rm -f $@
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=$(LAYOUT_SDC) \
+	    $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
+	head -16 $(LAYOUT_DIR)/cts_report.txt
+
+cts: $(LAYOUT_DIR)/cts.odb
+
+# ----------------------------------------------------------------------
+# Global route, repair and detailed route
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/cts.odb $(SDC_FILES) $(ROUTE_FILES),$(TOOL_VERSIONS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha256
+	rm -f $@
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=$(LAYOUT_SDC) \
+	    $(PNR) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }
+	head -18 $(LAYOUT_DIR)/route_report.txt
+
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.odb
+
+route: $(LAYOUT_DIR)/route.odb
+
+# ----------------------------------------------------------------------
+# Filler cells and final views
+# ----------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+GDS_CELLS    := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LAYOUT_DIR)/finish.sha256: $(LAYOUT_DIR)/route.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/route.odb $(SDC_FILES) $(FINISH_FILES),$(TOOL_VERSIONS) $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.sha256
+	rm -f $@
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC_FILE=$(LAYOUT_SDC) \
+	    $(PNR) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/finish.log; exit 1; }
+	head -16 $(LAYOUT_DIR)/final_report.txt
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+# The SRAM macros have no layout in the kit and stay empty cells, which
+# sign-off takes as black boxes with their LEF pins.
+$(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/final.def flow/gds.py,$(GDS_LEFS) $(GDS_CELLS))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
+	rm -f $@
+	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --top rochlitz_ncm \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty 'fake.*' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	tail -1 $(LAYOUT_DIR)/gds.log
+
+$(LAYOUT_DIR)/final_picture.sha256: $(LAYOUT_DIR)/final.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/final.def $(PICTURE_FILES),$(OPENROAD))
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final_picture.sha256
+	rm -f $@
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit -gui flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
+	test -s $@
+
+finish: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+
+layout: finish
+
+# ----------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------
+
+check-floorplan: $(LAYOUT_DIR)/place.odb
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def
+
+# The bad layout (tests/cases/make_floorplan_bad.py writes it) breaks
+# every rule, and each rule must report it.
+check-floorplan-bad:
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(FLOORPLAN_BAD) --placed $(FLOORPLAN_BAD) --expect-fail \
+	    utilization outline orientation flush channel row-gap pin-side pin-band layer \
+	    chain-count chain-balance chain-end density

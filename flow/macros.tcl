@@ -1,0 +1,210 @@
+# ======================================================================
+# macros.tcl  Region widths and macro placement
+# ======================================================================
+
+# ---------------------------------------------------------------- macro lookup
+# Macros are found by master and by the unit named in their path, never
+# by a full instance name.
+proc find_macro {master keyword} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master
+            && [string match *$keyword* [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master under '$keyword', found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+# A second pass starts from unplaced macros.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus NONE
+    }
+}
+
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"
+        && [regexp {(?:lane|bank)[^0-9.]*([0-9]+)} $name -> index]} {
+        lappend banks [list $index $inst]
+    }
+}
+set banks [lsort -integer -index 0 $banks]
+if {[lmap bank $banks {lindex $bank 0}] ne {0 1 2 3 4 5 6 7}} {
+    error "residual banks 0 to 7 not found: [lmap bank $banks {lindex $bank 0}]"
+}
+set sss_energy     [find_macro fakeram_256x64 sss]
+set dmrs_energy    [find_macro fakeram_256x64 dmrs]
+set inoise         [find_macro fakeram_256x64 inoise]
+set filter_state   [find_macro fakeram_256x128 filter]
+set report_queue   [find_macro fakeregfile_64x64 report]
+set cell_list      [find_macro fakeram_32x46 sched]
+
+lassign [macro_size fakeregfile_128x64] bank_width bank_height
+lassign [macro_size fakeram_256x64]     energy_width energy_height
+lassign [macro_size fakeram_256x128]    filter_width filter_height
+lassign [macro_size fakeregfile_64x64]  queue_width queue_height
+lassign [macro_size fakeram_32x46]      list_width list_height
+
+# ---------------------------------------------------------------- core box
+set core_box [[ord::get_db_block] getCoreArea]
+set core_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x0 [expr {[$core_box xMin] / double($core_dbu)}]
+set core_y0 [expr {[$core_box yMin] / double($core_dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($core_dbu)}]
+set core_y1 [expr {[$core_box yMax] / double($core_dbu)}]
+set core_h  [expr {$core_y1 - $core_y0}]
+set core_w  [expr {$core_x1 - $core_x0}]
+
+# ---------------------------------------------------------------- region widths
+# Each region gets the width that holds its cells at one common density
+# beside its macros, but no less than its macros and channels need.  The
+# common density is the lowest that fills the core, at most the limit.
+# The accumulator column keeps its own, lower density.
+set region_macro_area [dict create \
+    west        0.0 \
+    residual    [expr {8 * $bank_width * $bank_height}] \
+    center      [expr {$list_width * $list_height}] \
+    accumulator [expr {2 * $energy_width * $energy_height}] \
+    east        [expr {$energy_width * $energy_height + $queue_width * $queue_height
+                       + $filter_width * $filter_height}]]
+# Macros in one column abut back to back, so the only gaps between them
+# are pin channels wide enough for tapped rows.
+set region_min_width [dict create \
+    west        0.0 \
+    residual    [expr {4 * $bank_width + 2 * $macro_channel}] \
+    center      [expr {$list_width + 2 * $macro_channel}] \
+    accumulator [expr {$energy_width + $macro_channel}] \
+    east        [expr {2 * $energy_width + $output_strip}]]
+set region_order {west residual center accumulator east}
+
+proc region_width {region density} {
+    global region_place_area region_macro_area region_min_width core_h
+    set width [expr {([dict get $region_place_area $region] / $density
+                      + [dict get $region_macro_area $region]) / $core_h}]
+    return [expr {max($width, [dict get $region_min_width $region])}]
+}
+
+proc total_width {density} {
+    global region_order accumulator_density
+    set total 0.0
+    foreach region $region_order {
+        set total [expr {$total + [region_width $region \
+            [expr {$region eq "accumulator" ? $accumulator_density : $density}]]}]
+    }
+    return $total
+}
+
+if {$region_widths eq {}} {
+    if {[total_width $region_density] > $core_w} {
+        error [format "regions need %.2f um of %.2f um core width at density %.2f" \
+                   [total_width $region_density] $core_w $region_density]
+    }
+    set low 0.01
+    set high $region_density
+    for {set step 0} {$step < 60} {incr step} {
+        set middle [expr {($low + $high) / 2.0}]
+        if {[total_width $middle] > $core_w} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    set common_density $high
+    set region_width_list {}
+    foreach region $region_order {
+        set density [expr {$region eq "accumulator" ? $accumulator_density : $common_density}]
+        set width [expr {floor([region_width $region $density] / $site_width) * $site_width}]
+        set least [expr {ceil([dict get $region_min_width $region] / $site_width - 1e-9) * $site_width}]
+        lappend region_width_list [expr {max($width, $least)}]
+    }
+    # The east field takes what rounding leaves.
+    lset region_width_list end [expr {$core_w - [tcl::mathop::+ {*}[lrange $region_width_list 0 end-1]]}]
+} else {
+    set region_width_list $region_widths
+}
+lassign $region_width_list west_w residual_w center_w accumulator_w east_w
+
+set region_x0 [dict create]
+set x $core_x0
+foreach region $region_order width $region_width_list {
+    dict set region_x0 $region $x
+    set x [expr {$x + $width}]
+}
+
+# ---------------------------------------------------------------- placement
+proc on_site {x} {
+    global core_x0 site_width
+    return [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+}
+
+# A macro on the north edge steps down onto the M4 track grid, which
+# its pins need, so it may stand up to one track below the core edge.
+proc north_y {height} {
+    global core_y1
+    set pitch 0.048
+    return [expr {floor(($core_y1 - $height) / $pitch + 1e-9) * $pitch}]
+}
+
+proc place_at {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# residual field: bank j north over bank j + 4 south, in two pairs of
+# columns back to back, each bank's pins toward its lane
+set lane_zone [expr {($residual_w - 4 * $bank_width) / 4.0}]
+foreach column {0 1 2 3} orient {R0 MY R0 MY} {
+    if {$column % 2 == 0} {
+        set x [on_site [expr {[dict get $region_x0 residual] + ($column + 1) * $lane_zone
+                              + $column * $bank_width}]]
+    } else {
+        set x [expr {$x + $bank_width}]
+    }
+    place_at [lindex $banks $column 1]   $x [north_y $bank_height] $orient
+    place_at [lindex $banks $column+4 1] $x $core_y0 $orient
+}
+
+# center: cell list on the south edge, east of the south pins, with a
+# tapped row piece on both sides
+set x [expr {[dict get $region_x0 center] + 0.75 * $center_w - $list_width / 2.0}]
+set x [expr {min($x, [dict get $region_x0 accumulator] - $macro_channel - $list_width)}]
+set x [on_site [expr {max($x, [dict get $region_x0 center] + $macro_channel)}]]
+place_at $cell_list $x $core_y0 R0
+
+# accumulator column: SSS over DMRS energy, pins east into the channel
+set x [dict get $region_x0 accumulator]
+place_at $sss_energy  $x [north_y $energy_height] MY
+place_at $dmrs_energy $x $core_y0 MY
+
+# east field: I+N facing the accumulator channel, the filter state back
+# to back with it facing east, the report queue under I+N facing east
+# with a channel to the filter state's corner
+set x [dict get $region_x0 east]
+place_at $inoise       $x [north_y $energy_height] R0
+place_at $report_queue $x $core_y0 MY
+place_at $filter_state [expr {$x + $energy_width}] [north_y $filter_height] MY
+
+# ---------------------------------------------------------------- region boxes
+# Boxes in microns: {x0 y0 x1 y1} for each region.
+set accumulator_x0 [dict get $region_x0 accumulator]
+set region_boxes [dict create \
+    west        [list [list [dict get $region_x0 west] $core_y0 [dict get $region_x0 residual] $core_y1]] \
+    residual    [list [list [dict get $region_x0 residual] $core_y0 [dict get $region_x0 center] $core_y1]] \
+    center      [list [list [dict get $region_x0 center] $core_y0 $accumulator_x0 $core_y1]] \
+    accumulator [list [list $accumulator_x0 [expr {$core_y0 + $energy_height}] \
+                            [expr {$accumulator_x0 + $energy_width}] [expr {$core_y1 - $energy_height}]] \
+                      [list [expr {$accumulator_x0 + $energy_width}] $core_y0 \
+                            [dict get $region_x0 east] $core_y1]] \
+    east        [list [list [dict get $region_x0 east] $core_y0 $core_x1 $core_y1]]]

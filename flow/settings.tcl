@@ -1,0 +1,136 @@
+# ======================================================================
+# settings.tcl  Layout settings of Rochlitz-NCM by flow stage
+# ======================================================================
+
+# ---------------------------------------------------------------- libraries
+set design_name          rochlitz_ncm
+set vt_flavors           {L SL R}
+set macro_masters        {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x128 fakeram_32x46}
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL* *_R}
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+
+# ---------------------------------------------------------------- floorplan
+# Frozen at RTL freeze, from the derivation on the trial netlist before
+# scan: 91,500 cells with 13,057 um2 of cells, 6,061 um2 of macros and
+# 156 um2 of taps, over 0.54. Empty values derive them again.
+set utilization_pct      54.0
+set aspect_ratio         2.0
+set core_margin          2.16
+set core_width           269.460
+set core_height          132.570
+set site_width           0.054
+set row_height           0.27
+
+# ---------------------------------------------------------------- regions
+# Widths in microns, west to east: west band, residual field, center,
+# accumulator column and the rest of the east field.  Empty widths are
+# derived from the unit areas at the densities below.
+set region_density       0.65
+set accumulator_density  0.45
+set region_widths        {16.740 73.548 94.392 34.020 50.760}
+set region_units {
+    west        {capture}
+    residual    {lane res_bank}
+    center      {reduce sched regs seqgen}
+    accumulator {energy}
+    east        {filter report}
+}
+
+# Units held in a fence of their own: the register port under the north
+# pins, the scheduler around the cell list at the east end of the center.
+#  unit   place  density
+set fences {
+    regs   north  0.55
+    sched  south  0.55
+}
+
+# ---------------------------------------------------------------- macros
+# A channel between macros keeps a row piece of 14 um beside the halos,
+# so that it is tapped and can take hold buffers.
+set macro_channel        17.28
+set macro_halo           1.08
+set macro_grid_halo_y    0.54
+set output_strip         17.28
+
+# ---------------------------------------------------------------- taps
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+set row_min_width        14.0
+
+# ---------------------------------------------------------------- pins
+set pin_pitch            0.24
+set pin_layer_h          M4
+set pin_layer_v          M5
+
+# ---------------------------------------------------------------- power grid
+#  layer  width  spacing  pitch  offset
+set grid_straps {
+    M5     0.12   0.072    5.4    0.300
+    M6     0.288  0.096    5.4    0.513
+    M7     0.544  0.128   10.8    1.000
+    M8     1.6    1.0     21.6    2.000
+    M9     1.6    1.0     21.6    2.000
+}
+set macro_strap_pitch    2.16
+set cut_pitch_m6_m7      0.078
+set cut_pitch_m8_m9      0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# ---------------------------------------------------------------- scan
+set scan_chains          9
+set scan_clock_chains    {clk 8 ctrl_clk 1}
+set scan_swap            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage     {*stage1*}
+
+# ---------------------------------------------------------------- placement
+# The thread count is pinned, since placement repeats exactly only at the
+# same count.
+set thread_count         8
+set place_density        0.65
+set place_seed           1
+set tie_separation       0.5
+set port_buffer          BUFx4_ASAP7_75t_L
+set worst_paths          5
+
+# ---------------------------------------------------------------- corners
+# Setup is repaired at SS, hold at SS and FF.
+#  corner  Liberty
+set timing_corners {
+    ss     SS
+    ff     FF
+}
+
+# ---------------------------------------------------------------- clock tree
+# Skew and slew are bounded below the sign-off limits of 30 ps at the port
+# registers and 60 ps at TT, since the slow corner is the one estimated.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_max_skew       20
+set clock_max_sink_slew  60
+set macro_clock_buffer   BUFx16f_ASAP7_75t_L
+set macro_clock_offset   2.0
+set scan_enable_buffer   BUFx4_ASAP7_75t_L
+
+# ---------------------------------------------------------------- timing repair
+set setup_margin         10
+set hold_margin          5
+set hold_buffers         {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set slvt_share_limit     28.0
+
+# ---------------------------------------------------------------- routing
+#  layer  capacity cut
+set route_adjustment {
+    M2     0.25
+    M3     0.25
+    M4     0.25
+    M5     0.25
+    M6     0.25
+    M7     0.25
+}
+set route_end_iteration  64
+
+# ---------------------------------------------------------------- finish
+set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
