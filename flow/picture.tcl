@@ -23,7 +23,11 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 # The area is given, since a session without a window has no view size.
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -width 2400 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+save_image -width $width -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
                                   {expr {$value / double($dbu)}}] $::env(PICTURE_PNG)
