@@ -10,7 +10,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 01     Trial synthesis              (a)       -342      -66,103   --         --        --     13,559      ``01_trial_synthesis.rst``
 02     Global placement             (a)       +17.0     0         --         --        --     --          ``02_trial_placement.rst``
 03     Synthesis at RTL freeze      06ca9df   -290      -39,408   --         --        --     13,057      ``03_freeze_placement.rst``
-04     Global placement             (b)       +24.3     0         --         --        --     14,223      ``03_freeze_placement.rst``
+04     Global placement             (b)       +24.3     0         --         --        --     14,722      ``03_freeze_placement.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
