@@ -232,7 +232,7 @@ module ncm_lane #(
     end
 
     // a line write never meets a write-back
-    assert property (@(posedge clk) disable iff (rst) !(line_we && data_valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(line_we && data_valid));
 
     // ==================================================================
     // Correlate the current cell

@@ -852,9 +852,10 @@ module ncm_sched (
         end
     end
 
-    // a result never meets a full queue, and a half is claimed only while free
-    assert property (@(posedge clk) disable iff (rst) !(push_result && spare_valid && !pop));
-    assert property (@(posedge clk) disable iff (rst) !(cap_start && !half_free[cap_half]));
+    // a result never meets a full queue, and a half is claimed only while free;
+    // off until the reset is known, since the state is unknown before it
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_result && spare_valid && !pop));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cap_start && !half_free[cap_half]));
 
     // ==================================================================
     // Status
