@@ -67,7 +67,8 @@
       "+test=cell_list",
       "+test=period",
       "+test=shift",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_list"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,6 +14,8 @@ Command               Action
 ====================  ==========================================================================
 ``wr A D``            Register write of D to address A, waits for the acknowledge to fall
 ``rd A D M``          Register read of address A, checks that the data ANDed with M equals D
+``rdrange A L H``     Register read of address A, checks that bits 15:0 of the data lie between
+                      L and H
 ``wrbg A D``          Register write started in the background, the commands go on at once
 ``hdr D``             Header beat with ``re_data`` = D
 ``re D``              RE beat with ``re_data`` = D and the tag of the next position in frame
@@ -47,8 +49,10 @@ Run                   Content
                       Prints FIGURE capture_cycles, loop_cycles and rssi_latency, and gives the
                       activity for power
 ``test=cancel``       Two- and three-cell captures, beam order flip, RSRQ with two beams, full
-                      scale with -32768 components
-``test=framing``      Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture
+                      scale with -32768 components, components one bit above -32768 and 0 in
+                      every position
+``test=framing``      Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture, dropped
+                      RE while the cell set is read
 ``test=backpressure`` ``rpt_ready`` low across two periods, then random and 0-1-1 patterns
 ``test=core_reset``   Core reset in mid-capture and during a report, captures before the cell
                       list is written, access in the first cycle after the reset
@@ -56,8 +60,17 @@ Run                   Content
 ``test=cell_list``    Cell-list writes during a capture, a cell replaced between periods
 ``test=period``       Discarded period-ending capture, count normalization
 ``test=shift``        Strong cell of another DMRS shift cancelled from the SSS
-``test=registers``    Register map, reset values, write clears and unmapped addresses
+``test=registers``    Register map, reset values, write clears and unmapped addresses,
+                      MAX_LOOP_CYCLES cleared by a write
+``test=full_list``    All 32 entries in one carrier with tied and filtered keys, periods of two
+                      captures on every beam, back-to-back captures in both halves, a one-cell
+                      capture ahead of a 31-cell set read, headers in mid-capture during the
+                      set read
 ====================  ==============================================================================
+
+In a four-state simulation the clock gates take the behavioural model in ``tb/cells``, which follows the cell's Liberty function.
+
+After a drain, a case reads LAST_CAPTURE_CYCLES against the range of the specification, section 4.6, with n taken from the last capture that had cells. It also reads MAX_LOOP_CYCLES against 34 to 46 cycles, the 34 reads of a pass and the loop interval. Both reads are left out where a capture was handed over while ``rpt_ready`` was not held at 1, because its passes may then stall.
 
 3 Figures
 =========

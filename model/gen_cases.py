@@ -127,6 +127,10 @@ class Case:
         self.beats_seen = 0
         self.words_seen = 0
         self.summary = Summary()
+        self.handed = None
+        self.timed = None
+        self.steady = True
+        self.looped = False
 
     # ------------------------------------------------------------------
     # Commands
@@ -139,6 +143,21 @@ class Case:
             self.lines.append(f"rpt {beat:016x}")
         self.beats_seen = len(self.model.report_beats)
         self.words_seen = len(self.model.rssi_words)
+        self._track()
+
+    # A capture handed over while rpt_ready is not held at 1 may stall, and
+    # then the loop and capture lengths have no bound
+    def _track(self):
+        inflight = self.model.inflight
+        if not inflight or inflight[-1] is self.handed:
+            return
+        self.handed = inflight[-1]
+        if self.model.ready_pattern != "1" or self.handed.stalled:
+            self.steady = False
+            self.timed = None
+        elif self.handed.cells:
+            self.timed = self.handed
+            self.looped = True
 
     def comment(self, text):
         self.lines.append("# " + text)
@@ -147,11 +166,30 @@ class Case:
         self.lines.append(f"wr {address:x} {data:x}")
         self.model.write(address, data)
         self._flush()
+        if address & 0xFFC == model.ADDR_MAX_LOOP:
+            self.steady = True
+            self.looped = False
 
     def wrbg(self, address, data):
         self.lines.append(f"wrbg {address:x} {data:x}")
         self.model.write(address, data, background=True)
         self._flush()
+
+    def rdrange(self, address, low, high):
+        self.model.read(address)
+        if not self.model._quiet():
+            raise model.Ambiguous(f"{self.name}: range read of {address:x} while busy")
+        self.lines.append(f"rdrange {address:x} {low:x} {high:x}")
+
+    def loop_lengths(self):
+        """Range reads of LAST_CAPTURE_CYCLES and MAX_LOOP_CYCLES after a drain."""
+        if self.timed is None:
+            return
+        cells = len(self.timed.cells)
+        self.rdrange(model.ADDR_LAST_CAPTURE, model.PASS_CYCLES * cells + 34,
+                     model.PASS_CYCLES * (cells + 1))
+        if self.steady and self.looped:
+            self.rdrange(model.ADDR_MAX_LOOP, 34, model.PASS_CYCLES)
 
     def rd(self, address, expected=None, mask=None):
         value, known = self.model.read(address)
@@ -198,6 +236,10 @@ class Case:
     def corereset(self, cycles):
         self.lines.append(f"corereset {cycles:x}")
         self.model.core_reset(cycles)
+        self.handed = None
+        self.timed = None
+        self.steady = True
+        self.looped = False
 
     def ctrlreset(self, cycles):
         self.lines.append(f"ctrlreset {cycles:x}")
@@ -218,9 +260,12 @@ class Case:
         for offset, cell in enumerate(cells):
             self.cell(first + offset, model.cell_entry(cell.pci, carrier, cell.rank))
 
-    def capture(self, channel, cells, carrier, beam, shift, eop, actions=None):
-        """A whole capture in frame; actions maps a beat number to a callable."""
+    def capture(self, channel, cells, carrier, beam, shift, eop, actions=None, patch=None):
+        """A whole capture in frame; actions maps a beat number to a callable,
+        patch a beat number to the RE word that replaces the channel's."""
         words, clipped = channel.capture(cells, beam)
+        for number, word in (patch or {}).items():
+            words[number] = word
         self._count(words, clipped)
         self.hdr(carrier, beam, shift, eop)
         for number, word in enumerate(words):
@@ -311,6 +356,7 @@ def case_workload():
     for number in range(8):
         case.capture(channel, cells + others, 0, number % 4, 0, 1)
     case.drain()
+    case.loop_lengths()
     case.rd(model.ADDR_DONE, 8)
     case.rd(model.ADDR_DROPPED, 0)
     case.rd(model.ADDR_FRAMING, 0)
@@ -355,8 +401,18 @@ def case_cancel():
     for _ in range(2):
         case.capture(channel, [weak, strong, other], 3, 6, 3, 1)
         case.idle(ready_idle)
+
+    # Each word sets one bit above -32768, or is 0, in all four components,
+    # so only -32768 itself is clamped
+    case.comment("components next to -32768")
+    patch = {}
+    for bit in range(16):
+        value = 0x8000 | (1 << bit) if bit < 15 else 0
+        patch[3 * bit + 1] = model.re_word(*[model.to_signed(value, 16)] * 4)
+    case.capture(channel, [first, second], 1, 0, 1, 1, patch=patch)
     case.drain()
-    case.rd(model.ADDR_DONE, 11)
+    case.loop_lengths()
+    case.rd(model.ADDR_DONE, 12)
     return case
 
 
@@ -393,9 +449,16 @@ def case_framing():
     case.comment("header in mid-capture, the second capture ends the period")
     case.partial_capture(channel, cells, 2, 0, 0, 0, 300)
     case.capture(channel, cells, 2, 0, 0, 1)
+    case.idle(settle_cycles)
+
+    case.comment("dropped RE while the cell set is read, then a whole capture")
+    case.broken_capture(channel, cells, 2, 1, 0, 1,
+                        lambda number, tag: None if number == 12 else tag)
+    case.capture(channel, cells, 2, 1, 0, 1)
     case.drain()
-    case.rd(model.ADDR_FRAMING, 4)
-    case.rd(model.ADDR_DONE, 2)
+    case.loop_lengths()
+    case.rd(model.ADDR_FRAMING, 5)
+    case.rd(model.ADDR_DONE, 3)
     return case
 
 
@@ -478,6 +541,7 @@ def case_core_reset():
     case.capture(channel, cells, 6, 3, 2, 1)
     case.drain()
     case.rd(model.ADDR_DONE, 1)
+    case.loop_lengths()
     return case
 
 
@@ -507,6 +571,7 @@ def case_ctrl_reset():
     case.drain()
     case.ctrlreset(1)
     case.rd(model.ADDR_DONE, 2)
+    case.loop_lengths()
     return case
 
 
@@ -545,6 +610,7 @@ def case_cell_list():
     case.rd(model.ADDR_CELL_LIST + 24, model.cell_entry(cells[3].pci, 4, cells[3].rank, valid=0))
     case.capture(channel, present, 4, 0, 0, 1)
     case.drain()
+    case.loop_lengths()
     return case
 
 
@@ -595,6 +661,7 @@ def case_period():
     case.idle(settle_cycles)
     case.capture(channel, many, 6, 5, 2, 1)
     case.drain()
+    case.loop_lengths()
     case.rd(model.ADDR_DROPPED, 1)
     case.rd(model.ADDR_FRAMING, 2)
     return case
@@ -614,6 +681,7 @@ def case_shift():
         case.capture(channel, present, 0, 0, shift, 1)
         case.idle(settle_cycles)
     case.drain()
+    case.loop_lengths()
     return case
 
 
@@ -686,6 +754,11 @@ def case_registers():
     case.rd(model.ADDR_DONE, 1)
     case.rd(model.ADDR_FRAMING, 1)
     case.rd(model.ADDR_STATUS, 0, 7)
+    case.loop_lengths()
+    case.wr(model.ADDR_MAX_LOOP, 0x5A5A)
+    case.rd(model.ADDR_MAX_LOOP, 0, 0xFFFF)
+    case.wr(model.ADDR_LAST_CAPTURE, 0)
+    case.loop_lengths()
     case.wr(model.ADDR_DONE, 0x1234)
     case.wr(model.ADDR_FRAMING, 0)
     case.rd(model.ADDR_DONE, 0)
@@ -693,8 +766,63 @@ def case_registers():
     return case
 
 
+def case_full_list():
+    case = Case("full_list", "All 32 entries in one carrier, captures in both halves")
+    rng = random.Random(1111)
+    channel = Channel(11011)
+    cells = spread_cells(rng, 32, 1, 3000, 30, beams=8)
+    rng.shuffle(cells)
+    for cell in cells:
+        cell.rank = rng.randrange(6)
+    case.cell_list(5, cells)
+    settle_cycles = 2 * settle(len(cells))
+
+    # The second capture of a pair claims half B while half A is processed.
+    # Every {entry, beam} gets a period of two captures.
+    case.comment("periods of two captures on every beam, ranks with ties")
+    for first_beam in (0, 2, 4, 6):
+        for eop in (0, 1):
+            for beam in (first_beam, first_beam + 1):
+                case.capture(channel, cells, 5, beam, 1, eop)
+            case.idle(settle_cycles)
+
+    case.comment("order from the filter state")
+    for beam in (0, 1):
+        case.capture(channel, cells, 5, beam, 1, 1)
+    case.drain()
+    case.loop_lengths()
+
+    # The short capture's closing pass comes while the long capture's cell
+    # set is still being read
+    case.comment("one-cell capture ahead of a capture that reads 31 cells")
+    lone = Cell(4 * 250 + 1, [2500], rank=0)
+    case.cell(0, model.cell_entry(lone.pci, 6, lone.rank))
+    rest = cells[1:]
+    for beam in (2, 3):
+        case.capture(channel, [lone], 6, beam, 1, 1)
+        case.capture(channel, rest, 5, beam, 1, 1)
+        case.idle(settle_cycles)
+
+    # The header of the one-cell capture ends the long capture at several
+    # points of its set read, most of them inside an insertion
+    case.comment("headers in mid-capture while the cell set is read")
+    for beats in (100, 130, 160, 190, 220, 260):
+        case.partial_capture(channel, rest, 5, 4, 1, 0, beats)
+        case.capture(channel, [lone], 6, 5, 1, 1)
+        case.idle(settle(2))
+    for beats in (40, 90):
+        case.partial_capture(channel, rest, 5, 4, 1, 1, beats)
+    case.capture(channel, rest, 5, 4, 1, 1)
+    case.drain()
+    case.loop_lengths()
+    case.rd(model.ADDR_FRAMING, 8)
+    case.rd(model.ADDR_DROPPED, 0)
+    return case
+
+
 CASES = [case_workload, case_cancel, case_framing, case_backpressure, case_core_reset,
-         case_ctrl_reset, case_cell_list, case_period, case_shift, case_registers]
+         case_ctrl_reset, case_cell_list, case_period, case_shift, case_registers,
+         case_full_list]
 
 
 def build_cases():

@@ -1108,6 +1108,11 @@ class NcmModel:
                 value, known = self.read(address)
                 if mask & ~known or (value ^ data) & mask:
                     wrong_reads.append(line)
+            elif name == "rdrange":
+                address, low, high = values
+                self.read(address)
+                if low > high:
+                    wrong_reads.append(line)
             elif name == "hdr":
                 self.header(values[0])
             elif name == "re":

@@ -363,13 +363,13 @@ def test_case_files_replay(cases):
 def test_every_run_has_a_case(cases):
     description = gen_cases.CASE_DIR.parent.parent / "design.json"
     plusargs = json.loads(description.read_text())["bench"]["plusargs"]
-    runs = [entry.removeprefix("+test=") for entry in plusargs]
-    assert sorted(runs) == sorted(cases)
+    runs = {entry.split()[0].removeprefix("+test=") for entry in plusargs}
+    assert runs == set(cases)
 
 
 def test_case_lines_parse(cases):
-    commands = {"wr": 2, "rd": 3, "wrbg": 2, "hdr": 1, "re": 1, "beat": 2, "idle": 1,
-                "pace": 1, "rpt": 1, "rssi": 1, "drain": 0, "corereset": 1,
+    commands = {"wr": 2, "rd": 3, "rdrange": 3, "wrbg": 2, "hdr": 1, "re": 1, "beat": 2,
+                "idle": 1, "pace": 1, "rpt": 1, "rssi": 1, "drain": 0, "corereset": 1,
                 "ctrlreset": 1, "ackreset": 1, "ready": 1}
     for case in cases.values():
         lines = case.text().splitlines()
@@ -402,6 +402,32 @@ def test_full_scale_is_exercised(cases):
             assert other.summary.clipped == 0, name
 
 
+def test_loop_lengths_are_checked(cases):
+    for name, case in cases.items():
+        text = case.text()
+        if name != "backpressure":
+            assert f"rdrange {model.ADDR_LAST_CAPTURE:x} " in text, name
+    assert f"wr {model.ADDR_MAX_LOOP:x} " in cases["registers"].text()
+
+
+def test_components_next_to_minimum(cases):
+    words = {int(line.split()[1], 16) for line in cases["cancel"].text().splitlines()
+             if line.startswith("re ")}
+    for value in [0x8000 | 1 << bit for bit in range(15)] + [0]:
+        assert model.re_word(*[model.to_signed(value, 16)] * 4) in words, hex(value)
+
+
+def test_full_list_uses_every_entry(cases):
+    lines = cases["full_list"].text().splitlines()
+    entries = set()
+    for line in lines:
+        name, *fields = line.split()
+        if name == "wr" and int(fields[0], 16) >= model.ADDR_CELL_LIST:
+            entries.add((int(fields[0], 16) - model.ADDR_CELL_LIST) >> 3)
+    assert entries == set(range(model.ENTRIES))
+    assert cases["full_list"].summary.captures >= 16
+
+
 def test_case_budget(cases):
-    assert sum(case.summary.captures for case in cases.values()) <= 70
+    assert sum(case.summary.captures for case in cases.values()) <= 120
     assert sum(len(case.text()) for case in cases.values()) < 5_000_000

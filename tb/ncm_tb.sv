@@ -189,6 +189,7 @@ module ncm_tb;
     localparam int OP_CTRLRESET = 13;
     localparam int OP_READY     = 14;
     localparam int OP_ACKRESET  = 15;
+    localparam int OP_RDRANGE   = 16;
 
     typedef struct packed {
         logic [31:0] op;
@@ -300,6 +301,7 @@ module ncm_tb;
             case (words[0])
                 "wr":        begin command.op = OP_WR;        fields = 2; widths = '{12, 32, 0};  end
                 "rd":        begin command.op = OP_RD;        fields = 3; widths = '{12, 32, 32}; end
+                "rdrange":   begin command.op = OP_RDRANGE;   fields = 3; widths = '{12, 16, 16}; end
                 "wrbg":      begin command.op = OP_WRBG;      fields = 2; widths = '{12, 32, 0};  end
                 "hdr":       begin command.op = OP_HDR;       fields = 1; end
                 "re":        begin command.op = OP_RE;        fields = 1; end
@@ -763,6 +765,14 @@ module ncm_tb;
                 if (acked && (value & command.c[31:0]) !== command.b[31:0])
                     fail($sformatf("register %h reads %h, expected %h under mask %h (case line %0d)",
                                    command.a[11:0], value, command.b[31:0], command.c[31:0], command.line));
+            end
+            OP_RDRANGE: begin
+                stop_stream();
+                read_register(command.a[11:0], value, acked);
+                register_reads = register_reads + 1;
+                if (acked && (value[15:0] < command.b[15:0] || value[15:0] > command.c[15:0]))
+                    fail($sformatf("register %h reads %0d in bits 15:0, expected %0d to %0d (case line %0d)",
+                                   command.a[11:0], value[15:0], command.b[15:0], command.c[15:0], command.line));
             end
             OP_WRBG:
                 reg_background(command.a[11:0], command.b[31:0]);
