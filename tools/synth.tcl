@@ -44,10 +44,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units stay grouped by instance for the cell counts, with logic
-# optimised across their borders.
-set_keep_hierarchy -all -across
-
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count $threads
 
@@ -82,7 +78,7 @@ synthesize -stages $out_dir/stages
 # Results
 # ----------------------------------------------------------------------
 
-write_netlist -flat -paths $out_dir/$top.v
+write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 10 > $out_dir/timing.rpt
@@ -92,36 +88,59 @@ report_estimate -path_count 4 > $out_dir/estimate.rpt
 # Cells and area by top-level instance
 # ----------------------------------------------------------------------
 
-# Cells outside every unit, such as buffers between units, count as "top".
-set units {}
+# The netlist is flat, because a kept hierarchy renames registers past
+# what the equivalence checker can pair. Registers, macros and clock gates
+# carry the path of their instance. Each other cell goes to the first unit
+# whose register and macro inputs it feeds, and the rest, such as port
+# buffers, to "top".
+set owner [dict create]
+set members [dict create]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    set unit [expr {[string first / $name] < 0 ? "top" : [lindex [split $name /] 0]}]
-    if {[lsearch -exact $units $unit] < 0} {
-        lappend units $unit
-        foreach figure {cells flops macros area logic} { set total($unit,$figure) 0 }
+    set dot [string first . $name]
+    if {$dot > 0} {
+        set unit [string range $name 0 [expr {$dot - 1}]]
+        dict set owner $name $unit
+        dict lappend members $unit $cell
     }
+}
+set units [lsort -dictionary [dict keys $members]]
+
+foreach unit $units {
+    set inputs {}
+    foreach pin [get_pins -of_objects [dict get $members $unit] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} { lappend inputs $pin }
+    }
+    if {![llength $inputs]} continue
+    foreach cell [get_fanin -to $inputs -only_cells] {
+        set name [get_full_name $cell]
+        if {![dict exists $owner $name]} { dict set owner $name $unit }
+    }
+}
+
+foreach unit [concat $units top all] {
+    foreach figure {cells flops macros area logic} { set total($unit,$figure) 0 }
+}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [expr {[dict exists $owner $name] ? [dict get $owner $name] : "top"}]
     set cell_area [get_property $cell area]
-    incr total($unit,cells)
-    set total($unit,area) [expr {$total($unit,area) + $cell_area}]
-    if {[get_property $cell is_macro]} {
-        incr total($unit,macros)
-    } else {
-        set total($unit,logic) [expr {$total($unit,logic) + $cell_area}]
-        if {[string match DFF* [get_property $cell ref_name]]} { incr total($unit,flops) }
+    foreach key [list $unit all] {
+        incr total($key,cells)
+        set total($key,area) [expr {$total($key,area) + $cell_area}]
+        if {[get_property $cell is_macro]} {
+            incr total($key,macros)
+        } else {
+            set total($key,logic) [expr {$total($key,logic) + $cell_area}]
+            if {[string match DFF* [get_property $cell ref_name]]} { incr total($key,flops) }
+        }
     }
 }
 
 set row "%-16s %8s %8s %7s %12s %12s"
 set report [open $out_dir/cells_by_instance.rpt w]
 puts $report [format $row instance cells flops macros area_um2 logic_um2]
-foreach figure {cells flops macros area logic} { set total(all,$figure) 0 }
-foreach unit [concat [lsort -dictionary $units] all] {
-    if {$unit ne "all"} {
-        foreach figure {cells flops macros area logic} {
-            set total(all,$figure) [expr {$total(all,$figure) + $total($unit,$figure)}]
-        }
-    }
+foreach unit [concat $units top all] {
     puts $report [format $row $unit $total($unit,cells) $total($unit,flops) $total($unit,macros) \
         [format %.2f $total($unit,area)] [format %.2f $total($unit,logic)]]
 }
