@@ -48,6 +48,17 @@ name  = "fakeram_32x46"
 model = ["macros/fakeram_32x46.v"]
 
 # ---------------------------------------------------------------- scan
+# The stitched chains start and end at the scan ports in func too, where
+# check_setup needs a budget on them; half the period of each chain's
+# clock tightens the limits, whose entry for all ports gives none.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 10
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
