@@ -69,6 +69,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/rochlitz_ncm.v
 include $(BUILD)/make/design.mk
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/check_place.mk
 
 LAYOUT_DIR     ?= $(BUILD)/layout
 PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
