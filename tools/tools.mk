@@ -125,3 +125,59 @@ define lint_rtl
 	    $(foreach file,$(MACRO_MODELS) $(LINT_CELLS),--ours $(file)) \
 	    $(RTL_FILES) > $(1) 2>&1 || { cat $(1); exit 1; }
 endef
+
+# ----------------------------------------------------------------------
+# Simulation checks of the RTL and the layout
+# ----------------------------------------------------------------------
+
+CHECK_DIR     ?= $(BUILD)/owncheck
+CHECK_TIMEOUT ?= 1800
+CLOCK_GATE_MODEL := tb/cells/ICGx2_ASAP7_75t_L.v
+FOUR_STATE_DIR   := $(CHECK_DIR)/rtl
+
+.PHONY: sim-four-state
+
+# Every bench run on the RTL in four states, with the clock gate's
+# behavioural model in place of the kit's cell.
+$(FOUR_STATE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(SIM_DATA),\
+	    $(SIM_VERSION) $(RTL_INC))
+	@printf '%s\n' $(foreach dir,$(RTL_INC),+incdir+$(dir)) $(MACRO_MODELS) "-v $(CLOCK_GATE_MODEL)" \
+	    $(RTL_FILES) $(BENCH_FILES) > $(FOUR_STATE_DIR)/files.f
+
+$(FOUR_STATE_DIR)/%.pass: $(FOUR_STATE_DIR)/inputs.sha256
+	rm -f $@
+	$(call sim_check,$(FOUR_STATE_DIR)/files.f $(SIM_ARGS_$*) +period_ns=$(FIRST_PERIOD_NS),\
+	    $(BENCH_TOP),BENCH PASS,$(FOUR_STATE_DIR)/$*.log)
+	! grep -q 'BENCH FAIL' $(FOUR_STATE_DIR)/$*.log
+	@echo "$*: BENCH PASS in four states"
+	touch $@
+
+sim-four-state: $(foreach run,$(SIM_RUNS),$(FOUR_STATE_DIR)/$(run).pass)
+
+# $(call sim_check,ARGUMENTS,TOP,LAST_LINE,LOG): one run that must exit 0
+# and end on LAST_LINE; a run past CHECK_TIMEOUT seconds fails
+define sim_check
+	status=0; timeout $(CHECK_TIMEOUT) $(SIM) -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps \
+	    --threads $(THREADS) > $(4) 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$(2): no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -20 $(4); echo "$(2): simulator exit $$status"; exit 1; fi; \
+	tail -1 $(4) | grep -qx '$(3)' || { tail -20 $(4); echo "$(2): last line is not $(3)"; exit 1; }
+endef
+
+# $(call sim_check_fails,ARGUMENTS,TOP,FAIL_LINE,LOG): one run on a bad
+# input that must end in an error with FAIL_LINE printed
+define sim_check_fails
+	status=0; timeout $(CHECK_TIMEOUT) $(SIM) -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps \
+	    --threads $(THREADS) > $(4) 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$(2): no end after $(CHECK_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then tail -20 $(4); echo "$(2): passed a bad input"; exit 1; fi; \
+	grep -qx '$(3)' $(4) || { tail -20 $(4); echo "$(2): exit $$status without $(3)"; exit 1; }
+endef
+
+# $(call netlist_file_list,FILE,CELL_MODELS,NETLIST,TESTBENCH): cell
+# and macro models as libraries, then the netlist and its testbench
+define netlist_file_list
+	@printf '%s\n' "-v $(2)" "-v $(CLOCK_GATE_MODEL)" $(foreach model,$(MACRO_MODELS),"-v $(model)") \
+	    $(3) $(4) > $(1)
+endef
