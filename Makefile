@@ -75,6 +75,8 @@ LAYOUT_DIR     ?= $(BUILD)/layout
 PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
 PLACED_DEF     ?= $(LAYOUT_DIR)/placed.def
 
+include flow/checks.mk
+
 all: lint synth equiv sim place equiv-placed
 
 # ----------------------------------------------------------------------
@@ -151,8 +153,15 @@ lint: $(LINT_DIR)/clean
 ci:
 	bash .ci/run
 
-signoff:
-	signoff run $(SIGNOFF)
+# The whole sign-off needs about 40 GB at four cores on this block, so
+# its core count stays at four whatever THREADS is.
+SIGNOFF_CORES ?= 4
+
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR) $(LINT_DIR) $(BUILD)/make
