@@ -5,15 +5,16 @@
 include = "signoff/rochlitz_ncm.limits.toml"
 design = "design.json"
 
-# the database under judgement; -D layout=placed judges the placed design
+# the database under judgement, without its ending; -D layout=PATH
+# judges another, such as build/layout/placed
 [vars]
-layout = "final"
+layout = "build/layout/final"
 
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/synth/rochlitz_ncm.v"
-def   = "build/layout/$layout.def"
-gds   = "build/layout/$layout.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
