@@ -11,9 +11,24 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 02     Global placement             (a)       +17.0     0         --         --        --     --          ``02_trial_placement.rst``
 03     Synthesis at RTL freeze      06ca9df   -290      -39,408   --         --        --     13,057      ``03_freeze_placement.rst``
 04     Global placement             (b)       +24.3     0         --         --        --     14,722      ``03_freeze_placement.rst``
+05     Function checks and CI       35099e9   --        --        --         --        --     --          ``05_function_ci.rst``
+10     Finish (c)                   (d)       -185.9    -6,457    -1.4       820       1,782  16,261      ``10_clock_tree.rst``
+11     Global route, stopped        (d)       +35.2     0         +4.7       840       --     --          ``11_global_route.rst``
+12     Global route, stopped        (d)       --        --        --         19        --     --          ``11_global_route.rst``
+13     Global route, stopped        (d)       --        --        --         8         --     --          ``11_global_route.rst``
+14     Global route, stopped        (d)       --        --        --         187       --     --          ``11_global_route.rst``
+15     Global route, failed (e)     (d)       +11.8     0         -13.3      5,239     --     --          ``11_global_route.rst``
+16     Global route, failed (e)     (d)       +11.1     0         +5.5       727       --     --          ``11_global_route.rst``
+17     Global route, stopped        (d)       +15.3     0         +5.0       18        --     --          ``11_global_route.rst``
+18     Finish                       (d)       -170.9    -2,923    +3.5       18        2,745  16,067      ``11_global_route.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
 (b) RTL of 06ca9df with the flow of dc5cd73 and the outline pinned at freeze.
+(c) In a scratch folder, on the netlist before the RTL freeze.
+(d) Working tree on commit a6e58fb. Runs 11 to 14 and 17 to 18 on the netlist of the committed synthesis script (sha256 51d935e2f19d), 15 and 16 on one without kept hierarchy (e63b099116b6).
+(e) Edges short of real tracks stop the router itself.
+
+From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, so only placement figures judge the design's timing.

@@ -16,18 +16,18 @@ The table gives each target of the specification with the measured figure and th
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +24.3 ps at global placement, ideal clocks | run 04 (06ca9df) |
 | Hold at SS and FF | >= 0 | not yet measured | -- |
-| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | sign-off bench group, 06ca9df |
-| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | sign-off bench group, 06ca9df |
-| RSSI latency | <= 7 cycles | 7 cycles | sign-off bench group, 06ca9df |
+| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 05 (35099e9) |
+| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 05 (35099e9) |
+| RSSI latency | <= 7 cycles | 7 cycles | run 05 (35099e9) |
 | Planned size | 50,000 cells (estimate) | 91,500 cells before scan | run 03 (06ca9df) |
 | Utilization at the floorplan | 54% | 53.95% | run 03 (06ca9df) |
 | Outline | 2:1, long side east-west | die 273.78 x 136.89 um, core 269.46 x 132.57 um | run 03 (06ca9df) |
 | SLVT share | <= 28% of cells | 7.6% at global placement | run 04 (06ca9df) |
 | Signal layers | M1 to M7 | no signal above M7 at placement | run 04 (06ca9df) |
 | Static IR drop | <= 3% per rail | not yet measured | -- |
-| Bench runs on the RTL | all pass | 11 of 11 | sign-off bench group, 06ca9df |
-| Line and branch coverage | >= 90% | passed | sign-off coverage, e4d12da |
-| Mutants caught | >= 85% all, >= 70% control | 80% (24 of 30), 70% (14 of 20) | sign-off mutants, e4d12da |
+| Bench runs on the RTL | all pass | 12 of 12 | run 05 (35099e9) |
+| Line and branch coverage | >= 90% | 99.4% and 97.8% | run 05 (35099e9) |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 05 (35099e9) |
 
 ## Repository
 
