@@ -76,8 +76,9 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
 PLACED_DEF     ?= $(LAYOUT_DIR)/placed.def
 
 include flow/checks.mk
+include flow/views.mk
 
-all: lint synth equiv sim place equiv-placed
+all: lint synth equiv sim place equiv-placed layout views
 
 # ----------------------------------------------------------------------
 # Synthesis

@@ -27,7 +27,11 @@ set_case_analysis $scan_mode [get_ports scan_en]
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing models are written without the drivers, since a
+# driver's delay would be counted into every arc of the model.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,32 @@
+# ======================================================================
+# views.mk  Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pins
+# ======================================================================
+
+VIEWS_DIR    ?= $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := flow/views.tcl flow/settings.tcl flow/pin_order.py $(SDC_FILES)
+
+.PHONY: views
+
+$(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/final.gds FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(VIEW_FILES),$(TOOL_VERSIONS))
+
+# $(call view_session,TASK,NAME,MORE) runs one session of views.tcl
+define view_session
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(LAYOUT_DIR)/final.odb VIEW_TASK=$(1) $(3) \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha256
+	rm -f $@
+	$(call view_session,layout,layout,)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,model,model_$(corner),VIEW_CORNER=$(corner))
+	)
+	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc,sdc_$(mode),VIEW_MODE=$(mode))
+	)
+	python3 flow/pin_order.py $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/rochlitz_ncm.pins
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/rochlitz_ncm.gds
+	touch $@
+
+views: $(VIEWS_DIR)/done
