@@ -3,8 +3,6 @@
 # ======================================================================
 
 VIEWS_DIR    ?= $(BUILD)/views
-VIEW_CORNERS := SS TT FF
-VIEW_MODES   := func shift
 VIEW_FILES   := flow/views.tcl flow/settings.tcl flow/pin_order.py $(SDC_FILES)
 
 .PHONY: views
@@ -21,10 +19,11 @@ endef
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha256
 	rm -f $@
 	$(call view_session,layout,layout,)
-	$(foreach corner,$(VIEW_CORNERS),$(call view_session,model,model_$(corner),VIEW_CORNER=$(corner))
-	)
-	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc,sdc_$(mode),VIEW_MODE=$(mode))
-	)
+	$(call view_session,model,model_SS,VIEW_CORNER=SS)
+	$(call view_session,model,model_TT,VIEW_CORNER=TT)
+	$(call view_session,model,model_FF,VIEW_CORNER=FF)
+	$(call view_session,sdc,sdc_func,VIEW_MODE=func)
+	$(call view_session,sdc,sdc_shift,VIEW_MODE=shift)
 	python3 flow/pin_order.py $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/rochlitz_ncm.pins
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/rochlitz_ncm.gds
 	touch $@
