@@ -1,0 +1,49 @@
+==============================
+Rochlitz-NCM integration notes
+==============================
+
+Rochlitz-NCM is delivered as a hard block for the top level. This document lists what the integrator receives and what the top level must provide. The ports and registers are specified in the interface document, and the behaviour in the specification.
+
+1 Views
+=======
+
+``make views`` builds the hand-off views from the routed database into ``build/views/``. The views are listed below.
+
+==================================  ============================================================
+View                                Content
+==================================  ============================================================
+``rochlitz_ncm.gds``                Layout merged with the ASAP7 standard cells
+``rochlitz_ncm.lef``                Abstract with pins, obstructions and the M9 supply pins
+``rochlitz_ncm_<corner>.lib``       Timing model of the block, one per corner (SS, TT, FF)
+``rochlitz_ncm.v``                  Final netlist with scan
+``rochlitz_ncm_<corner>.spef``      Parasitics of the routed block
+``rochlitz_ncm_func.sdc``           Functional constraints, as signed off
+``rochlitz_ncm_shift.sdc``          Scan shift constraints, as signed off
+``rochlitz_ncm.pins``               Pin order by edge
+==================================  ============================================================
+
+Each timing model is written in a session with only its own corner loaded, from constraints without the driving cells of the ports, so that the model's clock-to-output is not that of another corner.
+
+2 Clocks and resets
+===================
+
+``clk`` (941 ps) and ``ctrl_clk`` (4.0 ns) are independent. The top level must not relate them. Both enter on the south edge. The block's own tree starts at the ``clk`` pin, and the timing model carries its insertion delay.
+
+``rst_n`` and ``ctrl_rst_n`` may be asserted and released asynchronously to the clocks. Each is synchronized inside the block. A reset of one domain alone is allowed at any time (interface, section 7). After a core reset the cell list must be written again, and STATUS.CORE_RESET tells software that it was reset.
+
+3 Interfaces
+============
+
+The west RE stream and the east report and RSSI streams are timed on ``clk``. The budgets of the block are 380 ps for the RE stream, 470 ps for the report stream and 420 ps for the RSSI stream, counted from the mean clock arrival at the block's port registers. The top level keeps the rest of the period for its own wiring. ``rpt_ready`` drives the block's output register directly (interface, section 4.3), so its input budget must hold.
+
+The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 ns budgets. The controller must follow the four-phase handshake of the interface document, section 5.1.
+
+4 Test
+======
+
+``scan_en`` selects shift. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ctrl_clk``. Every scan flop has only an inverted output, so each stage inverts the shifted data, and the expected output of a chain follows from its length. Shift is timed at 100 MHz on both clocks.
+
+5 Power
+=======
+
+The supplies VDD and VSS are pins on M9, which with M8 carries only power. The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
