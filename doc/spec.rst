@@ -167,15 +167,15 @@ For RE i of bin b (section 4.3), antenna a, residual r = rI + j rQ and previous 
 
 A bin is one RB (12 subcarriers) of one signal, per antenna. The SSS has 12 bins, RB 4 to 15, and the DMRS has 20 bins, RB 0 to 19 over all three symbols. A kept RE of subcarrier sc falls in RB sc div 12. Since DMRS REs lie every fourth subcarrier, every DMRS bin holds three REs per symbol for every shift, and the bin of each kept index is the same for every shift. The bins and their reciprocal constants are listed below.
 
-==============  ===============  =====  ===============  ======
-Signal          RB               REs    Divisor N        R_b
-==============  ===============  =====  ===============  ======
-SSS             4                4      4                16384
-SSS             5 to 14          12     12               5461
-SSS             15               3      3                21845
-DMRS            0 to 3, 16 to 19 9      18               3641
-DMRS            4 to 15          6      12               5461
-==============  ===============  =====  ===============  ======
+==============  =================  =====  ===============  ======
+Signal          RB                 REs    Divisor N        R_b
+==============  =================  =====  ===============  ======
+SSS             4                  4      4                16384
+SSS             5 to 14            12     12               5461
+SSS             15                 3      3                21845
+DMRS            0 to 3, 16 to 19   9      18               3641
+DMRS            4 to 15            6      12               5461
+==============  =================  =====  ===============  ======
 
 R_b is round(65536 / N). The DMRS divisor is twice the RE count, because the unscaled DMRS reference has magnitude sqrt(2). For each bin and antenna the products are summed to H(b, a), and the channel estimate is
 

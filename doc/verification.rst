@@ -42,31 +42,31 @@ Command               Action
 
 The bench runs are listed below. Each is one plusargs entry of the design description, and all of them together take under 40 seconds in Verilator.
 
-====================  ==============================================================================
-Run                   Content
-====================  ==============================================================================
-``test=workload``     Sustained 16-cell captures with period ends on every beam, ``rpt_ready`` high.
-                      Prints FIGURE capture_cycles, loop_cycles and rssi_latency, and gives the
-                      activity for power
-``test=cancel``       Two- and three-cell captures, beam order flip, RSRQ with two beams, full
-                      scale with -32768 components, components one bit above -32768 and 0 in
-                      every position
-``test=framing``      Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture, dropped
-                      RE while the cell set is read
-``test=backpressure`` ``rpt_ready`` low across two periods, then random and 0-1-1 patterns
-``test=core_reset``   Core reset in mid-capture and during a report, captures before the cell
-                      list is written, access in the first cycle after the reset
-``test=ctrl_reset``   One-cycle control reset during an acknowledge, read in the first cycle after
-``test=cell_list``    Cell-list writes during a capture, a cell replaced between periods
-``test=period``       Discarded period-ending capture, count normalization
-``test=shift``        Strong cell of another DMRS shift cancelled from the SSS
-``test=registers``    Register map, reset values, write clears and unmapped addresses,
-                      MAX_LOOP_CYCLES cleared by a write
-``test=full_list``    All 32 entries in one carrier with tied and filtered keys, periods of two
-                      captures on every beam, back-to-back captures in both halves, a one-cell
-                      capture ahead of a 31-cell set read, headers in mid-capture during the
-                      set read
-====================  ==============================================================================
+======================  ==============================================================================
+Run                     Content
+======================  ==============================================================================
+``test=workload``       Sustained 16-cell captures with period ends on every beam, ``rpt_ready`` high.
+                        Prints FIGURE capture_cycles, loop_cycles and rssi_latency, and gives the
+                        activity for power
+``test=cancel``         Two- and three-cell captures, beam order flip, RSRQ with two beams, full
+                        scale with -32768 components, components one bit above -32768 and 0 in
+                        every position
+``test=framing``        Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture, dropped
+                        RE while the cell set is read
+``test=backpressure``   ``rpt_ready`` low across two periods, then random and 0-1-1 patterns
+``test=core_reset``     Core reset in mid-capture and during a report, captures before the cell
+                        list is written, access in the first cycle after the reset
+``test=ctrl_reset``     One-cycle control reset during an acknowledge, read in the first cycle after
+``test=cell_list``      Cell-list writes during a capture, a cell replaced between periods
+``test=period``         Discarded period-ending capture, count normalization
+``test=shift``          Strong cell of another DMRS shift cancelled from the SSS
+``test=registers``      Register map, reset values, write clears and unmapped addresses,
+                        MAX_LOOP_CYCLES cleared by a write
+``test=full_list``      All 32 entries in one carrier with tied and filtered keys, periods of two
+                        captures on every beam, back-to-back captures in both halves, a one-cell
+                        capture ahead of a 31-cell set read, headers in mid-capture during the
+                        set read
+======================  ==============================================================================
 
 In a four-state simulation the clock gates take the behavioural model in ``tb/cells``, which follows the cell's Liberty function.
 

@@ -6,13 +6,13 @@ The trial netlist of run 01 was placed on an outline derived at 54% (core 272.70
 
 The worst paths are listed below.
 
-========================================================  ========
-Path                                                      Slack ps
-========================================================  ========
-``u_sched.gen_pci[1]`` to ``u_seqgen.n1[7]``              17.0
-``u_sched.gen_pci[1]`` to ``u_seqgen.n1[4]``              26.0
-``u_lane[6].lane_energy[10]`` to ``u_reduce.lanes_energy`` 34.2
-========================================================  ========
+===========================================================  ========
+Path                                                         Slack ps
+===========================================================  ========
+``u_sched.gen_pci[1]`` to ``u_seqgen.n1[7]``                 17.0
+``u_sched.gen_pci[1]`` to ``u_seqgen.n1[4]``                 26.0
+``u_lane[6].lane_energy[10]`` to ``u_reduce.lanes_energy``   34.2
+===========================================================  ========
 
 Three changes came from reading the paths and the picture. Port buffers and electrical repair after placement removed 35 slew violations on long unit-to-unit wires, which had cost -24 ps. Repair may now resize scan flops, since weak SDFH flops driving long wires had left only +0.9 ps. A second placement after stitching pulled flops off their logic and cost -28 ps, so the chains are stitched without one. Fencing the accumulator into its column cost -273 ps, so it is held to 45% by a partial blockage instead.
 
