@@ -5,14 +5,15 @@
 include = "signoff/rochlitz_ncm.limits.toml"
 design = "design.json"
 
-# the database under judgement, without its ending; -D layout=PATH
-# judges another, such as build/layout/placed
+# the database under judgement, without its ending, and the synthesized
+# netlist it was made from; -D layout=PATH judges another
 [vars]
 layout = "build/layout/final"
+synth  = "build/synth/rochlitz_ncm.v"
 
 # ---------------------------------------------------------------- files
 [files]
-synth = "build/synth/rochlitz_ncm.v"
+synth = "$synth"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
