@@ -14,17 +14,22 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- netlist area
 # A cell belongs to the unit named first in its path (u_capture,
-# u_lane[3], ...).  Gates between units carry no such name, so each is
-# charged to the unit of the nearest named cell, found by a breadth-first
-# search over nets of up to 50 pins.  Cells that no search reaches count
-# toward the center.
-proc unit_region {name} {
-    global region_units
+# u_lane[3], ...).  Gates between units, and every gate of a netlist
+# whose paths name only registers, macros and clock gates, carry no such
+# name, so each is charged to the unit of the nearest named cell, found
+# by a breadth-first search over nets of up to 50 pins.  Cells that no
+# search reaches count toward the center.  Regions and fences both go by
+# this charge.
+proc unit_of {name} {
     set name [string map {\\ {}} $name]
     if {[string first . $name] < 0} {
         return {}
     }
-    set unit [lindex [split $name .] 0]
+    return [lindex [split $name .] 0]
+}
+
+proc unit_region {unit} {
+    global region_units
     foreach {region keywords} $region_units {
         foreach keyword $keywords {
             if {[string match *$keyword* $unit]} {
@@ -38,16 +43,16 @@ proc unit_region {name} {
 set cell_unit [dict create]
 set queue {}
 foreach inst [$block getInsts] {
-    set region [unit_region [$inst getName]]
-    if {$region ne {}} {
-        dict set cell_unit $inst $region
+    set unit [unit_of [$inst getName]]
+    if {$unit ne {} && [unit_region $unit] ne {}} {
+        dict set cell_unit $inst $unit
         lappend queue $inst
     }
 }
 while {$queue ne {}} {
     set next {}
     foreach inst $queue {
-        set region [dict get $cell_unit $inst]
+        set unit [dict get $cell_unit $inst]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
@@ -57,7 +62,7 @@ while {$queue ne {}} {
             foreach other [$net getITerms] {
                 set neighbor [$other getInst]
                 if {![dict exists $cell_unit $neighbor]} {
-                    dict set cell_unit $neighbor $region
+                    dict set cell_unit $neighbor $unit
                     lappend next $neighbor
                 }
             }
@@ -101,7 +106,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     set region center
     if {[dict exists $cell_unit $inst]} {
-        set region [dict get $cell_unit $inst]
+        set region [unit_region [dict get $cell_unit $inst]]
     }
     dict set region_cell_area $region [expr {[dict get $region_cell_area $region] + $area}]
     if {[dict exists $swap_growth [$master getName]]} {
@@ -218,9 +223,8 @@ foreach {keyword place density} $fences {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set name [string map {\\ {}} [$inst getName]]
-        if {[$master isBlock] || [string first . $name] < 0
-            || ![string match *$keyword* [lindex [split $name .] 0]]} {
+        if {[$master isBlock] || ![dict exists $cell_unit $inst]
+            || ![string match *$keyword* [dict get $cell_unit $inst]]} {
             continue
         }
         lappend members $inst

@@ -90,6 +90,8 @@ cts: $(LAYOUT_DIR)/cts.odb
 # Global route, repair and detailed route
 # ----------------------------------------------------------------------
 
+# The stage stops at any global route overflow; make ROUTE_OVERFLOW_ALLOWED=N
+# route lets N congested gcell edges pass, for a route needed however dirty.
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
 	$(call stamp,$@,$(LAYOUT_DIR)/cts.odb $(SDC_FILES) $(ROUTE_FILES),$(TOOL_VERSIONS) $(LAYOUT_SDC))
 

@@ -162,6 +162,27 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# An M5 track just inside a bank's pin edge draws the router into a via
+# whose M4 enclosure meets the bank's supply stripes, so a pair of columns
+# moves east by whole sites until the nearest track inside each of its
+# two pin edges lies at least pin_track_clearance in.
+proc clear_of_tracks {x width} {
+    global site_width pin_track_clearance
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set tracks [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set origin [expr {[lindex $tracks 0] / double($dbu)}]
+    set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+    for {set step 0} {$step < 8} {incr step} {
+        set west [expr {$x + $step * $site_width}]
+        set west_gap [expr {fmod(fmod($origin - $west, $pitch) + $pitch, $pitch)}]
+        set east_gap [expr {fmod(fmod($west + $width - $origin, $pitch) + $pitch, $pitch)}]
+        if {$west_gap >= $pin_track_clearance - 1e-6 && $east_gap >= $pin_track_clearance - 1e-6} {
+            return $west
+        }
+    }
+    error "no place near $x keeps the M5 tracks off the bank pins"
+}
+
 # residual field: bank j north over bank j + 4 south, in two pairs of
 # columns back to back, each bank's pins toward its lane
 set lane_zone [expr {($residual_w - 4 * $bank_width) / 4.0}]
@@ -169,6 +190,7 @@ foreach column {0 1 2 3} orient {R0 MY R0 MY} {
     if {$column % 2 == 0} {
         set x [on_site [expr {[dict get $region_x0 residual] + ($column + 1) * $lane_zone
                               + $column * $bank_width}]]
+        set x [clear_of_tracks $x [expr {2 * $bank_width}]]
     } else {
         set x [expr {$x + $bank_width}]
     }

@@ -20,7 +20,10 @@ set_dont_use $dont_use_cells
 source $flow_dir/scan_swap.tcl
 
 # ---------------------------------------------------------------- first placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability swells cells where routes crowd: without it the corners of
+# the filter state and I+N SRAMs overflowed at global route, and the
+# detours cost the filter's multiplier 220 ps.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # ---------------------------------------------------------------- scan chains
 # Stitching adds only wires, and the cells stay where timing placed them:

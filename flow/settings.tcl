@@ -52,6 +52,7 @@ set macro_channel        17.28
 set macro_halo           1.08
 set macro_grid_halo_y    0.54
 set output_strip         17.28
+set pin_track_clearance  0.015
 
 # ---------------------------------------------------------------- taps
 set tap_master           TAPCELL_ASAP7_75t_L
@@ -117,20 +118,30 @@ set scan_enable_buffer   BUFx4_ASAP7_75t_L
 # ---------------------------------------------------------------- timing repair
 set setup_margin         10
 set hold_margin          5
+set setup_hold_margin    -10
+# On global routes slew limits keep a fifth in hand for the wires that
+# detailed routing adds: run 18 broke the limit of 320 ps at SS on 77 pins.
+set slew_margin          20
 set hold_buffers         {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set slvt_share_limit     28.0
 
 # ---------------------------------------------------------------- routing
+# Every eastbound signal crosses the band between the energy, I+N and
+# report SRAMs and passes under the filter state SRAM, which overflowed
+# at a cut of 0.25 on every layer.  The cut falls with the layers' share
+# of pin access, and M6 keeps all its tracks: over the I+N and filter
+# SRAMs it is the only horizontal layer.
 #  layer  capacity cut
 set route_adjustment {
-    M2     0.25
-    M3     0.25
-    M4     0.25
-    M5     0.25
-    M6     0.25
-    M7     0.25
+    M2     0.20
+    M3     0.20
+    M4     0.15
+    M5     0.15
+    M6     0.00
+    M7     0.10
 }
+set congestion_rounds    100
 set route_end_iteration  64
 
 # ---------------------------------------------------------------- finish
-set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,74 @@
+# ======================================================================
+# route.tcl  Global route, repair and detailed route
+# ======================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/corners.tcl
+source $flow_dir/repair.tcl
+set layout_dir $::env(LAYOUT_DIR)
+source $flow_dir/report.tcl
+set_thread_count $thread_count
+
+read_db $layout_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ---------------------------------------------------------------- global route
+# Each gcell edge over its adjusted capacity is an item of the congestion
+# report.  Any such edge stops the stage before detailed routing, unless
+# ROUTE_OVERFLOW_ALLOWED names a count of edges to let pass, for a route
+# that is needed however dirty.  The stage report gives the count.
+proc congested_edges {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    return [regexp -all -line {^violation type} [exec cat $report]]
+}
+
+set overflow_allowed 0
+if {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)]} {
+    set overflow_allowed $::env(ROUTE_OVERFLOW_ALLOWED)
+}
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion $layout_dir/route_congestion.rpt
+file delete -force $congestion
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose
+set overflow [congested_edges $congestion]
+if {$overflow > $overflow_allowed} {
+    error "global route overflow at $overflow gcell edges, see $congestion"
+}
+
+# ---------------------------------------------------------------- repair on global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -case_ports -slew_margin $slew_margin
+repair_setup_and_hold -global_routing 1 [list -hold_margin $setup_hold_margin]
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [congested_edges $congestion]
+if {$overflow > $overflow_allowed} {
+    error "global route overflow after repair at $overflow gcell edges, see $congestion"
+}
+estimate_parasitics -global_routing
+stage_report route_global [list "overflow edges" $overflow "SLVT share" [format "%.1f %%" [slvt_share]]]
+
+# ---------------------------------------------------------------- detailed route
+detailed_route -output_drc $layout_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set violations 0
+if {[file exists $layout_dir/route_drc.rpt]} {
+    set violations [regexp -all -line {^violation type} [exec cat $layout_dir/route_drc.rpt]]
+}
+
+# ---------------------------------------------------------------- results
+write_db $layout_dir/route.odb
+write_def $layout_dir/routed.def
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+stage_report route [list "overflow edges" $overflow "DRC violations" $violations "SLVT share" [format "%.1f %%" [slvt_share]]]
