@@ -1,10 +1,10 @@
-=============================================
+=================================================
 Run 10: clock tree, hold repair and a first route
-=============================================
+=================================================
 
 Run 10 took the placed design of run 04's flow, on the netlist before the RTL freeze (97,810 cells before scan), through the new clock tree, routing and finish stages in a scratch folder, from the working tree. It fixed how the SRAM clock pins join the tree and how hold is repaired, and it showed the global route overflow and the router violations that runs 11 to 14 deal with.
 
-The clock tree is built with the SRAM clock pins disconnected, and the pins are then joined to the register tree. Joined straight to the nearest leaf net, the I+N, SSS and filter state SRAMs shared one leaf whose nearest register clock pin lay 36 to 66 um away, and their clocks came 100 to 160 ps after the registers (latency up to 452 ps at SS against 247 to 290). Hold at FF then missed by 163 ps, and hold repair at a margin of 15 ps inserted 14,387 buffers. Each SRAM clock pin now takes a leaf buffer of its own (BUFx16f, since each SRAM clock pin loads 25 fF), placed beside the pins and fed by the net that feeds the nearest leaf buffer.
+The clock tree is built with the SRAM clock pins disconnected, and the pins are then joined to the register tree. Joined straight to the nearest leaf net, the I+N, SSS and filter state SRAMs all went to one leaf whose nearest register clock pin lay 36 to 66 um away, and their clocks came 100 to 160 ps after the registers (latency up to 452 ps at SS against 247 to 290). Hold at FF then missed by 163 ps, and hold repair at a margin of 15 ps inserted 14,387 buffers. Each SRAM now takes a leaf buffer of its own for its clock pins (BUFx16f, since each SRAM clock pin loads 25 fF), placed beside the pins and fed by the net that feeds the nearest leaf buffer.
 
 Of the 9,300 ends under 15 ps of hold slack at FF, 8,000 were scan inputs (SI), which take the previous flop's QN with no logic between. The hold margin is 5 ps, which leaves 3,500 ends to pad. Hold buffers stand beside the SRAM pins, and their legalization moved cells by up to 72 um and cost 700 ps of setup, so setup and hold are repaired a second time after the first detailed placement. The second legalization moved nothing.
 

@@ -1,6 +1,6 @@
-========================================
+====================================
 Runs 11 to 18: global route overflow
-========================================
+====================================
 
 From run 11 on, the route stage stops before detailed routing at any gcell edge over its adjusted capacity, as counted in the congestion report. Runs 11 to 14 and 17 to 18 used the netlist of the committed synthesis script (sha256 51d935e2f19d, 91,500 cells before scan), runs 15 and 16 a netlist from a changed synthesis script that kept no hierarchy (sha256 e63b099116b6). All ran from the working tree on commit a6e58fb.
 

@@ -21,13 +21,19 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 16     Global route, failed (e)     (d)       +11.1     0         +5.5       727       --     --          ``11_global_route.rst``
 17     Global route, stopped        (d)       +15.3     0         +5.0       18        --     --          ``11_global_route.rst``
 18     Finish                       (d)       -170.9    -2,923    +3.5       18        2,745  16,067      ``11_global_route.rst``
+19     Global route, stopped        (d)       +17.8     0         +4.5       277       --     15,974      ``12_signoff.rst``
+20     Global route, stopped        (d)       -159.4    -5,959    +4.8       33        --     16,202      ``12_signoff.rst``
+21     Global route, stopped (f)    (d)       -482.4    -10,149   +0.8       60        --     16,009      ``12_signoff.rst``
+22     Finish                       (d)       -134.8    -2,389    +2.6       18        2,682  15,951      ``12_signoff.rst``
+23     Finish, as run 22 (c)        (d)       -134.8    -2,389    +2.6       18        2,682  15,951      ``12_signoff.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
 (b) RTL of 06ca9df with the flow of dc5cd73 and the outline pinned at freeze.
-(c) In a scratch folder, on the netlist before the RTL freeze.
-(d) Working tree on commit a6e58fb. Runs 11 to 14 and 17 to 18 on the netlist of the committed synthesis script (sha256 51d935e2f19d), 15 and 16 on one without kept hierarchy (e63b099116b6).
+(c) In a scratch folder. Run 10 took the netlist before the RTL freeze.
+(d) Working tree on commit a6e58fb. Runs 11 to 14 and 17 to 23 on the netlist of the committed synthesis script (sha256 51d935e2f19d), 15 and 16 on one without kept hierarchy (e63b099116b6).
 (e) Edges short of real tracks stop the router itself.
+(f) Stopped by hand after the repair on global routes, which did not converge. Its figures are those on global routes.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
