@@ -16,7 +16,7 @@ STAGE_COMMON     := flow/settings.tcl flow/corners.tcl flow/repair.tcl flow/repo
 CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl
 ROUTE_FILES      := $(STAGE_COMMON) flow/route.tcl
 FINISH_FILES     := $(STAGE_COMMON) flow/finish.tcl
-FLOORPLAN_BAD    := tests/cases/floorplan_bad.def
+FLOORPLAN_BAD    := $(BUILD)/check_floorplan/floorplan_bad.def
 
 .PHONY: floorplan place picture cts route finish layout check-floorplan check-floorplan-bad
 
@@ -163,9 +163,12 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def
 
-# The bad layout (tests/cases/make_floorplan_bad.py writes it) breaks
+# The bad layout, written into the build folder by
+# tests/cases/make_floorplan_bad.py, breaks
 # every rule, and each rule must report it.
 check-floorplan-bad:
+	@mkdir -p $(dir $(FLOORPLAN_BAD))
+	$(LAYOUT_PYTHON) tests/cases/make_floorplan_bad.py $(FLOORPLAN_BAD)
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(FLOORPLAN_BAD) --placed $(FLOORPLAN_BAD) --expect-fail \
 	    utilization outline orientation flush channel row-gap pin-side pin-band layer \
