@@ -31,9 +31,10 @@ exceptions     pass    3 of 3
 constrained    pass    19 of 19
 clocks         FAIL    clock slew at TT 64.2 ps on 42 of 17,894 pins (limit 60)
 sdc            pass    23 of 23
+drc            FAIL    9 spacing rules on M2 to M7 and V4 to V6, 181 markers on 79 of 392 windows
 =============  ======  =========================================================================
 
-Every failure but the clock slew and the IR drop lies in one place: the channel between the I+N and report-queue SRAMs and under the filter-state SRAM, through which every route to the east strip passes (runs 11 to 23). The worst setup path, ``u_energy.result_restart`` to ``u_energy.fin_n[17]``, runs through a net there whose slew reaches 538 ps. The router's markers, the shorts and opens that LVS and the parasitics check find, and most slew misses sit in the same channel. The fix lies in the floorplan: widen the channel or move the filter-state SRAM so that the east strip can be reached on more than one layer. It was not made in this session, because the outline and macro placement at RTL freeze should change only with a reviewed reason, and that review is the next step.
+Every failure but the clock slew and the IR drop lies in one place: the channel between the I+N and report-queue SRAMs and under the filter-state SRAM, through which every route to the east strip passes (runs 11 to 23). The worst setup path, ``u_energy.result_restart`` to ``u_energy.fin_n[17]``, runs through a net there whose slew reaches 538 ps. The router's markers, the DRC deck's spacing markers (x 223 to 255 um, y 40 to 100 um), the shorts and opens that LVS and the parasitics check find, and most slew misses sit in the same channel. The fix lies in the floorplan: widen the channel or move the filter-state SRAM so that the east strip can be reached on more than one layer. It was not made in this session, because the outline and macro placement at RTL freeze should change only with a reviewed reason, and that review is the next step.
 
 The IR drop is taken with the block fed over its own 13 M9 pin shapes. The drop on VDD peaks at bank 1, in the north-west, farthest from a strap that the pins feed. Bump positions from the top level, or straps of M9 closer together in the residual field, are the two ways to take it under 3%.
 

@@ -26,6 +26,7 @@ The table gives each target of the specification with the measured figure and th
 | Port registers from the mean clock arrival | <= 30 ps | 10.1 ps at SS, 4.3 ps at FF | own checks on run 22 |
 | Clock slew at TT | <= 60 ps | 64.2 ps on 42 of 17,894 pins | run 24 on run 22 |
 | Signal layers | M1 to M7 | routing check: no signal above M7; 10 open nets and router markers in the east channel | run 24 on run 22 |
+| DRC (flow deck) and LVS | no rule beyond a stock block's; no short or open | 9 spacing rules, 181 markers; 198 shorts, 10 opens | run 24 on run 22 |
 | Static IR drop | <= 3% per rail | VDD 3.36%, VSS 2.13%, SRAM power estimated | run 24 on run 22 |
 | Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; gate-level 24 of 24 | run 05, run 24 |
 | Line and branch coverage | >= 90% | 99.4% and 97.8% | run 05 (35099e9) |
