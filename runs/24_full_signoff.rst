@@ -2,7 +2,7 @@
 Run 24: first whole sign-off, on run 22
 ==========================================
 
-The whole sign-off command ran once on the routed database of run 22 (final DEF and GDS of the flow's working tree on commit a6e58fb, layout from the netlist of the synthesis script of commit ad69f9c, sha256 51d935e2f19d), with that netlist as ``files.synth``, at three cores. The command was started from commit e631a26. Its groups are listed below, in the order in which they ended.
+The whole sign-off command ran once, in 1 hour 52 minutes and 15 GB at three cores, on the routed database of run 22 (final DEF and GDS of the flow's working tree on commit a6e58fb, layout from the netlist of the synthesis script of commit ad69f9c, sha256 51d935e2f19d), with that netlist as ``files.synth``, at three cores. The command was started from commit e631a26. Its groups are listed below, in the order in which they ended.
 
 =============  ======  =========================================================================
 Check          Result  Figure or failing items
@@ -32,9 +32,17 @@ constrained    pass    19 of 19
 clocks         FAIL    clock slew at TT 64.2 ps on 42 of 17,894 pins (limit 60)
 sdc            pass    23 of 23
 drc            FAIL    9 spacing rules on M2 to M7 and V4 to V6, 181 markers on 79 of 392 windows
+mutants        pass    2 of 2
+rtl            FAIL    3,849 of 16,884 registers differ in the random runs; 1,062 without a partner
+goals          pass    3 of 3: capture 778, loop 46, RSSI latency 7
+record         error   runs/signoff.csv has no row yet
 =============  ======  =========================================================================
 
 Every failure but the clock slew and the IR drop lies in one place: the channel between the I+N and report-queue SRAMs and under the filter-state SRAM, through which every route to the east strip passes (runs 11 to 23). The worst setup path, ``u_energy.result_restart`` to ``u_energy.fin_n[17]``, runs through a net there whose slew reaches 538 ps. The router's markers, the DRC deck's spacing markers (x 223 to 255 um, y 40 to 100 um), the shorts and opens that LVS and the parasitics check find, and most slew misses sit in the same channel. The fix lies in the floorplan: widen the channel or move the filter-state SRAM so that the east strip can be reached on more than one layer. It was not made in this session, because the outline and macro placement at RTL freeze should change only with a reviewed reason, and that review is the next step.
+
+The rtl check compares the final netlist with the RTL register by register. It failed on the reduction's registers, which the synthesis script of commit ad69f9c renamed when it optimized across the kept units (``u_reduce.carry`` and ``u_reduce.h`` of the RTL against ``u_reduce.bin_total`` of the netlist). The equiv check of the same run, final netlist against that synthesized netlist, passed. The committed flat script keeps the RTL's register names, and its netlist is proved equal to the RTL by the equivalence checker in CI (run 05), so the rtl check is expected to pass once a flat netlist is routed.
+
+Total power on the workload was 137.4 mW at TT, 105.1 mW of it the SRAM estimates of the specification, 7.2 mW the clock and 2.0 mW leakage.
 
 The IR drop is taken with the block fed over its own 13 M9 pin shapes. The drop on VDD peaks at bank 1, in the north-west, farthest from a strap that the pins feed. Bump positions from the top level, or straps of M9 closer together in the residual field, are the two ways to take it under 3%.
 

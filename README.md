@@ -29,6 +29,7 @@ The table gives each target of the specification with the measured figure and th
 | DRC (flow deck) and LVS | no rule beyond a stock block's; no short or open | 9 spacing rules, 181 markers; 198 shorts, 10 opens | run 24 on run 22 |
 | Static IR drop | <= 3% per rail | VDD 3.36%, VSS 2.13%, SRAM power estimated | run 24 on run 22 |
 | Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; gate-level 24 of 24 | run 05, run 24 |
+| Final netlist against the RTL | equal | equivalence checker: placed flat netlist proved (run 05); sign-off rtl check on run 22's netlist: 3,849 registers differ (renamed by the older synthesis script) | run 05, run 24 |
 | Line and branch coverage | >= 90% | 99.4% and 97.8% | run 05 (35099e9) |
 | Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 05 (35099e9) |
 | Scan shift through all nine chains | every bit | 0 wrong bits | own checks on run 22 |
