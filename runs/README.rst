@@ -36,8 +36,8 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (d) Working tree on commit a6e58fb. Runs 11 to 14 and 17 to 23 on the netlist of the synthesis script of commit ad69f9c (sha256 51d935e2f19d), 15 and 16 on one without kept hierarchy (e63b099116b6).
 (e) Edges short of real tracks stop the router itself.
 (f) Stopped by hand after the repair on global routes, which did not converge. Its figures are those on global routes.
-(h) 9 of 9 steps passed, with the same function figures as run 05.
 (g) The routing check's markers on 43 rules and 10 open nets; the DRC deck's result is in the run's record.
+(h) 9 of 9 steps passed, with the same function figures as run 05.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
