@@ -3,26 +3,11 @@
 # ======================================================================
 
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
 
 # ---------------------------------------------------------------- corners
 # The typical corner is read for the clock slew alone.
-set report_corners {ss SS tt TT ff FF}
-define_corners {*}[dict keys $report_corners]
-dict for {corner tag} $report_corners {
-    foreach flavor $vt_flavors {
-        set vt [dict get {L LVT SL SLVT R RVT} $flavor]
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
-    foreach master $macro_masters {
-        read_liberty -corner $corner $lib_dir/$master.lib
-    }
-}
+set library_corners {ss SS tt TT ff FF}
+source $flow_dir/corners.tcl
 
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
@@ -89,7 +74,7 @@ foreach clock {clk ctrl_clk} {
             lappend at_ports $pin
         }
     }
-    foreach corner [dict keys $report_corners] {
+    foreach corner [dict keys $library_corners] {
         set arrivals [lmap pin $sinks {arrival_ps $pin $corner}]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set sorted [lsort -real $arrivals]

@@ -6,9 +6,13 @@ source [file join [file dirname [info script]] settings.tcl]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
-# The macros have a single typical view, which serves both corners.
-define_corners {*}[dict keys $timing_corners]
-dict for {corner tag} $timing_corners {
+# The macros have a single typical view, which serves both corners. A
+# script that needs other corners sets library_corners before sourcing.
+if {![info exists library_corners]} {
+    set library_corners $timing_corners
+}
+define_corners {*}[dict keys $library_corners]
+dict for {corner tag} $library_corners {
     foreach flavor $vt_flavors {
         set vt [dict get {L LVT SL SLVT R RVT} $flavor]
         foreach group {AO INVBUF OA SIMPLE} {
