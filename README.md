@@ -14,25 +14,25 @@ The table gives each target of the specification with the measured figure and th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | -112 ps after routing, 38 of 36,908 endpoints (+24.3 ps at global placement) | run 24 on run 22 (run 04 at 06ca9df) |
-| Hold at SS and FF | >= 0 | met at every corner (+2.6 ps at FF by the flow) | run 24 on run 22 |
-| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 05 (35099e9), run 24 |
-| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 05 (35099e9), run 24 |
-| RSSI latency | <= 7 cycles | 7 cycles | run 05 (35099e9), run 24 |
-| Planned size | 50,000 cells (estimate) | 91,500 cells before scan, 108,404 routed | run 03 (06ca9df), run 22 |
-| Utilization at the floorplan | 54% | 53.95% (62.05% routed) | run 03 (06ca9df), run 22 |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | -112 ps after routing, 38 of 36,908 endpoints (+24.3 ps at global placement) | run 24 (e631a26) on run 22; run 04 at 06ca9df |
+| Hold at SS and FF | >= 0 | met at every corner (+2.6 ps at FF by the flow) | run 24 (e631a26) on run 22 |
+| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 05 (35099e9), run 24 (e631a26) |
+| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 05 (35099e9), run 24 (e631a26) |
+| RSSI latency | <= 7 cycles | 7 cycles | run 05 (35099e9), run 24 (e631a26) |
+| Planned size | 50,000 cells (estimate) | 91,500 cells before scan, 108,404 routed | run 03 (06ca9df), run 22 (flow on a6e58fb) |
+| Utilization at the floorplan | 54% | 53.95% (62.05% routed) | run 03 (06ca9df), run 22 (flow on a6e58fb) |
 | Outline | 2:1, long side east-west | die 273.78 x 136.89 um, core 269.46 x 132.57 um | run 03 (06ca9df) |
-| SLVT share | <= 28% of cells | 8.1% | own checks on run 22 |
-| Port registers from the mean clock arrival | <= 30 ps | 10.1 ps at SS, 4.3 ps at FF | own checks on run 22 |
-| Clock slew at TT | <= 60 ps | 64.2 ps on 42 of 17,894 pins | run 24 on run 22 |
-| Signal layers | M1 to M7 | routing check: no signal above M7; 10 open nets and router markers in the east channel | run 24 on run 22 |
-| DRC (flow deck) and LVS | no rule beyond a stock block's; no short or open | 9 spacing rules, 181 markers; 198 shorts, 10 opens | run 24 on run 22 |
-| Static IR drop | <= 3% per rail | VDD 3.36%, VSS 2.13%, SRAM power estimated | run 24 on run 22 |
-| Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; gate-level 24 of 24 | run 05, run 24 |
-| Final netlist against the RTL | equal | equivalence checker: placed flat netlist proved (run 05); sign-off rtl check on run 22's netlist: 3,849 registers differ (renamed by the older synthesis script) | run 05, run 24 |
+| SLVT share | <= 28% of cells | 8.1% | own checks (b60985d) on run 22 |
+| Port registers from the mean clock arrival | <= 30 ps | 10.1 ps at SS, 4.3 ps at FF | own checks (b60985d) on run 22 |
+| Clock slew at TT | <= 60 ps | 64.2 ps on 42 of 17,894 pins | run 24 (e631a26) on run 22 |
+| Signal layers | M1 to M7 | routing check: no signal above M7; 10 open nets and router markers in the east channel | run 24 (e631a26) on run 22 |
+| DRC (flow deck) and LVS | no rule beyond a stock block's; no short or open | 9 spacing rules, 181 markers; 198 shorts, 10 opens | run 24 (e631a26) on run 22 |
+| Static IR drop | <= 3% per rail | VDD 3.36%, VSS 2.13%, SRAM power estimated | run 24 (e631a26) on run 22 |
+| Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL; gate-level 24 of 24 | run 05 (35099e9), run 24 (e631a26) |
+| Final netlist against the RTL | equal | equivalence checker: placed flat netlist proved (run 05); sign-off rtl check on run 22's netlist: 3,849 registers differ (renamed by the older synthesis script) | run 05 (35099e9), run 24 (e631a26) |
 | Line and branch coverage | >= 90% | 99.4% and 97.8% | run 05 (35099e9) |
 | Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 05 (35099e9) |
-| Scan shift through all nine chains | every bit | 0 wrong bits | own checks on run 22 |
+| Scan shift through all nine chains | every bit | 0 wrong bits | own checks (b60985d) on run 22 |
 
 ## Repository
 
