@@ -112,3 +112,19 @@ max = 46
 [[goal]]
 figure = "bench_max_rssi_latency"
 max = 7
+
+# outline fixed at RTL freeze: die 273.78 x 136.89 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37477
+max = 37478
+
+[[goal]]
+figure = "die_width_um"
+min = 273.77
+max = 273.79
+
+[[goal]]
+figure = "die_height_um"
+min = 136.88
+max = 136.90
