@@ -237,3 +237,16 @@ Reset           Effect
 ==============  ================================================================================
 
 No port accepts a transfer in a cycle in which the logic behind it is in reset. The reset pins pass a two-flop synchronizer and one more register. ``re_ready``, ``rpt_valid`` and ``rssi_valid`` are therefore 0 from the third ``clk`` edge after ``rst_n`` falls until at least the fourth ``clk`` edge after it rises, and the first beat after a core reset can transfer at the fifth edge. ``reg_ack`` behaves alike on ``ctrl_clk`` after ``ctrl_rst_n``. A reset pulse must span at least one rising edge of its clock.
+
+8 Saturation flag
+=================
+
+With the late change (specification, section 11) SAT is no longer reserved, and this section replaces section 4.2. The field is listed below.
+
+============  ========  ================================================
+Bits          Name      Meaning
+============  ========  ================================================
+30 (beat 0)   SAT       1 when S, D, N or R of the period saturated
+============  ========  ================================================
+
+SAT is the OR of the sticky bits of the entry's SSS-energy and DMRS-energy words at the period end. It describes one period, so the next record of the same cell and beam reads 0 unless its own period saturates. A saturated sum is held at 2^32 - 1, below its true value, and so are the rsrp_m, rssi_m or in_m computed from it. The record layout, the handshake and every other field are unchanged.

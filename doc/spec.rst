@@ -371,7 +371,82 @@ Nine chains are stitched by location after global placement. Chains 0 to 7 are o
 
 After sign-off the beam energy accumulators must saturate instead of wrapping, and set the record's reserved flag. In the frozen design they wrap, and the sticky bit of each energy word is written 0. The formatter already copies the sticky bits into SAT, so the change touches only the accumulator beside the beam SRAMs, which is placed with spare room. Outline, pins and macros stay unchanged.
 
+Section 11 specifies the change.
+
 10 Size
 =======
 
 Trial synthesis replaces the estimates of section 1.2. The figures and the run that gave them are in the run records.
+
+11 Saturating energy sums
+=========================
+
+This section gives the late change of section 9. The sums S, D, N and R of section 5 saturate instead of wrapping, and the sticky bits of the energy words record a saturation, which the record reports as SAT. Sections 1 to 8 describe the frozen design, and this section replaces them only where it says so.
+
+11.1 Sums
+---------
+
+Each update of a {cell, beam} computes the new sums from the old sums and the cell's energies:
+
+    S' = min(S + e_sss, 2^32 - 1)
+    D' = min(D + e_dmrs, 2^32 - 1)
+    N' = min(N + e_in, 2^32 - 1)
+    R' = min(R + cap_rssi, 2^32 - 1)
+
+The old sums are 0 at the first update of a period, because a word whose energy valid flag is 0 reads as all zero. C is unchanged and saturates at 31.
+
+A sum saturates in an update when the unclamped sum (S + e_sss for S) exceeds 2^32 - 1, that is when it does not fit 32 bits. A sum that reaches exactly 2^32 - 1 has not saturated, and neither has a sum of 2^32 - 1 to which 0 is added. A sum that saturated stays at 2^32 - 1 until its period ends.
+
+11.2 Sticky bits
+----------------
+
+Every update writes the sticky bits listed below, next to the new sums. The I+N word has no spare bit, so N and R report through the SSS-energy word.
+
+=================  ====  ==================================================================
+SRAM               Bit   New value
+=================  ====  ==================================================================
+``u_sss_energy``   63    Old bit 63, or S, N or R saturates in this update
+``u_dmrs_energy``  63    Old bit 63, or D saturates in this update
+=================  ====  ==================================================================
+
+The old bits are 0 wherever a period starts, like the old sums. The bits are therefore cleared by the following events:
+
+- a period end, which clears the energy valid flag (section 5.3)
+- a cell-list commit to the entry, or a core reset, both of which clear the energy valid flags
+- the row "EOP 0, pending 1" of section 5.4, where the old period ends with its old sums and old sticky bits and the new period starts from zero
+
+A single addition to zero cannot saturate, so the new period of that row starts with both bits at 0.
+
+11.3 Period end
+---------------
+
+At a period end the accumulator hands the new, clamped sums and the new sticky bits to the filter. SAT in the record is the OR of the two sticky bits. The measurements of section 6.1 are computed from the clamped sums by the unchanged formulas. The period that the row "EOP 0, pending 1" ends uses the old sums and old sticky bits, as before.
+
+The records of a period and of the period after it are given below.
+
+==================================  =====  ==========================================================
+Period                              SAT    Sums at the period end
+==================================  =====  ==========================================================
+No sum saturated                    0      Exact sums, equal to those of the frozen design
+A sum saturated in any update       1      That sum at 2^32 - 1, the others exact or at 2^32 - 1
+Next period, no sum saturated       0      Exact sums of the new period alone
+==================================  =====  ==========================================================
+
+11.4 Reach
+----------
+
+The widths of section 4.4 and section 2.3 give the earliest capture of a period in which each sum can saturate, as listed below. The largest cap_rssi is 3,019,714,562, so full-scale input saturates R in the second capture.
+
+=====  ===========  =====  ================
+Sum    Addend       Bits   Earliest capture
+=====  ===========  =====  ================
+S      e_sss        28     17
+D      e_dmrs       29     9
+N      e_in         29     9
+R      cap_rssi     32     2
+=====  ===========  =====  ================
+
+11.5 Unchanged
+--------------
+
+The change is combinational logic in the update step of the accumulator's read-modify-write. No port, register, register name, pipeline stage, loop length, latency, record layout or macro changes.
