@@ -14,7 +14,7 @@
      def partial_capture(self, channel, cells, carrier, beam, shift, eop, beats):
          """The header and the first beats of a capture, in frame."""
          words, clipped = channel.capture(cells, beam)
-@@ -820,9 +827,183 @@
+@@ -820,9 +827,189 @@
      return case
  
  
@@ -120,6 +120,16 @@
 +    assert [record["sat"] for record in last_records(2)] == [1, 1]
 +    case.idle(settle_cycles)
 +
++    # Only the SSS word's bit is set here, so it alone must hold SAT
++    case.comment("R alone saturates, then a capture adds 0 and ends the period")
++    full(7, 0)
++    full(7, 0)
++    state = sums(12, 7)
++    assert (state.sss_sticky, state.dmrs_sticky, state.r) == (1, 0, top)
++    send(ZERO_CAPTURE, 7, 1)
++    assert [record["sat"] for record in last_records(2)] == [1, 1]
++    case.idle(settle_cycles)
++
 +    case.comment("every sum past 2^32 - 1 on beams 0 and 1, beam 0 ends on a saturating capture")
 +    for number in range(26):
 +        full(0, int(number == 25))
@@ -128,19 +138,30 @@
 +            assert (state.s, state.n, state.r) == (top, top, top) and state.d < top
 +            assert (state.sss_sticky, state.dmrs_sticky) == (1, 0)
 +        full(1, 0)
-+    state = sums(12, 1)
-+    assert (state.s, state.d, state.n, state.r) == (top,) * 4 and state.sat == 1
-+    assert last_records(2)[0]["sat"] == 1
-+
-+    case.comment("beam 1 ends on a capture that adds 0, the sticky bits hold")
-+    send(ZERO_CAPTURE, 1, 1)
 +    assert [record["sat"] for record in last_records(2)] == [1, 1]
++    state = sums(12, 1)
++    assert (state.s, state.d, state.n, state.r) == (top,) * 4
++    assert (state.sss_sticky, state.dmrs_sticky) == (1, 1)
++
++    # Both words of entry 12 hold a set bit when the pending period end
++    # restarts the period, and neither may reach the new one
++    case.comment("beam 1 adds 0, then a pending period end closes the saturated period")
++    send(ZERO_CAPTURE, 1, 0)
++    assert sums(12, 1).sat == 1
++    case.idle(settle_cycles)
++    send(full_scale_words(first.pci, 1)[:600], 1, 1)
++    case.idle(settle_cycles)
++    case.capture(channel, cells, carrier, 1, shift, 0)
++    assert [(record["sat"], record["count"]) for record in last_records(2)] == [(1, 27)] * 2
++    assert sums(12, 1).sat == 0 and sums(12, 1).count == 1
++    case.idle(settle_cycles)
++    case.capture(channel, cells, carrier, 1, shift, 1)
++    assert [record["sat"] for record in last_records(2)] == [0, 0]
 +    case.idle(settle_cycles)
 +
 +    case.comment("R reaches exactly 2^32 - 1, then adds 0")
 +    full(2, 0)
-+    rest = top - sums(12, 2).r
-+    send(rssi_trimmed_words(first.pci, 2, rest), 2, 0)
++    send(rssi_trimmed_words(first.pci, 2, top - sums(12, 2).r), 2, 0)
 +    assert sums(12, 2).r == top and sums(12, 2).sat == 0
 +    send(ZERO_CAPTURE, 2, 1)
 +    assert [record["sat"] for record in last_records(2)] == [0, 0]
@@ -152,21 +173,6 @@
 +    assert sums(12, 3).r == top and sums(12, 3).sat == 0
 +    send(unit_rssi_words(), 3, 1)
 +    assert [record["sat"] for record in last_records(2)] == [1, 1]
-+    case.idle(settle_cycles)
-+
-+    case.comment("saturated period ended by a pending period end, the next period is clean")
-+    full(4, 0)
-+    full(4, 0)
-+    assert sums(12, 4).sat == 1
-+    case.idle(settle_cycles)
-+    send(full_scale_words(first.pci, 4)[:600], 4, 1)
-+    case.idle(settle_cycles)
-+    case.capture(channel, cells, carrier, 4, shift, 0)
-+    assert [record["sat"] for record in last_records(2)] == [1, 1]
-+    assert sums(12, 4).sat == 0 and sums(12, 4).count == 1
-+    case.idle(settle_cycles)
-+    case.capture(channel, cells, carrier, 4, shift, 1)
-+    assert [record["sat"] for record in last_records(2)] == [0, 0]
 +    case.idle(settle_cycles)
 +
 +    case.comment("entry 13 written again in a saturated period, entry 12 keeps its bits")
