@@ -86,7 +86,7 @@ all: lint synth equiv sim place equiv-placed layout views
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,$(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,\
-	    $(SYNTH_VERSION) $(SYNTH_LIBS) $(SYNTH_SDC) $(RTL_INC))
+	    $(SYNTH_VERSION) $(SYNTH_LIBS) $(SYNTH_SDC) $(RTL_INC) threads $(SYNTH_THREADS))
 	@printf '%s\n' $(foreach dir,$(RTL_INC),+incdir+$(dir)) $(RTL_FILES) > $(SYNTH_DIR)/files.f
 
 synth: $(SYNTH_NETLIST)
