@@ -3,7 +3,7 @@
 # ======================================================================
 
 LAYOUT_DIR     ?= $(BUILD)/layout
-LAYOUT_NETLIST ?= $(SYNTH_DIR)/rochlitz_ncm.v
+LAYOUT_NETLIST := $(SYNTH_DIR)/rochlitz_ncm.v
 LAYOUT_SDC     ?= flow/constraints/rochlitz_ncm_func.sdc
 LAYOUT_PYTHON  ?= python3
 OPENROAD       ?= openroad
@@ -90,8 +90,7 @@ cts: $(LAYOUT_DIR)/cts.odb
 # Global route, repair and detailed route
 # ----------------------------------------------------------------------
 
-# The stage stops at any global route overflow; make ROUTE_OVERFLOW_ALLOWED=N
-# route lets N congested gcell edges pass, for a route needed however dirty.
+# The stage stops at any global route overflow.
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.odb FORCE
 	$(call stamp,$@,$(LAYOUT_DIR)/cts.odb $(SDC_FILES) $(ROUTE_FILES),$(TOOL_VERSIONS) $(LAYOUT_SDC))
 

@@ -21,9 +21,7 @@ set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------- global route
 # Each gcell edge over its adjusted capacity is an item of the congestion
-# report.  Any such edge stops the stage before detailed routing, unless
-# ROUTE_OVERFLOW_ALLOWED names a count of edges to let pass, for a route
-# that is needed however dirty.  The stage report gives the count.
+# report.  Any such edge stops the stage before detailed routing.
 proc congested_edges {report} {
     if {![file exists $report]} {
         return 0
@@ -31,10 +29,6 @@ proc congested_edges {report} {
     return [regexp -all -line {^violation type} [exec cat $report]]
 }
 
-set overflow_allowed 0
-if {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)]} {
-    set overflow_allowed $::env(ROUTE_OVERFLOW_ALLOWED)
-}
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -42,7 +36,7 @@ set congestion $layout_dir/route_congestion.rpt
 file delete -force $congestion
 global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose
 set overflow [congested_edges $congestion]
-if {$overflow > $overflow_allowed} {
+if {$overflow > 0} {
     error "global route overflow at $overflow gcell edges, see $congestion"
 }
 
@@ -54,7 +48,7 @@ repair_setup_and_hold -global_routing 1 [list -hold_margin $setup_hold_margin]
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
 set overflow [congested_edges $congestion]
-if {$overflow > $overflow_allowed} {
+if {$overflow > 0} {
     error "global route overflow after repair at $overflow gcell edges, see $congestion"
 }
 estimate_parasitics -global_routing
