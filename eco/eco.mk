@@ -1,0 +1,99 @@
+# ======================================================================
+# eco.mk  Patched tree, synthesis, equivalence and bench of the change
+# ======================================================================
+
+ECO_DIR  := $(BUILD)/eco
+ECO_TREE := $(ECO_DIR)/tree
+
+ECO_PATCH_NAMES := rtl model bench
+ECO_PATCHES     := $(wildcard $(foreach name,$(ECO_PATCH_NAMES),eco/$(name).patch))
+ECO_SOURCES      = design.json $(shell find rtl tb model macros tests -type f \
+                       ! -path '*/__pycache__/*' ! -name '*.pyc' | sort)
+
+ECO_EQUIV_NETLIST ?= $(ECO_DIR)/synth/rochlitz_ncm.v
+ECO_EQUIV_DIR     ?= $(ECO_DIR)/equiv
+
+.PHONY: eco-tree eco-synth eco-equiv eco-sim
+
+# ----------------------------------------------------------------------
+# Patched tree
+# ----------------------------------------------------------------------
+
+# File paths of the description that lie in the copied folders are moved
+# under the tree, relative to the project root.
+define eco_design
+import json, sys
+tree = sys.argv[1]
+folders = ("rtl", "tb", "model", "macros", "tests")
+def place(value):
+    if isinstance(value, dict):
+        return {key: place(item) for key, item in value.items()}
+    if isinstance(value, list):
+        return [place(item) for item in value]
+    if isinstance(value, str) and value.split("/")[0] in folders:
+        return f"{tree}/{value}"
+    return value
+design = json.load(sys.stdin)
+json.dump(place(design), sys.stdout, indent=2)
+print()
+endef
+export eco_design
+
+$(ECO_DIR)/tree.sha256: FORCE
+	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,$(ECO_PATCHES))
+
+# The cases are written again when a patch changes the model or the
+# generator, since the bench reads its expected values from them.
+$(ECO_TREE)/design.json: $(ECO_DIR)/tree.sha256 eco/rtl.patch
+	rm -rf $(ECO_TREE) $(ECO_DIR)/sim/design.json
+	mkdir -p $(ECO_TREE) $(ECO_DIR)/sim
+	@cp --parents $(ECO_SOURCES) $(ECO_TREE)
+	@for name in $(ECO_PATCH_NAMES); do \
+	    patch=eco/$$name.patch; \
+	    if [ ! -f $$patch ]; then echo "eco: no $$patch, $$name files unchanged"; continue; fi; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_TREE) < $$patch \
+	        > $(ECO_DIR)/$$name.patch.log 2>&1 \
+	        || { cat $(ECO_DIR)/$$name.patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
+	    echo "eco: $$patch applied"; \
+	done
+	@if cmp -s model/ncm_model.py $(ECO_TREE)/model/ncm_model.py \
+	    && cmp -s model/gen_cases.py $(ECO_TREE)/model/gen_cases.py; then \
+	    echo "eco: model unchanged, cases kept"; \
+	else \
+	    python3 $(ECO_TREE)/model/gen_cases.py > $(ECO_DIR)/cases.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/cases.log; echo "eco: case generation failed"; exit 1; }; \
+	    echo "eco: cases written by the patched generator"; \
+	fi
+	mv $(ECO_TREE)/design.json $(ECO_DIR)/sim/design.json
+	python3 -c "$$eco_design" $(ECO_TREE) < $(ECO_DIR)/sim/design.json > $@
+
+eco-tree: $(ECO_TREE)/design.json
+
+# ----------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------
+
+# The project's own synthesis and equivalence targets, run on the tree's
+# description with every result folder under the change's build folder.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN=$(ECO_TREE)/design.json \
+           SYNTH_DIR=$(ECO_DIR)/synth EQUIV_DIR=$(ECO_EQUIV_DIR)
+
+eco-synth: eco-tree
+	$(ECO_MAKE) synth
+
+# ECO_EQUIV_NETLIST names another netlist to check against the patched
+# RTL, with ECO_EQUIV_DIR to keep its job apart.
+eco-equiv: eco-synth
+	$(ECO_MAKE) SYNTH_NETLIST=$(ECO_EQUIV_NETLIST) equiv
+
+# ----------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------
+
+# The testbench opens its case file by a path relative to the working
+# folder, so the bench runs from inside the tree, on a description with
+# paths relative to the tree.
+eco-sim: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) -f $(CURDIR)/Makefile -I $(CURDIR) \
+	    BUILD=$(abspath $(ECO_DIR)/sim) DESIGN=$(abspath $(ECO_DIR)/sim/design.json) \
+	    SIM_DIR=$(abspath $(ECO_DIR)/sim/runs) sim
