@@ -52,17 +52,21 @@ Two design descriptions are written. ``build/eco/tree/design.json`` names every 
 
 Each check was run once on a bad input and failed, as listed below.
 
-========================================  ========================================================
-Bad input                                 Result
-========================================  ========================================================
-Netlist of the frozen RTL against the     ``NOT PROVED``, the equivalence checker gave no proof
-patched RTL                               (exit 2), and make stopped
-Patched netlist with the data input of    ``NOT PROVED``, exit 2 as above, and make stopped
-``u_energy.sss_word[63]`` tied to its
-own inverted output
-``bench.patch`` with one context line     The patch program's ``Hunk #1 FAILED at 273``, then the
-changed, in a copy of the repository      message that the patch does not apply, and make stopped
-========================================  ========================================================
+=============  ==========================================  ==============================================
+Check          Bad input                                   Result
+=============  ==========================================  ==============================================
+``eco-equiv``  Netlist of the frozen RTL                   ``NOT PROVED``, the equivalence checker gave
+                                                           no proof (exit 2), and make stopped
+``eco-equiv``  Patched netlist with the data input of      ``NOT PROVED``, exit 2 as above, and make
+               ``u_energy.sss_word[63]`` tied to its own   stopped
+               inverted output
+``eco-tree``   ``bench.patch`` with one context line       The patch program's ``Hunk #1 FAILED``, then
+               changed, in a copy of the repository        the message that the patch does not apply,
+                                                           and make stopped
+``eco-sim``    Frozen ``ncm_energy.sv`` put into the tree  ``BENCH FAIL``, 10 checks of the saturation
+               of a copy of the repository, with           case failed, and make stopped
+               ``RUN=period_saturation``
+=============  ==========================================  ==============================================
 
 The two equivalence runs used the commands below, each with its own job folder so that the proof of the patched netlist is kept. The second netlist was the patched one with that single pin moved.
 
