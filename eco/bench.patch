@@ -14,7 +14,7 @@
      def partial_capture(self, channel, cells, carrier, beam, shift, eop, beats):
          """The header and the first beats of a capture, in frame."""
          words, clipped = channel.capture(cells, beam)
-@@ -820,9 +827,189 @@
+@@ -820,9 +827,191 @@
      return case
  
  
@@ -130,9 +130,11 @@
 +    assert [record["sat"] for record in last_records(2)] == [1, 1]
 +    case.idle(settle_cycles)
 +
++    # Beam 1 goes on to 32 captures, so C stays at 31 in the last one
 +    case.comment("every sum past 2^32 - 1 on beams 0 and 1, beam 0 ends on a saturating capture")
-+    for number in range(26):
-+        full(0, int(number == 25))
++    for number in range(31):
++        if number < 26:
++            full(0, int(number == 25))
 +        if number == 24:
 +            state = sums(12, 0)
 +            assert (state.s, state.n, state.r) == (top, top, top) and state.d < top
@@ -140,7 +142,7 @@
 +        full(1, 0)
 +    assert [record["sat"] for record in last_records(2)] == [1, 1]
 +    state = sums(12, 1)
-+    assert (state.s, state.d, state.n, state.r) == (top,) * 4
++    assert (state.s, state.d, state.n, state.r, state.count) == (top, top, top, top, 31)
 +    assert (state.sss_sticky, state.dmrs_sticky) == (1, 1)
 +
 +    # Both words of entry 12 hold a set bit when the pending period end
@@ -152,7 +154,7 @@
 +    send(full_scale_words(first.pci, 1)[:600], 1, 1)
 +    case.idle(settle_cycles)
 +    case.capture(channel, cells, carrier, 1, shift, 0)
-+    assert [(record["sat"], record["count"]) for record in last_records(2)] == [(1, 27)] * 2
++    assert [(record["sat"], record["count"]) for record in last_records(2)] == [(1, 31)] * 2
 +    assert sums(12, 1).sat == 0 and sums(12, 1).count == 1
 +    case.idle(settle_cycles)
 +    case.capture(channel, cells, carrier, 1, shift, 1)
