@@ -38,12 +38,16 @@ R10    serious   A control reset while an acknowledge crosses lets a new read   
 R11    serious   The core was sized from area after scan and repair, so it       Core from the trial netlist before scan at 54%                  Runs 03 and 04
                  starts at 46 to 50%, and the regions do not fit at the true
                  size
-R12    serious   Lanes fill 84% of the middle band with 1,600 east-west wires,   Region widths from unit areas at 65%, lanes beside their        Run 04 (region density), runs 11
-                 and the filter macro blocks the band                            banks, east field in three macro columns (8.1)                  to 18 (global route)
+R12    serious   Lanes fill 84% of the middle band with 1,600 east-west wires,   Region widths from unit areas at 65%, lanes beside their        Run 04 (region density)
+                 and the filter macro blocks the band                            banks, east field in three macro columns (8.1); failed in runs
+                                                                                 11 to 24, see R12a
+R12a   serious   The three-column east field leaves every eastbound route one    East field laid out from its data flow: filter state flush      Run 27 (global route), the whole
+                 48 um passage under the filter-state SRAM; global route         with the north-east corner facing west, report and RSSI pins    sign-off
+                 overflows there and the router, DRC, LVS and most timing        on the free south part of the east edge, report queue beside
+                 failures of runs 11 to 24 sit in it                             them, energy SRAMs on the north and south edges (8.1)
 R13    moderate  A registered ``re_ready`` falls two beats late and loses a      ``re_ready`` falls while two slots are free (interface 2.1);    ``test=backpressure``,
                  kept RE; a registered ``rpt_ready`` repeats a beat              ``rpt_ready`` unregistered, see S3                              ``test=workload``
-R14    moderate  The period's RSSI has no storage or path to the filter          SSI sum per {cell, beam} in the I+N word (5.1)                  `test=cancel`` (RSRQ)
-                 R                                                               `
+R14    moderate  The period's RSSI has no storage or path to the filter          RSSI sum R per {cell, beam} in the I+N word (5.1)               ``test=cancel`` (RSRQ)
 R15    moderate  -32768 negated in 16 bits stays -32768                          Clamp at capture and saturate after the subtract (2.3, 4.2)     ``test=cancel`` (full scale)
 R16    moderate  Hold buffers and the reduction's held bins were left out of     Estimate raised to 53,500; hold buffers counted in the final    Run 01
                  the estimate                                                    utilization
@@ -61,3 +65,32 @@ S3     serious   A ``rpt_ready`` registered at its pin cannot tell the output   
 =====  ========  ==============================================================  ==============================================================  ================================
 
 The reviewers also recomputed and found sound the 271 REs in 34 words per half, the 12 SSS and 20 DMRS bins, the pin counts against the edge lengths, the macro sizes and area (6,061 um2), the 46-cycle loop and the 782-cycle capture, the 7-cycle RSSI path, 12 free write slots per pass against 34 line writes, the crossing bound, ``scan_en`` per mode, and the SRAM clocks on the register tree.
+
+Review of the east field
+========================
+
+The east field was laid out again after runs 11 to 24 (R12a). The new floorplan section of the specification (8.1) was then reviewed independently, from the requirements and the specification only, by working each data path and channel through the new field. The findings and their dispositions are listed below.
+
+=====  ========  ==============================================================  ==============================================================
+ID     Severity  Failing case                                                    Disposition
+=====  ========  ==============================================================  ==============================================================
+E1     serious   The channel table counted 79 east pins, but the interface has   Table corrected to 99 pins (23.5 um at 0.24 um pitch, within
+                 99 (report 64 + valid + ready, RSSI 32 + valid)                 the free 48.5 um of the edge); the layout always placed 99
+E2     moderate  The middle band's track count leaned on M6 over the SRAMs, so   Band counted on its own M2, M4 and M6 tracks (about 2,600,
+                 nets riding there would load the channels where they drop       40%); global route of run 28 judges the channels
+E3     moderate  Room for the late change is only a density, which hold          The partial blockage at 45% holds the accumulator column at
+                 buffers and sizing could fill before the change                 placement; its density on the final database is reported in
+                                                                                 the run record
+E4     moderate  If the frozen RTL writes the sticky bits as constants,          Checked: SAT reaches the filter from the SRAM read data
+                 synthesis could fold SAT and its nets away, and the change      (``fin_sat`` from bit 63 of both words), and registers are
+                 would need new nets outside the accumulator                     kept, so the path stays in the netlist
+E5     minor     The filter channel is 16.544 um, not 16.6, and the halo was     Width corrected; halos of 1.08 um are stated, leaving a
+                 not stated, so the tapped-row rule could not be checked         14.38 um tapped row piece
+E6     minor     The report strip's load left out the east pins and the strip's  Load corrected to 28% and the entrance above the queue added
+                 only low-metal entrance above the queue                         (15%)
+E7     minor     With the RSSI pins low, their wires would cross the queue's     Report pins placed low beside the queue, RSSI pins above them
+                 read wiring in the strip
+E8     minor     The M6 reserve was not stated                                   Stated: no global-route reserve on M6, straps take about 12%
+=====  ========  ==============================================================  ==============================================================
+
+The review also recomputed and found sound the region widths, the band height, the accumulator and filter channel loads, the orientation of every macro toward its logic, the hold-buffer room at each pin side, the tapped rows, and the reach of the RSSI stages and of the stall from the accumulator to the scheduler.
