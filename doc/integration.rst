@@ -36,6 +36,8 @@ Each timing model is written in a session with only its own corner loaded, from 
 
 The west RE stream and the east report and RSSI streams are timed on ``clk``. The budgets of the block are 380 ps for the RE stream, 470 ps for the report stream and 420 ps for the RSSI stream, counted from the mean clock arrival at the block's port registers. The top level keeps the rest of the period for its own wiring. ``rpt_ready`` drives the block's output register directly (interface, section 4.3), so its input budget must hold.
 
+The RE stream's pins are centered on the west edge and the register port's on the north edge. The filter-state SRAM stands against the north part of the east edge, so the report pins (``rpt_valid``, ``rpt_data``, ``rpt_ready``) and above them the RSSI pins (``rssi_valid``, ``rssi_data``) are centered on the free south part of that edge, between about y = 14.7 um and y = 38.2 um. ``rochlitz_ncm.pins`` gives every pin's position.
+
 The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 ns budgets. The controller must follow the four-phase handshake of the interface document, section 5.1.
 
 4 Test
@@ -46,4 +48,6 @@ The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 
 5 Power
 =======
 
-The supplies VDD and VSS are pins on M9, which with M8 carries only power. The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
+The supplies VDD and VSS are pins on M9, which with M8 carries only power. The block is fed through 28 supply pads of 12 x 12 um on a 40 um grid, centred at (15 + 40 i, 8 + 40 j) um from the die origin for i = 0 to 6 and j = 0 to 3. A pad is VDD where i + j is even and VSS where it is odd, so each rail has 14 pads, and each pad's pin is the part of its rail's M9 straps under it. The top level must land one bump on every pad. The grid below them has M8 straps of 1.6 um at a 5.4 um pitch and M9 straps of 4.0 um at a 10 um pitch, one VDD and VSS pair centred under each pad column, so nothing of the top level's grid is needed inside the block.
+
+The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.

@@ -350,7 +350,48 @@ Two modes are signed off. In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en``
 8.1 Floorplan
 -------------
 
-The outline is a 2:1 rectangle, long side east-west, at 54% utilization of the trial-synthesis netlist before scan, with taps and macros. Macros sit flush with the north and south core edges and keep a band through the middle free for logic and the pipeline registers of long wires. Orientation is R0 (pins west) or MY (pins east), facing the logic that uses them, and no macro is rotated by 90 degrees. A pin-side channel of at least 8 um leaves room for hold buffers. Region widths come from the unit areas of trial synthesis, so that each region's cells fill at most 65% of its free area at global placement. West to east the regions are the west band (input registers, framing, RSSI, staging lines), the residual field (four bank columns, banks 0 to 3 on the north edge and 4 to 7 on the south edge, each lane beside its bank), the center (reduction, scheduler with ``u_cell_list``, register port under the north pins) and the east field (``u_sss_energy`` over ``u_dmrs_energy``, ``u_inoise`` over ``u_report_queue``, ``u_filter_state`` alone, and the output registers along the east edge). The accumulator region beside the energy SRAMs is placed at lower density for the late change.
+The outline is a 2:1 rectangle, long side east-west, at 54% utilization of the trial-synthesis netlist before scan, with taps and macros. Macros sit flush with the north and south core edges and keep a band through the middle free for logic and the pipeline registers of long wires. Orientation is R0 (pins west) or MY (pins east), facing the logic that uses them, and no macro is rotated by 90 degrees. A pin-side channel of at least 8 um leaves room for hold buffers, and a channel holds a tapped row piece of at least 14 um between the macro halos. Region widths come from the unit areas of trial synthesis, so that each region's cells fill at most 65% of its free area at global placement.
+
+West to east the regions are the west band (input registers, framing, RSSI, staging lines), the residual field (four bank columns, banks 0 to 3 on the north edge and 4 to 7 on the south edge, each lane beside its bank), the center (reduction, scheduler with ``u_cell_list``, register port under the north pins), the accumulator column and the east field. The table below gives the region widths.
+
+===========  =========  ===================================================================
+Region       Width um   Contents
+===========  =========  ===================================================================
+West band    16.740     Input registers, framing, RSSI, staging lines
+Residual     73.548     Bank columns and lanes
+Center       94.392     Reduction, scheduler and cell list, register port
+Accumulator  34.776     ``u_sss_energy`` over ``u_dmrs_energy``, pins east, and the
+                        accumulator channel east of them, placed at 45% density
+East field   50.004     ``u_inoise`` on the north edge facing the accumulator channel,
+                        the filter logic, ``u_filter_state`` flush with the north-east
+                        corner facing west, ``u_report_queue`` on the south edge facing
+                        the report strip and the east pins
+===========  =========  ===================================================================
+
+The east field follows its data flow. The accumulator reads and writes its three energy SRAMs, which face its channel from the north-west, south-west and north-east. It hands each period's sums to the filter, whose state SRAM stands against the east edge with its pins toward the filter logic, so no macro lies between a unit and the macros it talks to. The filter writes records into the report queue, and the output stage between the queue and the east edge drives the report pins. The report and RSSI pins take the free south part of the east edge, below the filter state, with the report pins low beside the queue and the RSSI pins above them. The wires that reach them run through the south of the east field, apart from the accumulator channel and the filter logic. The accumulator channel keeps the spare room of the late change beside the beam SRAMs.
+
+Each channel's width follows from the wires that cross it and the routing tracks per micron, which are 27.8 on M2 and M3, 20.8 on M4 and M5 and 15.6 on M6 and M7, less the global-route reserve (20% on M2 and M3, 15% on M4 and M5, none on M6 and 10% on M7) and the power straps, which take about 12% of M6 and 10% of M7. Over a macro only M5 to M7 are free, with M6 as the one horizontal layer. Macro halos are 1.08 um, so every channel of 16.2 um or more holds a tapped row piece. The wire counts below are nets of the trial netlist between units, with each gate charged to the unit of its registers.
+
+=========================  ==========  ======================================  ==========  ========
+Channel                    Width um    Wires across                            Tracks      Load
+=========================  ==========  ======================================  ==========  ========
+Middle band at the         48.528      About 1,050 nets from the center and    About       40%
+accumulator column         high        west band to the accumulator, filter    2,600 on
+                                       and east pins                           M2, M4 and
+                                                                               M6
+Accumulator channel        18.056      278 SRAM pins of ``u_sss_energy`` and   About 950   30%
+                                       ``u_inoise``, north of the band         on M3, M5
+                                                                               and M7
+Filter channel             16.544      267 pins of ``u_filter_state``          About 870   31%
+Report strip               17.28       208 pins of ``u_report_queue`` along    About       28%
+                                       its 28 um edge, and 99 east pins        1,100 on
+                                                                               M2 and M4
+Strip entrance above       20.5 high   About 75 queue write nets, 33 RSSI      About 820   15%
+the queue                              nets and the flow control               on M2 and
+                                                                               M4
+=========================  ==========  ======================================  ==========  ========
+
+The first east field, which stacked ``u_inoise`` over ``u_report_queue`` and put ``u_filter_state`` beside them with the east pins behind it, left every eastbound wire one 48 um passage under the filter state, and global route overflowed there in runs 11 to 24 (design review, R12a).
 
 Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are on M9.
 

@@ -304,6 +304,20 @@ def pin_edge(layout, place):
     return min(distances, key=distances.get)
 
 
+def free_east_span(layout, macros):
+    """Longest stretch of the east core edge that no macro flush with it covers."""
+    cx0, cy0, cx1, cy1 = layout.core()
+    covered = sorted((box[1], box[3]) for box in (entry[1] for entry in macros.values() if entry is not None)
+                     if box[2] >= cx1 - 1.0)
+    best = (0.0, 0.0)
+    low = cy0
+    for start, end in covered + [(cy1, cy1)]:
+        if start - low > best[1] - best[0]:
+            best = (low, start)
+        low = max(low, end)
+    return best
+
+
 def check_pins(checks, layout, macros):
     x0, y0, x1, y1 = layout.die
     north_bottom = y1
@@ -343,7 +357,18 @@ def check_pins(checks, layout, macros):
         checks.result("pin-side", bool(positions), ", ".join(
             "%d on the %s edge" % (len(places), edge) for edge, places in sorted(positions.items())))
     for edge, places in sorted(positions.items()):
-        if edge in ("west", "east"):
+        if edge == "east":
+            # the filter state stands flush with the east edge, so these pins
+            # are centered on the longest stretch of the edge left free
+            low = min(y for _, y in places)
+            high = max(y for _, y in places)
+            first, last = free_east_span(layout, macros)
+            checks.result("pin-band", low >= first and high <= last,
+                          "east pins span y %.2f to %.2f, free edge %.2f to %.2f" % (low, high, first, last))
+            middle = (low + high) / 2
+            checks.result("pin-band", abs(middle - (first + last) / 2) <= 0.05 * (y1 - y0),
+                          "east pins centered at y %.2f, free edge middle %.2f" % (middle, (first + last) / 2))
+        elif edge == "west":
             low = min(y for _, y in places)
             high = max(y for _, y in places)
             checks.result("pin-band", low >= south_top and high <= north_bottom,

@@ -18,6 +18,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# ---------------------------------------------------------------- accumulator blockage
+# The partial blockage over the accumulator column shaped global placement
+# only.  The legalizer takes it for a full one: in runs 27 to 36 it pushed
+# every accumulator cell out of the column onto its east edge, at 100%
+# density, where global route overflowed.  It goes before the first
+# legalization, and the column keeps the density of global placement.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # ---------------------------------------------------------------- scan enable
 # scan_en is under case analysis in both modes, so placement left its
 # port without a buffer and its tree unchecked.
@@ -119,7 +131,7 @@ stage_report cts_tree
 
 # ---------------------------------------------------------------- timing repair
 repair_design
-repair_setup_and_hold -placement 2 {}
+repair_setup_and_hold -placement 2 {} $hold_margin
 
 # ---------------------------------------------------------------- results
 estimate_parasitics -placement

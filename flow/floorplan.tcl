@@ -242,10 +242,15 @@ foreach {keyword place density} $fences {
                               [expr {$core_y1 - round($fence_area / $width / $row_height) * $row_height}] \
                               [on_site [expr {$middle + $width / 2.0}]] $core_y1]]
     } else {
-        set width [expr {$center_w / 2.0}]
-        set height [expr {($fence_area + $list_width * $list_height) / $width}]
+        # The scheduler's fence reaches up to the north energy SRAM, so that
+        # all of its east side above the DMRS SRAM opens onto the middle
+        # band.  Half the center wide, its corner let 631 nets to the
+        # accumulator out through 17 um, and global route overflowed there
+        # in runs 28 to 30.
+        set height [expr {floor(($core_y1 - $energy_height - $core_y0) / $row_height) * $row_height}]
+        set width [expr {($fence_area + $list_width * $list_height) / $height}]
         set boxes [list [list [on_site [expr {$accumulator_x0 - $width}]] $core_y0 $accumulator_x0 \
-                              [expr {$core_y0 + round($height / $row_height) * $row_height}]]]
+                              [expr {$core_y0 + $height}]]]
     }
     set fence [odb::dbRegion_create $block ${keyword}_fence]
     foreach box $boxes {

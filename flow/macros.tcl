@@ -162,25 +162,37 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# An M5 track just inside a bank's pin edge draws the router into a via
-# whose M4 enclosure meets the bank's supply stripes, so a pair of columns
-# moves east by whole sites until the nearest track inside each of its
-# two pin edges lies at least pin_track_clearance in.
+# A track of M3 or M5 just inside a bank's pin edge draws the router into
+# a via whose M4 enclosure meets the bank's supply stripes, so a pair of
+# columns moves east by whole sites until the nearest track of both layers
+# inside each of its two pin edges lies at least pin_track_clearance in.
+# The gaps are taken in database units: in microns, rounding hid a track
+# on the pin edge of columns 2 and 3, whose pins took all 240 router
+# violations of run 37.
 proc clear_of_tracks {x width} {
     global site_width pin_track_clearance
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set tracks [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
-    set origin [expr {[lindex $tracks 0] / double($dbu)}]
-    set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
-    for {set step 0} {$step < 8} {incr step} {
-        set west [expr {$x + $step * $site_width}]
-        set west_gap [expr {fmod(fmod($origin - $west, $pitch) + $pitch, $pitch)}]
-        set east_gap [expr {fmod(fmod($west + $width - $origin, $pitch) + $pitch, $pitch)}]
-        if {$west_gap >= $pin_track_clearance - 1e-6 && $east_gap >= $pin_track_clearance - 1e-6} {
-            return $west
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance [expr {round($pin_track_clearance * $dbu)}]
+    set grids {}
+    foreach layer {M3 M5} {
+        set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+        lappend grids [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    }
+    for {set step 0} {$step < 12} {incr step} {
+        set west [expr {round(($x + $step * $site_width) * $dbu)}]
+        set east [expr {$west + round($width * $dbu)}]
+        set clear 1
+        foreach {origin pitch} $grids {
+            if {($origin - $west) % $pitch < $clearance || ($east - $origin) % $pitch < $clearance} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return [expr {$x + $step * $site_width}]
         }
     }
-    error "no place near $x keeps the M5 tracks off the bank pins"
+    error "no place near $x keeps the M3 and M5 tracks off the bank pins"
 }
 
 # residual field: bank j north over bank j + 4 south, in two pairs of
@@ -205,18 +217,21 @@ set x [expr {min($x, [dict get $region_x0 accumulator] - $macro_channel - $list_
 set x [on_site [expr {max($x, [dict get $region_x0 center] + $macro_channel)}]]
 place_at $cell_list $x $core_y0 R0
 
-# accumulator column: SSS over DMRS energy, pins east into the channel
+# accumulator column: SSS over DMRS energy, pins east into the
+# accumulator channel
 set x [dict get $region_x0 accumulator]
 place_at $sss_energy  $x [north_y $energy_height] MY
 place_at $dmrs_energy $x $core_y0 MY
 
-# east field: I+N facing the accumulator channel, the filter state back
-# to back with it facing east, the report queue under I+N facing east
-# with a channel to the filter state's corner
+# east field: I+N on the north edge facing the accumulator channel, the
+# filter state flush with the north-east corner facing west, and the
+# report queue on the south edge facing the report pins, which take the
+# free south part of the east edge
 set x [dict get $region_x0 east]
 place_at $inoise       $x [north_y $energy_height] R0
-place_at $report_queue $x $core_y0 MY
-place_at $filter_state [expr {$x + $energy_width}] [north_y $filter_height] MY
+place_at $filter_state [expr {floor(($core_x1 - $filter_width - $core_x0) / $site_width) * $site_width + $core_x0}] \
+    [north_y $filter_height] R0
+place_at $report_queue [on_site [expr {$core_x1 - $queue_width - $output_strip}]] $core_y0 MY
 
 # ---------------------------------------------------------------- region boxes
 # Boxes in microns: {x0 y0 x1 y1} for each region.

@@ -5,11 +5,11 @@
 # Setup is repaired in LVT and SLVT, with RVT barred.  Hold buffers are
 # RVT alone, so for hold the LVT and SLVT buffers are barred instead and
 # the RVT ones freed.
-proc repair_hold {} {
-    global dont_use_cells hold_buffers setup_margin hold_margin
+proc repair_hold {margin} {
+    global dont_use_cells hold_buffers setup_margin
     set_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
     unset_dont_use $hold_buffers
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $margin
     unset_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
     set_dont_use $dont_use_cells
 }
@@ -28,13 +28,13 @@ proc repair_setup {options} {
 # 70 um, so behind the tree setup and hold are repaired a second time
 # after it.  On global routes one round is enough, and in run 18 a second
 # one padded 1,574 ends that met hold and lost 130 ps of setup.
-proc repair_setup_and_hold {estimate rounds setup_options} {
+proc repair_setup_and_hold {estimate rounds setup_options hold_margin} {
     for {set round 1} {$round <= $rounds} {incr round} {
         if {$round > 1} {
             estimate_parasitics $estimate
         }
         repair_setup $setup_options
-        repair_hold
+        repair_hold $hold_margin
         detailed_placement
     }
 }

@@ -28,7 +28,7 @@ set row_height           0.27
 # derived from the unit areas at the densities below.
 set region_density       0.65
 set accumulator_density  0.45
-set region_widths        {16.740 73.548 94.392 34.020 50.760}
+set region_widths        {16.740 73.548 94.392 34.776 50.004}
 set region_units {
     west        {capture}
     residual    {lane res_bank}
@@ -65,19 +65,29 @@ set pin_layer_h          M4
 set pin_layer_v          M5
 
 # ---------------------------------------------------------------- power grid
+# M8 and M9 carry no signals, so they are dense and wide at no routing
+# cost.  The M7 offset puts a strap pair over each register-file bank.
 #  layer  width  spacing  pitch  offset
 set grid_straps {
     M5     0.12   0.072    5.4    0.300
     M6     0.288  0.096    5.4    0.513
-    M7     0.544  0.128   10.8    1.000
-    M8     1.6    1.0     21.6    2.000
-    M9     1.6    1.0     21.6    2.000
+    M7     0.416  0.128   10.8    9.600
+    M8     1.6    1.0      5.4    0.500
+    M9     4.0    1.0     10.0    0.340
 }
 set macro_strap_pitch    2.16
 set cut_pitch_m6_m7      0.078
 set cut_pitch_m8_m9      0.114
 set m8_resistance        8.4e-3
 set m9_resistance        8.9e-3
+
+# Supply pads for the top level's bumps, in a checkerboard that starts
+# with VDD at the origin.  Each pad is centred on an M9 strap pair.  Fed
+# only there, the grid of run 24 dropped 7.8% on VDD; this one 1.9%.
+set supply_pad_pitch     40.0
+set supply_pad_size      12.0
+set supply_pad_origin    {15.0 8.0}
+set supply_pad_counts    {7 4}
 
 # ---------------------------------------------------------------- scan
 set scan_chains          9
@@ -89,7 +99,10 @@ set sync_first_stage     {*stage1*}
 # The thread count is pinned, since placement repeats exactly only at the
 # same count.
 set thread_count         8
-set place_density        0.65
+# Global route of runs 27 to 29 ended one track over on four to six
+# single gcell edges, each at a crowd of cells beside a channel mouth:
+# a lower target spreads those peaks.
+set place_density        0.60
 set place_seed           1
 set tie_separation       0.5
 set port_buffer          BUFx4_ASAP7_75t_L
@@ -106,11 +119,14 @@ set timing_corners {
 # ---------------------------------------------------------------- clock tree
 # Skew and slew are bounded below the sign-off limits of 30 ps at the port
 # registers and 60 ps at TT, since the slow corner is the one estimated.
+# A sink slew of 60 ps at SS by the tree's estimate still read 64 ps at TT
+# after routing in run 24, on leaves that detoured round congestion, so
+# the target keeps a quarter in hand.
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_wire_layer     M5
 set clock_max_skew       20
-set clock_max_sink_slew  60
+set clock_max_sink_slew  45
 set macro_clock_buffer   BUFx16f_ASAP7_75t_L
 set macro_clock_offset   2.0
 set scan_enable_buffer   BUFx4_ASAP7_75t_L
@@ -118,6 +134,9 @@ set scan_enable_buffer   BUFx4_ASAP7_75t_L
 # ---------------------------------------------------------------- timing repair
 set setup_margin         10
 set hold_margin          5
+# Detailed routing took up to 13 ps of hold at FF from the global-route
+# estimate in run 37, so hold is repaired there with that in hand.
+set route_hold_margin    15
 set setup_hold_margin    -10
 # On global routes slew limits keep a fifth in hand for the wires that
 # detailed routing adds: run 18 broke the limit of 320 ps at SS on 77 pins.
@@ -126,11 +145,8 @@ set hold_buffers         {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set slvt_share_limit     28.0
 
 # ---------------------------------------------------------------- routing
-# Every eastbound signal crosses the band between the energy, I+N and
-# report SRAMs and passes under the filter state SRAM, which overflowed
-# at a cut of 0.25 on every layer.  The cut falls with the layers' share
-# of pin access, and M6 keeps all its tracks: over the I+N and filter
-# SRAMs it is the only horizontal layer.
+# The cut falls with the layers' share of pin access, and M6 keeps all
+# its tracks, since over the SRAMs it is the only horizontal layer.
 #  layer  capacity cut
 set route_adjustment {
     M2     0.20
@@ -141,6 +157,11 @@ set route_adjustment {
     M7     0.10
 }
 set congestion_rounds    100
+# Cells within 1.2 um of an edge that stays over capacity are padded by one
+# site on each side and legalized, for at most three rounds.
+set spread_rounds        3
+set spread_margin        1.2
+set spread_padding       1
 set route_end_iteration  64
 
 # ---------------------------------------------------------------- finish
