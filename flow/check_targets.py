@@ -254,6 +254,10 @@ def check_bench(table, logs, limits):
         table.error("bench figures", "%s: no [[goal]]" % limits)
     for goal in goals:
         name = goal["figure"]
+        if not name.startswith("bench_"):
+            # outline goals come from the layout, which sign-off measures
+            table.add(name, "judged by sign-off", "layout figure, not a bench figure", "INFO")
+            continue
         found = re.match(r"^bench_(max_|min_)?(\w+)$", name)
         if not found or found.group(2) not in figures:
             table.error(name, "no FIGURE %s in the bench logs" % (found.group(2) if found else name))
