@@ -1,0 +1,135 @@
+==================================================
+Late change on the routed layout: saturating sums
+==================================================
+
+The late change makes the energy sums S, D, N and R saturate at 2^32 - 1 and sets the sticky bits of the SSS and DMRS energy words, as the Rochlitz-NCM specification describes in its section on the saturating sums. It was carried into the frozen routed database as an engineering change, with no new floorplan, placement of unchanged cells or clock tree. The run used a copy of the frozen routed database (109,546 standard cells) and the patched tree's synthesized netlist, on commit edd5137 with the stage's files from the working tree, at four threads. ``make eco-layout`` runs it and ``make eco-equiv-layout`` proves the result.
+
+1 Changed registers
+===================
+
+The cone script simulates the data input of every register, clock gate and SRAM of ``u_energy`` in both netlists, from equal random values at the cone boundary (4,096 patterns, a quarter of them with ones at 7/8 and a quarter at 1/8, so that the wide sums reach their carry out). The registers whose next state differs are compared with the registers that the RTL patch touches, and the script stops on any difference. The table below lists the 259 registers it found, which are exactly those of the patch.
+
+==========================  ====  =============================================
+Registers                   Bits  Next state after the change
+==========================  ====  =============================================
+``sss_word[31:0]``          32    clamped S
+``sss_word[63]``            1     SSS sticky bit (S, N or R saturates)
+``dmrs_word[31:0]``         32    clamped D
+``dmrs_word[63]``           1     DMRS sticky bit (D saturates)
+``inoise_word[63:0]``       64    clamped R and N
+``fin_s``, ``fin_d``,       128   clamped sums at a period end
+``fin_n``, ``fin_r``
+``fin_sat``                 1     OR of the two new sticky bits
+==========================  ====  =============================================
+
+The other 1,156 compared pins of the unit are equal in both netlists, the count ``fin_count`` and the words' unused bits among them.
+
+2 Edit
+======
+
+The new cones are the fan-in of the changed registers' data inputs in the patched netlist, up to register outputs, SRAM outputs and ports. Each boundary point is mapped by instance and pin name into the frozen database. The edit script creates the cone's cells and nets, moves each changed register's D pin onto its new net (the scan mux of the SDFH flop stays) and removes the cells of the old cones that are left without a load, in the order in which they fall free. Before the script is written, the frozen netlist with the edit applied is simulated again against the patched one, and no pin differs. The table below gives the sizes.
+
+==================================  =========
+Item                                Count
+==================================  =========
+New cone cells                      1,151
+New cone nets (FAx1 has two)        1,242
+Boundary nets that gain loads       250
+Old cone cells                      903
+Old cells removed by the sweep      890
+==================================  =========
+
+The 13 cells of the old cones that are kept still feed registers whose next state did not change.
+
+3 Placement and routing
+=======================
+
+Fillers are removed and the new cells are seeded at the mean of the pins they meet, relaxed over 30 rounds, and then spread evenly over the width of the accumulator region box nearest their seed. Seeds clamped to the region's east edge instead crowded one band of gcells at x = 218 to 222 um, and global routing ended with 30 edges over capacity. Every start cell is locked during detailed placement, so that only new cells move. Repair on the new logic runs with every start cell and net held by dont_touch, and the stage stops if a start cell was resized. Each net whose pins changed has its wires destroyed, and the incremental global route and detailed route follow.
+
+The table below gives the figures of the stage and of sign-off's frozen check.
+
+==============================  ==========================  ==========================
+Figure                          Stage                       Sign-off (frozen)
+==============================  ==========================  ==========================
+Cells added                     1,159 (8 by repair)         1,159
+Cells removed                   890                         890
+Start cells moved or resized    0                           0 moved, 0 resized
+Nets rerouted                   1,510 with wires destroyed  2,676
+Global route overflow           0 edges                     --
+Router markers                  174, all outside the        --
+                                accumulator column
+Run time                        120 s, 2.5 GB               300 s
+==============================  ==========================  ==========================
+
+Sign-off counts 2,676 rerouted nets, more than the 1,510 whose wires the stage destroyed, since it also counts the nets removed with the old cones and the neighbours that the router moved.
+
+The 174 router markers at the end lie at x = 82.4 um, at the M4 pins of a bank column in the residual field, far from any edited net. The router's first pass over the edited nets found 351 and its fourth 58, so the edit itself routed clean.
+
+The table below compares the whole block before and after the change, both extracted, at the corners of the stage report.
+
+==========================  ==============  ==============
+Figure                      Start           After change
+==========================  ==============  ==============
+Setup WNS at SS             +27.11 ps       +27.16 ps
+Setup TNS                   0               0
+Worst hold at SS            +9.95 ps        +10.04 ps
+Worst hold at FF            -2.07 ps        -2.02 ps
+Hold TNS                    -3.56 ps        -3.85 ps
+Standard cells              109,546         109,815
+Standard cell area          16,038.0 um2    16,060.9 um2
+SLVT share                  6.1 %           6.1 %
+Utilization                 62.28 %         62.34 %
+==========================  ==============  ==============
+
+The hold miss at FF was there before the change and lies outside the new logic. The table below gives the slack of the new logic's endpoints (the 259 changed registers).
+
+================  ===========  ==================  =========
+Corner, check     Placed       Global route        Routed
+================  ===========  ==================  =========
+SS setup          -178.1 ps    +3.9 ps             +28.3 ps
+SS and FF hold    +43.4 ps     +44.1 ps            +42.9 ps
+================  ===========  ==================  =========
+
+At placement the setup figure uses wires estimated by the placement model, and the repair of the new logic (8 buffers, 229 cells resized, most to SLVT) took it to +3.9 ps on global routes.
+
+4 Bounds on the change
+======================
+
+The goals of the change's sign-off configuration bound its size from the cones, so that a later run that touches more of the layout fails. They are listed below.
+
+================  ======  ===========================================================
+Figure            Bound   Reason
+================  ======  ===========================================================
+cells_added       1,300   1,151 cone cells and an eighth more for repair of the new
+                          logic
+cells_removed     903     no more than the old cones' cells
+nets_rerouted     3,000   1,242 new nets, 250 boundary nets, 903 old cone nets and
+                          259 old D nets (2,654), and an eighth more for neighbours
+                          that the router moves
+cells_moved       0       start cells are locked
+cells_resized     0       repair may size new cells only
+================  ======  ===========================================================
+
+5 Checks
+========
+
+The table below lists the checks run on the result.
+
+==================================  ======  ======================================================
+Check                               Result  Figure
+==================================  ======  ======================================================
+Equivalence checker, final netlist  pass    ``equiv: final.v: equivalent`` against the patched
+against the patched RTL                     RTL, scan_en held at 0, in about 2 minutes
+Sign-off frozen                     pass    5 of 5, outline, pins, pin order and placement, with
+                                            the 890 removed cells as exceptions, in 359 s
+Sign-off equiv                      pass    6 of 6, final netlist against the patched synthesized
+                                            netlist with scan_en = 0, in 246 s
+Sign-off routing                    --      --
+==================================  ======  ======================================================
+
+The cone script was seen to fail once on a bad input. With the sticky bits left out of the expected registers, it stopped with ``changed registers differ from the RTL change: 2 not expected (u_energy.dmrs_word[63]$_DFF_P_ u_energy.sss_word[63]$_DFF_P_)``.
+
+6 Open items
+============
+
+The exceptions of the frozen check name the 890 removed cells of this database. A new frozen layout has other gate names, so the list must be written again from the cone report of that run. The new cells stand in the accumulator column while their registers stand in the east field (x = 224 to 249 um), so their nets cross the column's east edge. Timing, DRC, LVS and antenna checks of the changed layout were not run.
