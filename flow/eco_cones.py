@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# eco_cones.py  Changed register cones as an edit of the routed database
+# eco_cones.py  Changed register cones as an edit of the layout
 # ======================================================================
 
 import argparse
@@ -658,7 +658,7 @@ def main():
     # ------------------------------------------------------------ cones
     new_cells, new_boundary = cone(patched, library, [patched.cells[name][1]["D"] for name in registers])
     old_d = [frozen.cells[name][1]["D"] for name in registers]
-    old_cells, old_boundary = cone(frozen, library, [net for net in old_d if net is not None])
+    old_cells, _ = cone(frozen, library, [net for net in old_d if net is not None])
     swept = sweep(frozen, library, old_cells, [net for net in old_d if net is not None])
 
     summary = [

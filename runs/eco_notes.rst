@@ -58,7 +58,7 @@ Nets rerouted                   1,510 with wires destroyed  2,676
 Global route overflow           0 edges                     --
 Router markers                  174, all outside the        --
                                 accumulator column
-Run time                        120 s, 2.5 GB               300 s
+Run time                        120 s, 2.5 GB               359 s
 ==============================  ==========================  ==========================
 
 Sign-off counts 2,676 rerouted nets, more than the 1,510 whose wires the stage destroyed, since it also counts the nets removed with the old cones and the neighbours that the router moved.
@@ -124,12 +124,16 @@ Sign-off frozen                     pass    5 of 5, outline, pins, pin order and
                                             the 890 removed cells as exceptions, in 359 s
 Sign-off equiv                      pass    6 of 6, final netlist against the patched synthesized
                                             netlist with scan_en = 0, in 246 s
-Sign-off routing                    --      --
+Sign-off routing                    FAIL    no open of 119,242 signal nets, no short, and 173
+                                            markers on 8 rules (80 metal spacing on M4), all at
+                                            x = 82.4 to 82.5 um, none on an edited net, in 1,849 s
 ==================================  ======  ======================================================
+
+The routing check's markers are the router's own 174 at the M4 pins of a bank column in the residual field, at the same places. Sign-off's frozen check, run once without exceptions, failed with ``890 changes: _103922_ (removed), _103923_ (removed)`` and so on, one for each swept cell, and moved or resized none.
 
 The cone script was seen to fail once on a bad input. With the sticky bits left out of the expected registers, it stopped with ``changed registers differ from the RTL change: 2 not expected (u_energy.dmrs_word[63]$_DFF_P_ u_energy.sss_word[63]$_DFF_P_)``.
 
 6 Open items
 ============
 
-The exceptions of the frozen check name the 890 removed cells of this database. A new frozen layout has other gate names, so the list must be written again from the cone report of that run. The new cells stand in the accumulator column while their registers stand in the east field (x = 224 to 249 um), so their nets cross the column's east edge. Timing, DRC, LVS and antenna checks of the changed layout were not run.
+The exceptions of the frozen check name the 890 removed cells of this database. A new frozen layout has other gate names, so the list must be written again from the cone report of that run. The new cells stand in the accumulator column while their registers stand in the east field (x = 224 to 249 um), so their nets cross the column's east edge. The routing markers at the bank column's pins must still be shown to be those of the start database, whose routing check was not complete when this record was written. Timing, DRC, LVS and antenna checks of the changed layout were not run through sign-off, and neither were the goals.
