@@ -41,8 +41,8 @@ R11    serious   The core was sized from area after scan and repair, so it      
 R12    serious   Lanes fill 84% of the middle band with 1,600 east-west wires,   Region widths from unit areas at 65%, lanes beside their        Run 04 (region density)
                  and the filter macro blocks the band                            banks, east field in three macro columns (8.1); failed in runs
                                                                                  11 to 24, see R12a
-R12a   serious   The three-column east field leaves every eastbound route one    East field laid out from its data flow: filter state flush      Run 27 (global route), the whole
-                 48 um passage under the filter-state SRAM; global route         with the north-east corner facing west, report and RSSI pins    sign-off
+R12a   serious   The three-column east field leaves every eastbound route one    East field laid out from its data flow: filter state flush      Run 38 (global route 0, router 0)
+                 48 um passage under the filter-state SRAM; global route         with the north-east corner facing west, report and RSSI pins    and run 41 (whole sign-off)
                  overflows there and the router, DRC, LVS and most timing        on the free south part of the east edge, report queue beside
                  failures of runs 11 to 24 sit in it                             them, energy SRAMs on the north and south edges (8.1)
 R13    moderate  A registered ``re_ready`` falls two beats late and loses a      ``re_ready`` falls while two slots are free (interface 2.1);    ``test=backpressure``,
@@ -77,7 +77,7 @@ ID     Severity  Failing case                                                   
 E1     serious   The channel table counted 79 east pins, but the interface has   Table corrected to 99 pins (23.5 um at 0.24 um pitch, within
                  99 (report 64 + valid + ready, RSSI 32 + valid)                 the free 48.5 um of the edge); the layout always placed 99
 E2     moderate  The middle band's track count leaned on M6 over the SRAMs, so   Band counted on its own M2, M4 and M6 tracks (about 2,600,
-                 nets riding there would load the channels where they drop       40%); global route of run 28 judges the channels
+                 nets riding there would load the channels where they drop       40%); run 38 routed with no overflow
 E3     moderate  Room for the late change is only a density, which hold          The partial blockage at 45% holds the accumulator column at
                  buffers and sizing could fill before the change                 placement; its density on the final database is reported in
                                                                                  the run record
