@@ -154,9 +154,9 @@ lint: $(LINT_DIR)/clean
 ci:
 	bash .ci/run
 
-# The whole sign-off needs about 40 GB at four cores on this block, so
-# its core count stays at four whatever THREADS is.
-SIGNOFF_CORES ?= 4
+# The whole sign-off took 49 minutes and up to 35 GB at six cores on this
+# block (run 41), so its core count stays at six whatever THREADS is.
+SIGNOFF_CORES ?= 6
 
 signoff: layout
 	status=0; \
