@@ -129,11 +129,24 @@ Sign-off routing                    FAIL    no open of 119,242 signal nets, no s
                                             x = 82.4 to 82.5 um, none on an edited net, in 1,849 s
 ==================================  ======  ======================================================
 
-The routing check's markers are the router's own 174 at the M4 pins of a bank column in the residual field, at the same places. Sign-off's frozen check, run once without exceptions, failed with ``890 changes: _103922_ (removed), _103923_ (removed)`` and so on, one for each swept cell, and moved or resized none.
+The routing check's markers are the router's own 174 at the M4 pins of a bank column in the residual field, at the same places. The same check on the start database, listed below, shows that they were there before the change. After the change's detailed route 76 fewer were left, and none at x = 65 um.
+
+==========================  ==================  ==================
+Routing check               Start               After change
+==========================  ==================  ==================
+Signal nets, open           118,991, 0          119,242, 0
+Shorts                      0                   0
+Markers                     249 on 15 rules     173 on 8 rules
+Markers at x = 65 to 86 um  249                 173
+Markers on edited nets      --                  0
+Wire length                 718,369 um          731,128 um
+==========================  ==================  ==================
+
+The wire grew by 12,759 um (1.8%), because the new cells stand in the accumulator column while the registers they join stand in the east field (x = 224 to 249 um). Sign-off's frozen check, run once without exceptions, failed with ``890 changes: _103922_ (removed), _103923_ (removed)`` and so on, one for each swept cell, and moved or resized none.
 
 The cone script was seen to fail once on a bad input. With the sticky bits left out of the expected registers, it stopped with ``changed registers differ from the RTL change: 2 not expected (u_energy.dmrs_word[63]$_DFF_P_ u_energy.sss_word[63]$_DFF_P_)``.
 
 6 Open items
 ============
 
-The exceptions of the frozen check name the 890 removed cells of this database. A new frozen layout has other gate names, so the list must be written again from the cone report of that run. The new cells stand in the accumulator column while their registers stand in the east field (x = 224 to 249 um), so their nets cross the column's east edge. The routing markers at the bank column's pins must still be shown to be those of the start database, whose routing check was not complete when this record was written. Timing, DRC, LVS and antenna checks of the changed layout were not run through sign-off, and neither were the goals.
+The exceptions of the frozen check name the 890 removed cells of this database. A new frozen layout has other gate names, so the list must be written again from the cone report of that run. The new cells stand in the accumulator column while their registers stand in the east field (x = 224 to 249 um), so their nets cross the column's east edge. The 173 routing markers at the bank column's pins remain from the start database and fail the routing check of both. Timing, DRC, LVS and antenna checks of the changed layout were not run through sign-off, and neither were the goals.
