@@ -78,7 +78,7 @@ PLACED_DEF     ?= $(LAYOUT_DIR)/placed.def
 include flow/checks.mk
 include flow/views.mk
 
-all: lint synth equiv sim place equiv-placed layout views
+all: lint synth equiv sim place equiv-placed layout views eco-layout eco-equiv-layout eco-views
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -158,10 +158,16 @@ ci:
 # block (run 41), so its core count stays at six whatever THREADS is.
 SIGNOFF_CORES ?= 6
 
-signoff: layout
+# The frozen design and the late change, each signed off in a run of its
+# own, one after the other, since one whole run takes most of the memory.
+SIGNOFF_ECO ?= signoff/rochlitz_ncm_eco.toml
+
+signoff: layout eco-layout eco-equiv-layout
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 clean:
@@ -176,3 +182,4 @@ print-%:
 # ----------------------------------------------------------------------
 
 include eco/eco.mk
+include flow/eco_layout.mk

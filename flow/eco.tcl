@@ -8,8 +8,8 @@ source $flow_dir/repair.tcl
 set layout_dir $::env(LAYOUT_DIR)
 source $flow_dir/report.tcl
 
-# The thread count is the command line's, not the placement's pinned
-# count: detailed placement here moves the new cells alone.
+set_thread_count $thread_count
+
 read_db $::env(START_DB)
 write_db $layout_dir/start.odb
 set ::clock_tree_built 1
@@ -228,12 +228,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     if {$setup_before < $setup_margin} {
         repair_setup {}
     }
-    # repair_hold takes the hold margin as an argument in newer flows
-    if {[info args repair_hold] eq "margin"} {
-        repair_hold $hold_margin
-    } else {
-        repair_hold
-    }
+    repair_hold $hold_margin
     foreach inst $held_insts {
         $inst setDoNotTouch 0
     }

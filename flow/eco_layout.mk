@@ -17,7 +17,7 @@ ECO_REGISTERS := 'u_energy\.(sss|dmrs)_word\[([0-9]|[12][0-9]|3[01]|63)\].*' \
                  'u_energy\.fin_[sdnr]\[.*' \
                  'u_energy\.fin_sat.*'
 
-.PHONY: eco-layout eco-equiv-layout
+.PHONY: eco-layout eco-equiv-layout eco-own-checks eco-views
 
 # ----------------------------------------------------------------------
 # Cones and layout edit
@@ -43,6 +43,11 @@ $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/eco_edit.tcl
 	sed -n '/^cells added/,/^SLVT share/p' $(ECO_LAYOUT_DIR)/eco_report.txt
 
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb
+
+# The change keeps the outline and the scan chains, so the own checks of
+# the changed layout read the frozen layout's records of both.
+$(ECO_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/floorplan_outline.txt: $(ECO_LAYOUT_DIR)/final.odb
+	cp $(ECO_START_DIR)/$(notdir $@) $@
 
 # ----------------------------------------------------------------------
 # GDS
@@ -75,3 +80,17 @@ ECO_EQUIV_LAYOUT_DIR ?= $(ECO_DIR)/equiv-layout
 eco-equiv-layout: $(ECO_LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_EQUIV_LAYOUT_DIR)/unused eco-equiv \
 	    ECO_EQUIV_NETLIST=$(ECO_LAYOUT_DIR)/final.v ECO_EQUIV_DIR=$(ECO_EQUIV_LAYOUT_DIR)
+
+# ----------------------------------------------------------------------
+# Own checks of the changed layout
+# ----------------------------------------------------------------------
+
+eco-own-checks: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/floorplan_outline.txt
+	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_DIR=$(BUILD)/owncheck_eco
+
+# ----------------------------------------------------------------------
+# Hand-off views of the changed layout
+# ----------------------------------------------------------------------
+
+eco-views: $(ECO_LAYOUT_DIR)/final.gds
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_DIR)/views

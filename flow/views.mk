@@ -3,16 +3,17 @@
 # ======================================================================
 
 VIEWS_DIR    ?= $(BUILD)/views
+VIEWS_SOURCE ?= $(LAYOUT_DIR)
 VIEW_FILES   := flow/views.tcl flow/settings.tcl flow/pin_order.py $(SDC_FILES)
 
 .PHONY: views
 
-$(VIEWS_DIR)/inputs.sha256: $(LAYOUT_DIR)/final.gds FORCE
-	$(call stamp,$@,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(VIEW_FILES),$(TOOL_VERSIONS))
+$(VIEWS_DIR)/inputs.sha256: $(VIEWS_SOURCE)/final.gds FORCE
+	$(call stamp,$@,$(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds $(VIEW_FILES),$(TOOL_VERSIONS))
 
 # $(call view_session,TASK,NAME,MORE) runs one session of views.tcl
 define view_session
-	VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(LAYOUT_DIR)/final.odb VIEW_TASK=$(1) $(3) \
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(VIEWS_SOURCE)/final.odb VIEW_TASK=$(1) $(3) \
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
 endef
 
@@ -24,8 +25,8 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha256
 	$(call view_session,model,model_FF,VIEW_CORNER=FF)
 	$(call view_session,sdc,sdc_func,VIEW_MODE=func)
 	$(call view_session,sdc,sdc_shift,VIEW_MODE=shift)
-	python3 flow/pin_order.py $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/rochlitz_ncm.pins
-	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/rochlitz_ncm.gds
+	python3 flow/pin_order.py $(VIEWS_SOURCE)/final.def $(VIEWS_DIR)/rochlitz_ncm.pins
+	cp $(VIEWS_SOURCE)/final.gds $(VIEWS_DIR)/rochlitz_ncm.gds
 	touch $@
 
 views: $(VIEWS_DIR)/done
