@@ -342,7 +342,7 @@
              default: ;
          endcase
      endtask
-@@ -848,9 +879,11 @@
+@@ -848,9 +879,12 @@
      endtask
  
      initial begin : main
@@ -350,6 +350,7 @@
 -        int    seed;
 -        bit    loaded;
 +        string    path;
++        string    case_dir;
 +        int       seed;
 +        bit       loaded;
 +        int       start;
@@ -357,7 +358,7 @@
  
          if (!$value$plusargs("test=%s", test_name)) begin
              fail("no +test=NAME given");
-@@ -858,10 +891,29 @@
+@@ -858,10 +892,32 @@
          end
          if ($value$plusargs("seed=%d", seed))
              random_state = seed == 0 ? 32'h1 : 32'(seed);
@@ -374,6 +375,9 @@
 +                start = i + 1;
 +            end
 +        end
++        // the case folder, relative to where the simulator runs
++        if (!$value$plusargs("cases=%s", case_dir))
++            case_dir = "tests/cases";
 +        current_case = case_names[0];
 +        foreach (case_names[i]) begin
 +            if (i > 0) begin
@@ -383,7 +387,7 @@
 +                commands.push_back(next);
 +                loaded_segments = loaded_segments + 1;
 +            end
-+            path = {"tests/cases/", case_names[i], ".txt"};
++            path = {case_dir, "/", case_names[i], ".txt"};
 +            load_case(path, loaded);
 +            if (!loaded)
 +                finish_run();

@@ -33,8 +33,12 @@ def place(value):
     if isinstance(value, str) and value.split("/")[0] in folders:
         return f"{tree}/{value}"
     return value
-design = json.load(sys.stdin)
-json.dump(place(design), sys.stdout, indent=2)
+design = place(json.load(sys.stdin))
+# the bench opens its cases relative to where it runs, which for the
+# sign-off command is the project root
+bench = design.get("bench") or {}
+bench["plusargs"] = [f"{args} +cases={tree}/tests/cases" for args in bench.get("plusargs", [])]
+json.dump(design, sys.stdout, indent=2)
 print()
 endef
 export eco_design
