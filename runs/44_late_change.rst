@@ -1,8 +1,26 @@
-==================================================
-Late change on the routed layout: saturating sums
-==================================================
+=============================================
+Run 44: the late change on run 38's database
+=============================================
 
-The late change makes the energy sums S, D, N and R saturate at 2^32 - 1 and sets the sticky bits of the SSS and DMRS energy words, as the Rochlitz-NCM specification describes in its section on the saturating sums. It was carried into the frozen routed database as an engineering change, with no new floorplan, placement of unchanged cells or clock tree. The run used a copy of the frozen routed database (109,546 standard cells) and the patched tree's synthesized netlist, on commit edd5137 with the stage's files from the working tree, at four threads. ``make eco-layout`` runs it and ``make eco-equiv-layout`` proves the result.
+The late change makes the energy sums S, D, N and R saturate at 2^32 - 1 and sets the sticky bits of the SSS and DMRS energy words (specification, section 11). ``make eco-layout`` carries it into the frozen routed database as an engineering change, with no new floorplan, no placement of unchanged cells and no new clock tree, and ``make eco-equiv-layout`` proves the result equal to the patched RTL. Run 44 ran it on the database of run 38 (commit bc92d33), from commit acdb2c1, at eight threads. The table below gives its figures.
+
+==================================  ==========================================
+Figure                              Run 44
+==================================  ==========================================
+Changed registers                   259, exactly those of the RTL patch
+New cone cells, repair cells        1,151 and 5
+Old cone cells, swept               902 and 887
+Start cells moved                   0
+Nets rerouted (wires destroyed)     1,511
+Global route overflow               0
+Router violations                   0
+New logic setup at SS               -195.8 ps placed, +6.5 ps global route,
+                                    +48.3 ps routed
+New logic hold                      +41.9 ps routed
+Equivalence checker, final netlist  equivalent to the patched RTL
+==================================  ==========================================
+
+The stage was written and first run on a copy of run 37's database, whose bank columns 2 and 3 still carried the router's markers. The sections below describe the stage with the figures of that trial, where they differ from run 44's.
 
 1 Changed registers
 ===================
@@ -149,4 +167,4 @@ The cone script was seen to fail once on a bad input. With the sticky bits left 
 6 Open items
 ============
 
-The exceptions of the frozen check name the 890 removed cells of this database. A new frozen layout has other gate names, so the list must be written again from the cone report of that run. The new cells stand in the accumulator column while their registers stand in the east field (x = 224 to 249 um), so their nets cross the column's east edge. The 173 routing markers at the bank column's pins remain from the start database and fail the routing check of both. Timing, DRC, LVS and antenna checks of the changed layout were not run through sign-off, and neither were the goals.
+The exceptions of the frozen check name the cells removed from a given frozen database, so a new frozen layout needs the list written again from the cone report of its run; for run 38 it holds 887 cells. The 173 routing markers of the trial came with run 37's database and are gone in run 38's.

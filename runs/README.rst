@@ -28,6 +28,25 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 23     Finish, as run 22 (c)        (d)       -134.8    -2,389    +2.6       18        2,682  15,951      ``12_signoff.rst``
 24     Whole sign-off on run 22     e631a26   -111.9    -1,651    +2.6       --        (g)    15,951      ``24_full_signoff.rst``
 25     CI from a fresh clone (h)    69776e8   --        --        --         --        --     --          ``05_function_ci.rst``
+26     CI from a fresh clone (h)    7affeec   --        --        --         --        --     --          ``05_function_ci.rst``
+27     Global route, stopped        (i)       +30.5     0         +5.6       4         --     --          ``27_east_field.rst``
+28     Global route, stopped        (i)       +29.8     0         +5.8       5         --     --          ``27_east_field.rst``
+29     Global route, stopped        (i)       +22.7     0         +5.0       6         --     --          ``27_east_field.rst``
+30     Global route, stopped        (i)       +17.5     0         +5.3       4         --     --          ``27_east_field.rst``
+31     Global route, stopped        (i)       +21.4     0         +5.2       2         --     --          ``27_east_field.rst``
+32     Global route, stopped        (i)       +20.6     0         +5.7       18        --     --          ``27_east_field.rst``
+33     Global route, stopped        (i)       +21.4     0         +5.2       2         --     --          ``27_east_field.rst``
+34     Global route, stopped (j)    (i)       +21.4     0         +5.2       0         --     --          ``27_east_field.rst``
+35     Stopped by hand              (i)       --        --        --         --        --     --          ``27_east_field.rst``
+36     Global route, stopped        (i)       +20.3     0         +5.6       4         --     --          ``27_east_field.rst``
+37     Finish                       (i)       +27.1     0         -2.1       0         240    16,038      ``27_east_field.rst``
+38     Finish                       bc92d33   +28.5     0         +11.6      1 (k)     0      16,346      ``27_east_field.rst``
+39     Whole sign-off, stopped      bc92d33   --        --        --         --        --     --          ``41_full_signoff.rst``
+40     CI from a fresh clone (h)    ed76189   --        --        --         --        --     --          ``41_full_signoff.rst``
+41     Whole sign-off on run 38     ed8226e   +36.1     0         +11.2      --        0      16,346      ``41_full_signoff.rst``
+42     Whole sign-off, stopped      ed8226e   --        --        --         --        --     --          ``41_full_signoff.rst``
+43     Release sign-off, PASS       eea42bb   +36.1     0         +11.2      --        0      16,346      ``41_full_signoff.rst``
+44     Late change on run 38        acdb2c1   +25.2     0         +11.4      0         0      16,370      ``44_late_change.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -37,7 +56,10 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (e) Edges short of real tracks stop the router itself.
 (f) Stopped by hand after the repair on global routes, which did not converge. Its figures are those on global routes.
 (g) The routing check's markers on 43 rules and 10 open nets; the DRC deck's result is in the run's record.
-(h) 9 of 9 steps passed, with the same function figures as run 05.
+(h) 9 of 9 steps passed, with the same function figures as run 05. Run 26 took 16 minutes.
+(i) Working tree on commits between 7affeec and bc92d33, each run's change named in its record; all on the committed flat synthesis netlist (sha256 e63b099116b6).
+(j) 0 by the router's own table after two spreading rounds; the stage stopped on a stale congestion report.
+(k) 0 after one spreading round.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
