@@ -7,7 +7,7 @@ Rochlitz-NCM is delivered as a hard block for the top level. This document lists
 1 Views
 =======
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``. The views are listed below.
+Two routed databases are delivered: the frozen design and the late change (section 6), which is the frozen database with the accumulator's new logic. ``make views`` builds the hand-off views of the frozen database into ``build/views/``, and ``make eco-views`` the same views of the changed database into ``build/eco/views/``. Both sets have the same names, pins and outline. The views are listed below.
 
 ==================================  ============================================================
 View                                Content
@@ -43,11 +43,16 @@ The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 
 4 Test
 ======
 
-``scan_en`` selects shift. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ctrl_clk``. Every scan flop has only an inverted output, so each stage inverts the shifted data, and the expected output of a chain follows from its length. Shift is timed at 100 MHz on both clocks.
+``scan_en`` selects shift. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and hold 2,226 flops each, except chain 7 with 2,227, and chain 8 is clocked by ``ctrl_clk`` and holds 85. The late change leaves the chains as they are. Every scan flop has only an inverted output, so each stage inverts the shifted data, and the expected output of a chain follows from its length. Shift is timed at 100 MHz on both clocks.
 
 5 Power
 =======
 
 The supplies VDD and VSS are pins on M9, which with M8 carries only power. The block is fed through 28 supply pads of 12 x 12 um on a 40 um grid, centred at (15 + 40 i, 8 + 40 j) um from the die origin for i = 0 to 6 and j = 0 to 3. A pad is VDD where i + j is even and VSS where it is odd, so each rail has 14 pads, and each pad's pin is the part of its rail's M9 straps under it. The top level must land one bump on every pad. The grid below them has M8 straps of 1.6 um at a 5.4 um pitch and M9 straps of 4.0 um at a 10 um pitch, one VDD and VSS pair centred under each pad column, so nothing of the top level's grid is needed inside the block.
 
-The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
+At the workload's 137 mW (TT) the static drop of the frozen database is 1.88% on VDD and 1.87% on VSS (sign-off, run 43), and a pad carries 14 mA on average and up to about 30 mA beside the residual banks, by the drop solver of the layout tools on the same grid over the cells of run 22, outside sign-off. The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
+
+6 Late change
+=============
+
+The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,156 cells were added in the accumulator column beside the beam SRAMs and 887 removed, and no other cell moved. Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.
