@@ -2,7 +2,7 @@
 Runs 39 to 43: whole sign-off on run 38
 ==========================================
 
-Runs 39, 41, 42 and 43 judged the routed database of run 38 (commit bc92d33; final DEF sha256 438e365076e5), which the committed flow rebuilds from the committed flat synthesis netlist with no override. Run 40 was CI from a fresh clone of commit ed76189 with an empty HOME: 9 of 9 steps passed in 16 minutes.
+Runs 39, 41, 42 and 43 judged the routed database of run 38 (commit bc92d33; final DEF sha256 438e365076e5), which the committed flow rebuilds from the committed flat synthesis netlist with no override. Run 40 was CI from a fresh clone of commit ed76189 with an empty HOME: 9 of 9 steps passed in 16 minutes. Run 47, CI from a fresh clone of commit 42f632b, the code of the release, passed 9 of 9 in 15 minutes.
 
 Run 39 was stopped by hand after 13 minutes. The pending list still held the rows of run 24, and the command fails a pending row under which nothing fails (LVS had passed), so the run could not end in a pass. The list was emptied.
 

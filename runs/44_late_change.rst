@@ -20,6 +20,31 @@ New logic hold                      +41.9 ps routed
 Equivalence checker, final netlist  equivalent to the patched RTL
 ==================================  ==========================================
 
+Sign-off of the change
+======================
+
+Run 45, the whole sign-off command on the changed database, was stopped after its bench and coverage checks failed on ``test=period,saturation``: the bench opened ``tests/cases/saturation.txt`` relative to the project root, where only the patched tree under ``build/eco/tree`` holds it. The description that the change's make targets write for sign-off now gives every run ``+cases=build/eco/tree/tests/cases``, and the bench alone then passed 16 of 16. Run 46 ran the whole command with ``--record`` from commit 42f632b, in 45 minutes at seven cores, and ended with SIGNOFF PASS for ``rochlitz_ncm_eco``: 29 checks passed, and antenna, rebuilt, levels, faults and record (written, not compared) were not applicable. Run 48 ran it again with the release bars. The table below gives the change's figures from run 46.
+
+==========================  =========  ==================================================
+Figure                      Bound      Run 46
+==========================  =========  ==================================================
+frozen                      unchanged  outline, pins, pin order: 0 changes; placement: 0
+                                       changes beyond the 887 listed cells
+cells_added                 1,300      1,156
+cells_removed               903        887
+cells_moved, cells_resized  0          0 and 0
+nets_rerouted               3,000      2,535
+setup at SS, hold at FF     0          +36.1 ps, +10.5 ps
+equiv, rtl                  proved     equal to the patched synthesized netlist; rtl 0
+                                       differences in 64 random runs
+mutants                     85%, 70%   30 of 30, 18 of 20
+coverage                    90%        lines 99.4%, branches 98.0%
+IR drop, power              3%         VDD 1.88%, VSS 1.87%; 136.7 mW at TT
+routing, DRC, LVS           clean      0 opens, markers and shorts; no DRC marker
+==========================  =========  ==================================================
+
+The accumulator column (its channel, x 203.56 to 221.62 um over the whole height, and the band between the two energy SRAMs) held standard cells on 27.4% of its area in run 38's final database, fillers and taps aside, and 30.3% after the change, so the room kept for the change was used for about a tenth. The new cells are placed there with every start cell locked.
+
 The stage was written and first run on a copy of run 37's database, whose bank columns 2 and 3 still carried the router's markers. The sections below describe the stage with the figures of that trial, where they differ from run 44's.
 
 1 Changed registers

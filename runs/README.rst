@@ -47,6 +47,10 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 42     Whole sign-off, stopped      ed8226e   --        --        --         --        --     --          ``41_full_signoff.rst``
 43     Release sign-off, PASS       eea42bb   +36.1     0         +11.2      --        0      16,346      ``41_full_signoff.rst``
 44     Late change on run 38        acdb2c1   +25.2     0         +11.4      0         0      16,370      ``44_late_change.rst``
+45     Change sign-off, stopped     acdb2c1   --        --        --         --        --     --          ``44_late_change.rst``
+46     Change sign-off, PASS        42f632b   +36.1     0         +10.5      --        0      16,370      ``44_late_change.rst``
+47     CI from a fresh clone (h)    42f632b   --        --        --         --        --     --          ``41_full_signoff.rst``
+48     Change release sign-off      42f632b   +36.1     0         +10.5      --        0      16,370      ``44_late_change.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.

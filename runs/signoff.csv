@@ -15,3 +15,19 @@ rochlitz_ncm,setup_slack_ns,0.036065
 rochlitz_ncm,synth_cells,91486
 rochlitz_ncm,timed_endpoints,74098
 rochlitz_ncm,wire_length_um,733309
+rochlitz_ncm_eco,bench_capture_cycles,778
+rochlitz_ncm_eco,bench_loop_cycles,46
+rochlitz_ncm_eco,bench_rssi_latency,7
+rochlitz_ncm_eco,cell_area_um2,16369.7
+rochlitz_ncm_eco,core_area_um2,35722.3
+rochlitz_ncm_eco,die_area_um2,37477.7
+rochlitz_ncm_eco,excepted_endpoints,316
+rochlitz_ncm_eco,exceptions,7
+rochlitz_ncm_eco,hold_slack_ns,0.010464
+rochlitz_ncm_eco,max_delays_ns,0.941
+rochlitz_ncm_eco,period_ns,0.941
+rochlitz_ncm_eco,power_mw,136.743
+rochlitz_ncm_eco,setup_slack_ns,0.036065
+rochlitz_ncm_eco,synth_cells,92782
+rochlitz_ncm_eco,timed_endpoints,74102
+rochlitz_ncm_eco,wire_length_um,746858
