@@ -368,7 +368,7 @@ East field   50.004     ``u_inoise`` on the north edge facing the accumulator ch
                         the report strip and the east pins
 ===========  =========  ===================================================================
 
-The east field follows its data flow. The accumulator reads and writes its three energy SRAMs, which face its channel from the north-west, south-west and north-east. It hands each period's sums to the filter, whose state SRAM stands against the east edge with its pins toward the filter logic, so no macro lies between a unit and the macros it talks to. The filter writes records into the report queue, and the output stage between the queue and the east edge drives the report pins. The report and RSSI pins take the free south part of the east edge, below the filter state, with the report pins low beside the queue and the RSSI pins above them. The wires that reach them run through the south of the east field, apart from the accumulator channel and the filter logic. The accumulator channel keeps the spare room of the late change beside the beam SRAMs.
+The east field follows its data flow. The accumulator reads and writes its three energy SRAMs, which face its channel from the north-west, south-west and north-east. It hands each period's sums to the filter, whose state SRAM stands against the east edge with its pins toward the filter logic, so no macro lies between a unit and the macros it talks to. The filter writes records into the report queue, and the output stage between the queue and the east edge drives the report pins. The report and RSSI pins take the free south part of the east edge, below the filter state, with the report pins low beside the queue and the RSSI pins above them. The wires that reach them run through the south of the east field, apart from the accumulator channel and the filter logic. The accumulator channel keeps the spare room of the late change beside the beam SRAMs. A partial blockage holds the accumulator column at 45% during global placement and is removed before the first legalization, since the legalizer would take it for a full blockage.
 
 Each channel's width follows from the wires that cross it and the routing tracks per micron, which are 27.8 on M2 and M3, 20.8 on M4 and M5 and 15.6 on M6 and M7, less the global-route reserve (20% on M2 and M3, 15% on M4 and M5, none on M6 and 10% on M7) and the power straps, which take about 12% of M6 and 10% of M7. Over a macro only M5 to M7 are free, with M6 as the one horizontal layer. Macro halos are 1.08 um, so every channel of 16.2 um or more holds a tapped row piece. The wire counts below are nets of the trial netlist between units, with each gate charged to the unit of its registers.
 
@@ -398,7 +398,7 @@ Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins ar
 8.2 Power and clock tree
 ------------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps. Each macro gets M5 straps over its M4 supply pins. Static IR drop is at most 3% per rail at the workload's power, with 2.5 mW per 1R1W macro, 3 mW per 256 x 64, 5 mW for the 256 x 128 and 1 mW for the 32 x 46, which are estimates.
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 dense and wide since they carry no signals. Each macro gets M5 straps over its M4 supply pins. The block is fed only at 28 supply pads on M9, on a 40 um grid that the integration notes give (section 5). Static IR drop is at most 3% per rail at the workload's power, with 2.5 mW per 1R1W macro, 3 mW per 256 x 64, 5 mW for the 256 x 128 and 1 mW for the 32 x 46, which are estimates.
 
 The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree after clock tree synthesis, so they are not clocked ahead of their flops. Port registers lie within 30 ps of the mean arrival, and clock slew at the typical corner is at most 60 ps.
 
