@@ -7,6 +7,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/repair.tcl
 set layout_dir $::env(LAYOUT_DIR)
 source $flow_dir/report.tcl
+source [file join $flow_dir .. tools route_notes.tcl]
 
 set_thread_count $thread_count
 
@@ -297,8 +298,7 @@ foreach name [dict keys $eco_nets] {
 set congestion $layout_dir/eco_congestion.rpt
 file delete -force $congestion
 tee -variable route_text [list global_route -end_incremental -congestion_report_file $congestion]
-set overflow 0
-regexp {GRT-9010\] (\d+) gcell edges exceed} $route_text -> overflow
+set overflow [incremental_overflow $route_text]
 if {$overflow > 0} {
     error "eco: global route overflow at $overflow gcell edges, see $congestion"
 }

@@ -14,7 +14,7 @@ PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan
 PICTURE_FILES    := flow/settings.tcl flow/picture.tcl
 STAGE_COMMON     := flow/settings.tcl flow/corners.tcl flow/repair.tcl flow/report.tcl
 CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl
-ROUTE_FILES      := $(STAGE_COMMON) flow/route.tcl
+ROUTE_FILES      := $(STAGE_COMMON) flow/route.tcl tools/route_notes.tcl
 FINISH_FILES     := $(STAGE_COMMON) flow/finish.tcl
 FLOORPLAN_BAD    := $(BUILD)/check_floorplan/floorplan_bad.def
 

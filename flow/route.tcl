@@ -21,7 +21,8 @@ set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------- global route
 # Overflow is the router's own count, from its final congestion table or,
-# after an incremental route, from its note of edges over capacity.  The
+# after an incremental route, from its note of edges over capacity, which
+# the tools folder reads.  The
 # congestion report alone does not serve: a route that ends clean can
 # write the previous route's report again (run 34).
 proc route_overflow {text} {
@@ -32,12 +33,7 @@ proc route_overflow {text} {
     error "no final congestion table in the router's output"
 }
 
-proc incremental_overflow {text} {
-    if {[regexp {GRT-9010\] (\d+) gcell edges exceed} $text -> edges]} {
-        return $edges
-    }
-    return 0
-}
+source [file join $flow_dir .. tools route_notes.tcl]
 
 # An edge left over capacity after the router's own rounds is one whose
 # nets all have pins in its gcells, so no detour helps: the cells around
