@@ -31,3 +31,5 @@ rtl           FAIL    3,849 of 17,056 registers differ; 1,044 of the RTL without
 The rtl check pairs the final netlist's registers with the RTL's by name. The 1,044 registers without a partner all lie in the reduction, in unpacked arrays of three dimensions: the check's elaboration of the RTL names them ``u_reduce.h[2][62]``, and the netlist, from the same RTL, ``u_reduce.h[2][3][14]``. The 3,849 that differ in its random runs are the registers that these feed (``u_reduce.carry``, ``u_reduce.g_partial`` and the selects), whose inputs the check then drives at random. The same 3,849 failed in run 24 on the older netlist, so the cause was not the older synthesis script, as that record supposed. The equivalence checker proves the synthesized netlist equal to the RTL, the reduction included (``make equiv``, CI step 6), and the equiv check of the same run proves the final netlist equal to the synthesized one. The reduction is therefore listed under ``[[retimed]]`` with that reason, as the command provides for registers that it cannot pair, and what they feed rests on its random runs.
 
 Run 42 was started on the same database with that entry and stopped by hand within a minute, to be run again with the release bars as run 43. Run 43 ran the whole command with ``--release``, without ``--record``, so that the record check compares its figures with run 41's.
+
+Run 49 rebuilt both databases from commit 15427c1, which moved the reading of the router's note of overflow after an incremental route into the tools folder, in folders of their own (``make finish`` and ``make eco-layout`` with other layout folders). The final DEF and netlist of the frozen design (sha256 438e365076e5 and 41283885113b) and the final DEF of the change (53835dd0fd90) came out byte for byte equal to those of runs 38 and 44, which runs 43 and 48 judged. Run 50, CI from a fresh clone of commit 15427c1, passed 9 of 9 in 15 minutes.

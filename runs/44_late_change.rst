@@ -23,7 +23,7 @@ Equivalence checker, final netlist  equivalent to the patched RTL
 Sign-off of the change
 ======================
 
-Run 45, the whole sign-off command on the changed database, was stopped after its bench and coverage checks failed on ``test=period,saturation``: the bench opened ``tests/cases/saturation.txt`` relative to the project root, where only the patched tree under ``build/eco/tree`` holds it. The description that the change's make targets write for sign-off now gives every run ``+cases=build/eco/tree/tests/cases``, and the bench alone then passed 16 of 16. Run 46 ran the whole command with ``--record`` from commit 42f632b, in 45 minutes at seven cores, and ended with SIGNOFF PASS for ``rochlitz_ncm_eco``: 29 checks passed, and antenna, rebuilt, levels, faults and record (written, not compared) were not applicable. Run 48 ran it again with the release bars. The table below gives the change's figures from run 46.
+Run 45, the whole sign-off command on the changed database, was stopped after its bench and coverage checks failed on ``test=period,saturation``: the bench opened ``tests/cases/saturation.txt`` relative to the project root, where only the patched tree under ``build/eco/tree`` holds it. The description that the change's make targets write for sign-off now gives every run ``+cases=build/eco/tree/tests/cases``, and the bench alone then passed 16 of 16. Run 46 ran the whole command with ``--record`` from commit 42f632b, in 45 minutes at seven cores, and ended with SIGNOFF PASS for ``rochlitz_ncm_eco``: 29 checks passed, and antenna, rebuilt, levels, faults and record (written, not compared) were not applicable. Run 48 ran it again with the release bars, in 39 minutes, and ended with SIGNOFF PASS: 30 checks passed, the record check among them, which compared the run's figures with run 46's row. The table below gives the change's figures from run 46, which run 48 repeated.
 
 ==========================  =========  ==================================================
 Figure                      Bound      Run 46

@@ -50,7 +50,9 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 45     Change sign-off, stopped     acdb2c1   --        --        --         --        --     --          ``44_late_change.rst``
 46     Change sign-off, PASS        42f632b   +36.1     0         +10.5      --        0      16,370      ``44_late_change.rst``
 47     CI from a fresh clone (h)    42f632b   --        --        --         --        --     --          ``41_full_signoff.rst``
-48     Change release sign-off      42f632b   +36.1     0         +10.5      --        0      16,370      ``44_late_change.rst``
+48     Change release, PASS         42f632b   +36.1     0         +10.5      --        0      16,370      ``44_late_change.rst``
+49     Rebuild of runs 38 and 44    15427c1   +28.5     0         +11.6      1 (k)     0      16,346      ``41_full_signoff.rst``
+50     CI from a fresh clone (h)    15427c1   --        --        --         --        --     --          ``41_full_signoff.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
