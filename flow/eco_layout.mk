@@ -57,12 +57,7 @@ $(ECO_LAYOUT_DIR)/gds.sha256: $(ECO_LAYOUT_DIR)/final.odb FORCE
 	$(call stamp,$@,$(ECO_LAYOUT_DIR)/final.def flow/gds.py,$(GDS_LEFS) $(GDS_CELLS))
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/gds.sha256
-	rm -f $@
-	$(LAYOUT_PYTHON) flow/gds.py --def $(ECO_LAYOUT_DIR)/final.def --top rochlitz_ncm \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --allow-empty 'fake.*' --out $@ > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
-	tail -1 $(ECO_LAYOUT_DIR)/gds.log
+	$(call gds_merge,$(ECO_LAYOUT_DIR))
 
 eco-layout: $(ECO_LAYOUT_DIR)/final.gds
 

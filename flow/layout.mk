@@ -132,13 +132,18 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.odb FORCE
 	$(call stamp,$@,$(LAYOUT_DIR)/final.def flow/gds.py,$(GDS_LEFS) $(GDS_CELLS))
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
-	rm -f $@
-	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --top rochlitz_ncm \
+# $(call gds_merge,DIR) merges DIR/final.def with the cells into DIR/final.gds
+define gds_merge
+	rm -f $(1)/final.gds
+	$(LAYOUT_PYTHON) flow/gds.py --def $(1)/final.def --top rochlitz_ncm \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --allow-empty 'fake.*' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
-	tail -1 $(LAYOUT_DIR)/gds.log
+	    --allow-empty 'fake.*' --out $(1)/final.gds > $(1)/gds.log 2>&1 \
+	    || { tail -20 $(1)/gds.log; exit 1; }
+	tail -1 $(1)/gds.log
+endef
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
+	$(call gds_merge,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/final_picture.sha256: $(LAYOUT_DIR)/final.odb FORCE
 	$(call stamp,$@,$(LAYOUT_DIR)/final.def $(PICTURE_FILES),$(OPENROAD))
