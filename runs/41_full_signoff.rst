@@ -32,4 +32,4 @@ The rtl check pairs the final netlist's registers with the RTL's by name. The 1,
 
 Run 42 was started on the same database with that entry and stopped by hand within a minute, to be run again with the release bars as run 43. Run 43 ran the whole command with ``--release``, without ``--record``, so that the record check compares its figures with run 41's.
 
-Run 49 rebuilt both databases from commit 15427c1, which moved the reading of the router's note of overflow after an incremental route into the tools folder, in folders of their own (``make finish`` and ``make eco-layout`` with other layout folders). The final DEF and netlist of the frozen design (sha256 438e365076e5 and 41283885113b) and the final DEF of the change (53835dd0fd90) came out byte for byte equal to those of runs 38 and 44, which runs 43 and 48 judged. Run 50, CI from a fresh clone of commit 15427c1, passed 9 of 9 in 15 minutes.
+Run 49 rebuilt both databases from commit 15427c1, which moved the reading of the router's note of overflow after an incremental route into the tools folder, in folders of their own (``make finish`` and ``make eco-layout`` with other layout folders). The final DEF and netlist of the frozen design (sha256 438e365076e5 and 41283885113b) and the final DEF of the change (53835dd0fd90) came out byte for byte equal to those of runs 38 and 44, which runs 43 and 48 judged. The GDS files differ only in the time stamps of the library and cell records. Run 50, CI from a fresh clone of commit 15427c1, passed 9 of 9 in 15 minutes.

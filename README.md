@@ -8,7 +8,7 @@ The picture shows the routed design of run 38: residual banks in four columns on
 
 ## Targets and results
 
-Release 1.0 is commit 15427c1. Its flow rebuilds byte for byte the two databases that the release runs of both sign-off configurations judged (runs 43 and 48; rebuild run 49), and later commits add only run records and documents. What is closed and what is open is listed below the tables.
+Release 1.0 is commit 15427c1. Its flow rebuilds the two databases that the release runs of both sign-off configurations judged (runs 43 and 48): the DEFs and netlists byte for byte, the GDS files but for their time stamps (rebuild run 49). Later commits add only run records, documents and one shared make recipe for the GDS merge. What is closed and what is open is listed below the tables.
 
 **The frozen design is signed off:** `signoff run signoff/rochlitz_ncm.toml --release` ended with SIGNOFF PASS for `rochlitz_ncm` (run 43, from commit eea42bb, on the routed database of run 38, which `make` rebuilds from commit bc92d33 on). CI from a fresh clone with an empty HOME passes 9 of 9 steps in 15 minutes (run 50, commit 15427c1). The RTL is frozen at commit 06ca9df (later RTL commits change assertions only). The late change of section 11 of the specification is the second database (below); `signoff/pending` is empty.
 
