@@ -367,7 +367,17 @@ module ncm_reduce (
     logic signed [20:0] segment_sum [4][4];
     logic signed [20:0] base [3][4];
     logic signed [20:0] total [4][4];
-    logic signed [20:0] bin_total [3][4];
+
+    // Registers held per bin and estimate are unpacked over the bins and
+    // packed over the four estimates, so that each flip-flop has the one
+    // name array[bin][bit] in every elaboration: with two unpacked
+    // dimensions the netlist kept array[bin][estimate][bit], where other
+    // readers of the RTL flatten the inner dimension (run 41).
+    typedef logic signed [20:0] sum_t;
+    typedef logic signed [15:0] estimate_t;
+    typedef logic [29:0]        square_t;
+
+    sum_t [3:0] bin_total [3];
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -460,8 +470,8 @@ module ncm_reduce (
     logic [2:0]         with_one_top;
     logic [2:0]         with_csd;
     logic [2:0]         with_14;
-    logic signed [20:0] rounded [3][4];
-    logic signed [15:0] h [3][4];
+    sum_t [3:0]         rounded [3];
+    estimate_t [3:0]    h [3];
 
     always_ff @(posedge gclk) begin
         for (int k = 0; k < 3; k++) begin
@@ -563,7 +573,7 @@ module ncm_reduce (
     endfunction
 
     // one square per estimate, then the four of a bin
-    logic [29:0] estimate_square [3][4];
+    square_t [3:0] estimate_square [3];
     logic [32:0] bin_energy [3];
     logic [35:0] sss_sum;
     logic [36:0] dmrs_sum;
