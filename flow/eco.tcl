@@ -167,9 +167,9 @@ dict for {index cells} $box_cells {
 # status again afterwards.  The new cells get a site of padding on each
 # side, which leaves their pins room for wiring.
 proc legalize_new {} {
-    global block start_place eco_added spread_padding
+    global block start_place eco_added eco_padding
     set padded [get_cells $eco_added]
-    set_placement_padding -instances $padded -left $spread_padding -right $spread_padding
+    set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -99,10 +99,7 @@ set sync_first_stage     {*stage1*}
 # The thread count is pinned, since placement repeats exactly only at the
 # same count.
 set thread_count         8
-# Global route of runs 27 to 29 ended one track over on four to six
-# single gcell edges, each at a crowd of cells beside a channel mouth:
-# a lower target spreads those peaks.
-set place_density        0.60
+set place_density        0.65
 set place_seed           1
 set tie_separation       0.5
 set port_buffer          BUFx4_ASAP7_75t_L
@@ -157,12 +154,11 @@ set route_adjustment {
     M7     0.10
 }
 set congestion_rounds    100
-# Cells within 1.2 um of an edge that stays over capacity are padded by one
-# site on each side and legalized, for at most three rounds.
-set spread_rounds        3
-set spread_margin        1.2
-set spread_padding       1
 set route_end_iteration  64
 
 # ---------------------------------------------------------------- finish
 set filler_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- late change
+# sites of padding on each side of a new cell while it is legalized
+set eco_padding          1
