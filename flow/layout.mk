@@ -101,9 +101,17 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha256
 	    || { tail -20 $(LAYOUT_DIR)/route.log; exit 1; }
 	head -18 $(LAYOUT_DIR)/route_report.txt
 
-$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/route_congestion_map.txt: $(LAYOUT_DIR)/route.odb
 
-route: $(LAYOUT_DIR)/route.odb
+# gcell usage of the last global route, ahead of detailed routing
+$(LAYOUT_DIR)/congestion.sha256: $(LAYOUT_DIR)/route.odb FORCE
+	$(call stamp,$@,$(LAYOUT_DIR)/route_congestion_map.txt flow/congestion_map.py)
+
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/congestion.sha256
+	$(LAYOUT_PYTHON) flow/congestion_map.py --map $(LAYOUT_DIR)/route_congestion_map.txt --png $@ --summary $(LAYOUT_DIR)/congestion_summary.txt
+	cat $(LAYOUT_DIR)/congestion_summary.txt
+
+route: $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/congestion.png
 
 # ----------------------------------------------------------------------
 # Filler cells and final views
@@ -155,7 +163,7 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final_picture.sha256
 	    || { tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
 	test -s $@
 
-finish: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+finish: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png
 
 layout: finish
 

@@ -81,3 +81,41 @@ proc stage_report {stage {lines {}}} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/${stage}_electrical.txt
     puts [exec head -20 $file]
 }
+
+# write_congestion_map FILE LAYERS writes, for each gcell of the last
+# global route, the tracks used and available in each direction, summed
+# over LAYERS (first-last).
+proc write_congestion_map {file layers} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    lassign [split $layers -] first last
+    set first_level [[$tech findLayer $first] getRoutingLevel]
+    set last_level [[$tech findLayer $last] getRoutingLevel]
+    set routing {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= $first_level && $level <= $last_level} {
+            lappend routing $layer [expr {[$layer getDirection] eq "HORIZONTAL" ? "h" : "v"}]
+        }
+    }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set record [open $file w]
+    puts $record [format "# gcells %d x %d, database units per um %d" \
+                      [llength $xs] [llength $ys] [$block getDbUnitsPerMicron]]
+    puts $record "# x y h_usage h_capacity v_usage v_capacity"
+    for {set j 0} {$j < [llength $ys]} {incr j} {
+        for {set i 0} {$i < [llength $xs]} {incr i} {
+            set sum [dict create h_usage 0 h_capacity 0 v_usage 0 v_capacity 0]
+            foreach {layer direction} $routing {
+                dict incr sum ${direction}_usage [expr {int([$grid getUsage $layer $i $j])}]
+                dict incr sum ${direction}_capacity [expr {int([$grid getCapacity $layer $i $j])}]
+            }
+            puts $record [format "%d %d %d %d %d %d" [lindex $xs $i] [lindex $ys $j] \
+                              [dict get $sum h_usage] [dict get $sum h_capacity] \
+                              [dict get $sum v_usage] [dict get $sum v_capacity]]
+        }
+    }
+    close $record
+}

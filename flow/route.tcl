@@ -35,70 +35,16 @@ proc route_overflow {text} {
 
 source [file join $flow_dir .. tools route_notes.tcl]
 
-# An edge left over capacity after the router's own rounds is one whose
-# nets all have pins in its gcells, so no detour helps: the cells around
-# it are spread by padding and legalizing, and the die is routed again.
-# Runs 31 and 33 ended so at two single edges inside the scheduler's sort
-# network.
-proc congested_boxes {report} {
-    set boxes {}
-    foreach {all x0 y0 x1 y1} [regexp -all -inline \
-        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [exec cat $report]] {
-        lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-    return $boxes
-}
-
-proc spread_cells {boxes margin padding} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set spread {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isFixed]
-            || [[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {[$box xCenter] / double($dbu)}]
-        set y [expr {[$box yCenter] / double($dbu)}]
-        foreach congested $boxes {
-            lassign $congested x0 y0 x1 y1
-            if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
-                lappend spread [$inst getName]
-                break
-            }
-        }
-    }
-    if {$spread eq {}} {
-        error "no movable cell near the congested edges"
-    }
-    set_placement_padding -instances [get_cells $spread] -left $padding -right $padding
-    detailed_placement
-    set_placement_padding -instances [get_cells $spread] -left 0 -right 0
-    return [llength $spread]
-}
-
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion $layout_dir/route_congestion.rpt
-set spread_report $layout_dir/route_spread.txt
-set record [open $spread_report w]
-for {set round 0} {1} {incr round} {
-    file delete -force $congestion
-    tee -variable route_text [list global_route -congestion_iterations $congestion_rounds \
-                                   -congestion_report_file $congestion -verbose]
-    set overflow [route_overflow $route_text]
-    puts $record [format "round %d: %d congested gcell edges" $round $overflow]
-    if {$overflow == 0 || $round == $spread_rounds} {
-        break
-    }
-    set moved [spread_cells [congested_boxes $congestion] $spread_margin $spread_padding]
-    puts $record [format "round %d: %d cells spread by %d sites" $round $moved $spread_padding]
-}
-close $record
+file delete -force $congestion
+tee -variable route_text [list global_route -congestion_iterations $congestion_rounds \
+                               -congestion_report_file $congestion -verbose]
+set overflow [route_overflow $route_text]
 if {$overflow > 0} {
-    error "global route overflow at $overflow gcell edges after $round spreading rounds, see $congestion"
+    error "global route overflow at $overflow gcell edges, see $congestion"
 }
 
 # ---------------------------------------------------------------- repair on global routes
@@ -113,6 +59,7 @@ if {$overflow > 0} {
     error "global route overflow after repair at $overflow gcell edges, see $congestion"
 }
 estimate_parasitics -global_routing
+write_congestion_map $layout_dir/route_congestion_map.txt $signal_layers
 stage_report route_global [list "overflow edges" $overflow "SLVT share" [format "%.1f %%" [slvt_share]]]
 
 # ---------------------------------------------------------------- detailed route
