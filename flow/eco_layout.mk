@@ -31,7 +31,7 @@ $(ECO_LAYOUT_DIR)/eco_edit.tcl: $(ECO_LAYOUT_DIR)/eco.sha256
 	rm -f $@
 	$(LAYOUT_PYTHON) flow/eco_cones.py --frozen $(ECO_START_DIR)/final.v --patched $(ECO_NETLIST) \
 	    --lib $(EQUIV_LIBS) --lef $(GDS_LEFS) --expect $(ECO_REGISTERS) \
-	    --out $@ --report $(ECO_LAYOUT_DIR)/eco_cones.rpt --except-file $(ECO_LAYOUT_DIR)/frozen_except.toml \
+	    --out $@ --report $(ECO_LAYOUT_DIR)/eco_cones.rpt --include $(ECO_LAYOUT_DIR)/eco_signoff.toml \
 	    > $(ECO_LAYOUT_DIR)/eco_cones.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT_DIR)/eco_cones.log; exit 1; }
 	head -9 $(ECO_LAYOUT_DIR)/eco_cones.rpt

@@ -2,7 +2,7 @@
 # rochlitz_ncm_eco.toml  Sign-off configuration of the late change
 # ======================================================================
 
-include = ["signoff/rochlitz_ncm.limits.toml", "build/eco/layout/frozen_except.toml"]
+include = ["signoff/rochlitz_ncm.limits.toml", "build/eco/layout/eco_signoff.toml"]
 design = "build/eco/tree/design.json"
 
 # the changed database without its ending, its start and the patched
@@ -74,14 +74,6 @@ what   = "unread_input"
 names  = ["re_tag[0]", "re_tag[1]", "reg_addr[0]", "reg_addr[1]"]
 reason = "reserved tag bits and the byte-address bits below a word are ignored by the interface"
 
-# ---------------------------------------------------------------- registers
-# As for the frozen design (run 41): the rtl check names the reduction's
-# registers in three-dimensional arrays otherwise than the netlist, and the
-# equivalence checker proves the unit.
-[[retimed]]
-registers = ["u_reduce.*"]
-reason    = "the check reads the names of the reduction's three-dimensional register arrays otherwise than synthesis writes them; the equivalence checker proves the unit"
-
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
@@ -105,7 +97,7 @@ reason = "held by the core while its acknowledge is high, captured under the syn
 
 # ---------------------------------------------------------------- frozen layout
 # The cells of the old cones that the change removes are listed as
-# exceptions in an include that the change's cone script writes for
+# exceptions in the include that the change's cone script writes for
 # whichever frozen layout it starts from (last of the includes above).
 [frozen]
 start  = "$start.def"
@@ -113,20 +105,8 @@ keep   = ["outline", "pins", "pin_order", "placement"]
 reason = "the old next-state cones of the energy sums, sticky bits and period-end registers are removed by the change, as their replacements are placed in the accumulator column"
 
 # ---------------------------------------------------------------- size of the change
-# bounds from the cones of the 259 changed registers, derived in the run
-# record of the change
-[[goal]]
-figure = "cells_added"
-max = 1300
-
-[[goal]]
-figure = "cells_removed"
-max = 903
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3000
-
+# Bounds on cells added and removed and nets rerouted come from the cones,
+# in the cone script's include.
 [[goal]]
 figure = "cells_moved"
 max = 0
