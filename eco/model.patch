@@ -51,7 +51,7 @@
          self.seq = (self.seq + 1) & 0xFF
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -219,7 +219,100 @@
+@@ -219,7 +219,125 @@
      assert ended == [] and stored == model.EnergySums(1, 1, 2, 3, 4)
      full = model.EnergySums(0xFFFFFFFF, 31, 5, 0, 0)
      _, stored = model.accumulate_cell(full, 1, 0, 0, 0, 0, 0)
@@ -150,10 +150,35 @@
 +    assert rssi == interference == (TOP * factor) >> 16
 +    one = model.EnergySums(TOP, 1, TOP, 0, TOP, 1, 0)
 +    assert model.measurement_values(one)[0] == TOP
++
++
++# The 3- and 4-RE bins at the SSS edges give more e_sss than cap_rssi at
++# full scale, and RB 5 at 11,264 adds just enough that capture 121 does it
++def test_s_saturates_alone():
++    pci, beam, shift = 4 * 61 + 2, 4, 2
++    levels = {0: model.FULL, 1: 11264, 11: model.FULL}
++    bins = model.kept_bins(shift)
++    references = model.reference(pci, beam)
++    residual = []
++    for index in range(model.KEPT):
++        level = levels.get(bins[index], 0) if model.is_sss(index) else 0
++        residual.append([level * references[index][0]] * 4)
++    results, _ = model.process_cells(residual, shift, beam, [(12, pci, True)], TOP)
++    addends = (results[0].e_sss, results[0].e_dmrs, results[0].e_in,
++               model.capture_rssi([0, model.symbol_rssi(residual), 0]))
++    assert addends[0] > addends[3] and addends[1] == 0
++
++    sums = None
++    for _ in range(120):
++        sums = model.accumulate(sums, *addends)
++    assert sums.sat == 0 and sums.s < TOP
++    sums = model.accumulate(sums, *addends)
++    assert sums.s == TOP and max(sums.d, sums.n, sums.r) < TOP
++    assert (sums.sss_sticky, sums.dmrs_sticky, sums.count) == (1, 0, 31)
  
  
  def test_recip():
-@@ -268,7 +361,7 @@
+@@ -268,7 +386,7 @@
      rng = random.Random(9)
      for _ in range(200):
          fields = dict(seq=rng.randrange(256), entry=rng.randrange(32), pci=rng.randrange(1008),
