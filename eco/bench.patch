@@ -14,7 +14,7 @@
      def partial_capture(self, channel, cells, carrier, beam, shift, eop, beats):
          """The header and the first beats of a capture, in frame."""
          words, clipped = channel.capture(cells, beam)
-@@ -820,9 +827,191 @@
+@@ -820,9 +827,233 @@
      return case
  
  
@@ -85,6 +85,26 @@
 +    return words
 +
 +
++# RB 4 and 15 hold 4 and 3 SSS REs, so at full scale their estimates give
++# more e_sss than cap_rssi. RB 5 at 11,264 adds just enough S that capture
++# 121 saturates it, 8 captures sooner than the edges alone, with R still
++# below 2^32 - 1.
++SSS_EDGE_LEVELS = {4: model.FULL, 5: 11264, 15: model.FULL}
++SSS_ALONE_CAPTURES = 121
++
++
++def sss_edge_words(pci):
++    """SSS REs of RB 4, 5 and 15 in phase with the cell's SSS, every other RE 0."""
++    sss = model.sss_bits(pci)
++    words = []
++    for symbol, sc in model.frame_positions():
++        level = 0
++        if symbol == 2 and 56 <= sc <= 182:
++            level = SSS_EDGE_LEVELS.get(sc // 12, 0) * (1 - 2 * sss[sc - 56])
++        words.append(model.re_word(level, level, level, level))
++    return words
++
++
 +def case_saturation():
 +    case = Case("saturation", "Energy sums driven past 2^32 - 1, sticky bits and SAT")
 +    channel = Channel(12012)
@@ -112,6 +132,28 @@
 +
 +    def last_records(count):
 +        return case.model.records[-count:]
++
++    # Entry 13 correlates the same REs at about half the energy, so its S
++    # stays below 2^32 - 1
++    case.comment("S alone saturates, in the period-end update of capture 121")
++    edge = sss_edge_words(first.pci)
++    send(edge, 4, 0)
++    single = sums(12, 4)
++    for _ in range(SSS_ALONE_CAPTURES - 2):
++        send(edge, 4, 0)
++    state = sums(12, 4)
++    assert state.sat == 0 and state.count == 31
++    ending = model.accumulate(state, single.s, single.d, single.n, single.r)
++    assert ending.s == top and max(ending.d, ending.n, ending.r) < top
++    assert (ending.sss_sticky, ending.dmrs_sticky) == (1, 0)
++    send(edge, 4, 1)
++    records = {record["entry"]: record for record in last_records(2)}
++    assert (records[12]["sat"], records[12]["count"]) == (1, 31)
++    assert (records[13]["sat"], records[13]["count"]) == (0, 31)
++    case.idle(settle_cycles)
++    case.capture(channel, cells, carrier, 4, shift, 1)
++    assert [record["sat"] for record in last_records(2)] == [0, 0]
++    case.idle(settle_cycles)
 +
 +    case.comment("R alone saturates, in the period-end update")
 +    full(6, 0)
@@ -209,7 +251,7 @@
  def build_cases():
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -456,8 +456,9 @@
+@@ -481,8 +481,9 @@
  def test_every_run_has_a_case(cases):
      description = gen_cases.CASE_DIR.parent.parent / "design.json"
      plusargs = json.loads(description.read_text())["bench"]["plusargs"]
@@ -221,7 +263,7 @@
  
  
  def test_case_lines_parse(cases):
-@@ -521,6 +522,18 @@
+@@ -546,6 +547,22 @@
      assert cases["full_list"].summary.captures >= 16
  
  
@@ -235,11 +277,15 @@
 +    assert sum(line.startswith("hdr ") for line in texts) == case.summary.captures
 +    assert gen_cases.rssi_words(gen_cases.full_scale_words(4 * 61 + 2, 0)) > top // 2
 +    assert gen_cases.rssi_words(gen_cases.unit_rssi_words()) == 1
++    edge = [(record["entry"], record["sat"]) for record in records if record["beam"] == 4]
++    assert sorted(edge[:2]) == [(12, 1), (13, 0)] and sorted(edge[2:]) == [(12, 0), (13, 0)]
++    edge_rssi = gen_cases.rssi_words(gen_cases.sss_edge_words(4 * 61 + 2))
++    assert gen_cases.SSS_ALONE_CAPTURES * edge_rssi <= top
 +
 +
  def test_case_budget(cases):
 -    assert sum(case.summary.captures for case in cases.values()) <= 120
-+    assert sum(case.summary.captures for case in cases.values()) <= 200
++    assert sum(case.summary.captures for case in cases.values()) <= 320
      assert sum(len(case.text()) for case in cases.values()) < 5_000_000
 --- a/tb/ncm_tb.sv
 +++ b/tb/ncm_tb.sv
