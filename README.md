@@ -66,7 +66,7 @@ Closed: both databases pass every check of the sign-off command with the release
 Open, each written down where it belongs:
 
 - The rtl check reads the reduction's registers under other names than the netlist; the unit rests on the equivalence checker's proof and the check's random runs (`[[retimed]]`, run 41).
-- A hand mutant of the change survives: dropping S from the SSS sticky bit shows only when S saturates alone, which the saturation case does not reach (`eco/VERIFICATION.rst`).
+- Four hand faults of the change can change no record for any input (N or D left out of its sticky bit, the old DMRS-energy bit not ORed in or read as 0), so no bench catches them. S left out of the SSS sticky bit is caught by the saturation case's period in which S saturates alone, and the sign-off command ran only its design, bench, coverage and mutants checks with that case (`eco/VERIFICATION.rst`, E10 to E15).
 - The hand-off views hold one SPEF for all three corners, since the kit gives one set of extraction rules.
 - SRAM power is the specification's estimate, and the SRAMs are black boxes to DRC and LVS.
 
