@@ -162,11 +162,15 @@ SIGNOFF_CORES ?= 6
 # own, one after the other, since one whole run takes most of the memory.
 SIGNOFF_ECO ?= signoff/rochlitz_ncm_eco.toml
 
+# SIGNOFF_ARGS=--release applies the release bars, --record writes the
+# figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: layout eco-layout eco-equiv-layout
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 

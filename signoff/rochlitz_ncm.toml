@@ -73,18 +73,6 @@ what   = "unread_input"
 names  = ["re_tag[0]", "re_tag[1]", "reg_addr[0]", "reg_addr[1]"]
 reason = "reserved tag bits and the byte-address bits below a word are ignored by the interface"
 
-# ---------------------------------------------------------------- registers
-# The rtl check pairs registers by name.  In the reduction the registers of
-# unpacked arrays of three dimensions read as h[2][62] in its elaboration of
-# the RTL and as h[2][3][14] in the netlist, where synthesis keeps every one
-# of them, so 1,044 are left without a partner and 3,849 that they feed
-# differ in its random runs (run 41).  The equivalence checker proves the
-# synthesized netlist equal to the RTL, reduction included (make equiv),
-# and the equiv check proves the final netlist equal to it.
-[[retimed]]
-registers = ["u_reduce.*"]
-reason    = "the check reads the names of the reduction's three-dimensional register arrays otherwise than synthesis writes them; the equivalence checker proves the unit"
-
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
