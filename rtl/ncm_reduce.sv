@@ -340,8 +340,10 @@ module ncm_reduce (
     logic [7:0]  segment_mask [4];
     logic        use_carry;
     logic [3:0]  carry_from;
-    logic [31:12] read_sel [3];
-    logic [31:12] write_sel [4];
+    // bank selects are indexed from bank 12 on, so that their bits are
+    // numbered from 0 in every reader of the RTL
+    logic [19:0] read_sel [3];
+    logic [19:0] write_sel [4];
 
     // controls of stage 4, decoded a stage ahead
     always_ff @(posedge gclk) begin
@@ -351,12 +353,12 @@ module ncm_reduce (
             end
             carry_from[k] <= CARRY_OUT[k][stage_group[3]];
             for (int b = 12; b < 32; b++) begin
-                write_sel[k][b] <= stage_valid[3] & WRITES[k][b][stage_group[3]];
+                write_sel[k][b - 12] <= stage_valid[3] & WRITES[k][b][stage_group[3]];
             end
         end
         for (int k = 0; k < 3; k++) begin
             for (int b = 12; b < 32; b++) begin
-                read_sel[k][b] <= READS[k][b][stage_group[3]];
+                read_sel[k][b - 12] <= READS[k][b][stage_group[3]];
             end
         end
         use_carry <= CARRY_IN[stage_group[3]];
@@ -396,7 +398,7 @@ module ncm_reduce (
                 base[k][c] = '0;
                 for (int b = 12; b < 32; b++) begin
                     if (READS[k][b] != '0) begin
-                        base[k][c] = base[k][c] | ({21{read_sel[k][b]}} & 21'(signed'(partial[b][20*c +: 20])));
+                        base[k][c] = base[k][c] | ({21{read_sel[k][b - 12]}} & 21'(signed'(partial[b][20*c +: 20])));
                     end
                 end
             end
@@ -437,8 +439,8 @@ module ncm_reduce (
             next_value   = '0;
             for (int k = 0; k < 4; k++) begin
                 if (WRITES[k][b] != '0) begin
-                    write_enable = write_enable | write_sel[k][b];
-                    next_value   = next_value | ({80{write_sel[k][b]}}
+                    write_enable = write_enable | write_sel[k][b - 12];
+                    next_value   = next_value | ({80{write_sel[k][b - 12]}}
                                  & {total[k][3][19:0], total[k][2][19:0], total[k][1][19:0], total[k][0][19:0]});
                 end
             end
