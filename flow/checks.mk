@@ -139,3 +139,29 @@ check-targets-bad: sim-four-state $(CHECK_CLOCKS)
 	grep -E '^utilization at the floorplan .* FAIL$$' $(CHECK_BAD)/targets.txt
 	$(if $(CHECK_CLOCKS),grep -E '^clk port registers at ss .* FAIL$$' $(CHECK_BAD)/targets.txt)
 	@echo "check-targets-bad: the planted misses fail"
+
+# ----------------------------------------------------------------------
+# Supply pad currents
+# ----------------------------------------------------------------------
+
+# The current of each supply pad, from the drop solution of a whole
+# sign-off run (SIGNOFF_OUT) at that run's power.  The pads of each net
+# must add up to the net's current.  The bad input halves the power.
+SIGNOFF_OUT  ?= $(BUILD)/signoff/rochlitz_ncm
+SUPPLY_VOLTS ?= 0.7
+RUN_POWER_MA  = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/report.json'))['figures']['power_mw'] / $(SUPPLY_VOLTS))")
+
+.PHONY: pad-currents pad-currents-bad
+
+pad-currents:
+	for net in VDD VSS; do \
+	    $(CHECK_RUN) flow/pad_currents.py --settings flow/settings.tcl --net $$net \
+	        --current $(SIGNOFF_OUT)/ir/$$net.current.csv --total-ma $(RUN_POWER_MA) \
+	        | tee $(SIGNOFF_OUT)/ir/$$net.pads.txt || exit 1; \
+	done
+
+pad-currents-bad:
+	$(CHECK_RUN) flow/pad_currents.py --settings flow/settings.tcl --net VDD \
+	    --current $(SIGNOFF_OUT)/ir/VDD.current.csv --total-ma $$(python3 -c "print($(RUN_POWER_MA) / 2)") \
+	    > /dev/null; test $$? -eq 1
+	@echo "pad-currents-bad: a net current that the pads do not add up to fails"

@@ -83,7 +83,7 @@ set m9_resistance        8.9e-3
 
 # Supply pads for the top level's bumps, in a checkerboard that starts
 # with VDD at the origin.  Each pad is centred on an M9 strap pair.  Fed
-# only there, the grid of run 24 dropped 7.8% on VDD; this one 1.9%.
+# only there, the grid drops 1.89% on VDD and 1.87% on VSS (run 58).
 set supply_pad_pitch     40.0
 set supply_pad_size      12.0
 set supply_pad_origin    {15.0 8.0}
