@@ -2,19 +2,19 @@ name,figure,value
 rochlitz_ncm,bench_capture_cycles,778
 rochlitz_ncm,bench_loop_cycles,46
 rochlitz_ncm,bench_rssi_latency,7
-rochlitz_ncm,cell_area_um2,16346
+rochlitz_ncm,cell_area_um2,16468.5
 rochlitz_ncm,core_area_um2,35722.3
 rochlitz_ncm,die_area_um2,37477.7
 rochlitz_ncm,excepted_endpoints,316
 rochlitz_ncm,exceptions,7
-rochlitz_ncm,hold_slack_ns,0.011187
+rochlitz_ncm,hold_slack_ns,0.006782
 rochlitz_ncm,max_delays_ns,0.941
 rochlitz_ncm,period_ns,0.941
-rochlitz_ncm,power_mw,136.734
-rochlitz_ncm,setup_slack_ns,0.036065
-rochlitz_ncm,synth_cells,91486
+rochlitz_ncm,power_mw,136.281
+rochlitz_ncm,setup_slack_ns,0.026124
+rochlitz_ncm,synth_cells,91943
 rochlitz_ncm,timed_endpoints,74098
-rochlitz_ncm,wire_length_um,733309
+rochlitz_ncm,wire_length_um,709716
 rochlitz_ncm_eco,bench_capture_cycles,778
 rochlitz_ncm_eco,bench_loop_cycles,46
 rochlitz_ncm_eco,bench_rssi_latency,7
