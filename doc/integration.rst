@@ -55,4 +55,4 @@ At the workload's 136.3 mW (TT) the static drop of the frozen database is 1.89% 
 6 Late change
 =============
 
-The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,156 cells were added in the accumulator column beside the beam SRAMs and 887 removed, and no other cell moved (run 44). Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.
+The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,143 cells were added in the accumulator column beside the beam SRAMs and 933 removed, and no other cell moved (runs 57 and 59). Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.

@@ -199,4 +199,4 @@ In E7 the draw put no mutant in the changed lines of the accumulator, and neithe
 
 Four faults are not caught, and none of them changes a record for any input. Because no cell's residual energy exceeds its input energy, e_in is at most cap_rssi / 4 and e_dmrs at most cap_rssi / 3, give or take rounding, so N and D saturate only after R has set the SSS-energy bit in the same period. The N and D terms and the old DMRS-energy bit are then hidden behind that bit at every period end. S left out of its bit, the fifth fault that E1 to E7 left, is caught by the period of section 2.3.
 
-The bound of section 2.3, that no input saturates S alone in fewer than 121 captures, follows from the bin arithmetic and is not tested. The three faults of the model in section 1 were not made again with the new test. Of the sign-off checks only design, bench, coverage and mutants were run with the new case (E14, E15), and the whole sign-off command was not run again.
+The bound of section 2.3, that no input saturates S alone in fewer than 121 captures, follows from the bin arithmetic and is not tested. The three faults of the model in section 1 were not made again with the new test. Of the sign-off checks only design, bench, coverage and mutants were run with the new case in E14 and E15. The whole sign-off command of the change then ran with it on a new frozen database (run 59 in the project's run records) and passed.

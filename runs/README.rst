@@ -53,6 +53,16 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 48     Change release, PASS         42f632b   +36.1     0         +10.5      --        0      16,370      ``44_late_change.rst``
 49     Rebuild of runs 38 and 44    15427c1   +28.5     0         +11.6      1 (k)     0      16,346      ``41_full_signoff.rst``
 50     CI from a fresh clone (h)    15427c1   --        --        --         --        --     --          ``41_full_signoff.rst``
+51     Finish                       9904617   +16.8     0         +9.9       0         0      16,497      ``51_release_1_1.rst``
+52     Finish (l)                   9904617   +21.8     0         +8.1       0         0      16,408      ``51_release_1_1.rst``
+53     Finish and change            b03c0b7   +21.8     0         +8.1       0         0      16,408      ``51_release_1_1.rst``
+54     Change on run 53             0a62e33   --        --        --         0         0      --          ``51_release_1_1.rst``
+55     Sign-off rtl only, FAIL (m)  b03c0b7   --        --        --         --        --     --          ``51_release_1_1.rst``
+56     Whole sign-off, stopped      a30efd0   --        --        --         --        --     --          ``51_release_1_1.rst``
+57     Finish and change            eb7e327   +19.9     0         +6.6       0         0      16,469      ``51_release_1_1.rst``
+58     Whole sign-off, PASS         eb7e327   +26.1     0         +6.8       --        0      16,469      ``51_release_1_1.rst``
+59     Change sign-off, PASS        eb7e327   +26.1     0         +6.6       --        0      16,491      ``51_release_1_1.rst``
+60     CI from a fresh clone (h)    eb7e327   --        --        --         --        --     --          ``51_release_1_1.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -66,6 +76,8 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (i) Working tree on commits between 7affeec and bc92d33, each run's change named in its record; all on the committed flat synthesis netlist (sha256 e63b099116b6).
 (j) 0 by the router's own table after two spreading rounds; the stage stopped on a stale congestion report.
 (k) 0 after one spreading round.
+(l) Commit 9904617 with placement density 0.65, in a work tree of its own.
+(m) Working tree on commit b03c0b7 without the ``[[retimed]]`` entry; the layout of run 53.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

@@ -18,16 +18,16 @@ rochlitz_ncm,wire_length_um,709716
 rochlitz_ncm_eco,bench_capture_cycles,778
 rochlitz_ncm_eco,bench_loop_cycles,46
 rochlitz_ncm_eco,bench_rssi_latency,7
-rochlitz_ncm_eco,cell_area_um2,16369.7
+rochlitz_ncm_eco,cell_area_um2,16490.9
 rochlitz_ncm_eco,core_area_um2,35722.3
 rochlitz_ncm_eco,die_area_um2,37477.7
 rochlitz_ncm_eco,excepted_endpoints,316
 rochlitz_ncm_eco,exceptions,7
-rochlitz_ncm_eco,hold_slack_ns,0.010464
+rochlitz_ncm_eco,hold_slack_ns,0.006648
 rochlitz_ncm_eco,max_delays_ns,0.941
 rochlitz_ncm_eco,period_ns,0.941
-rochlitz_ncm_eco,power_mw,136.743
-rochlitz_ncm_eco,setup_slack_ns,0.036065
-rochlitz_ncm_eco,synth_cells,92782
+rochlitz_ncm_eco,power_mw,136.285
+rochlitz_ncm_eco,setup_slack_ns,0.026124
+rochlitz_ncm_eco,synth_cells,92714
 rochlitz_ncm_eco,timed_endpoints,74102
-rochlitz_ncm_eco,wire_length_um,746858
+rochlitz_ncm_eco,wire_length_um,716441
