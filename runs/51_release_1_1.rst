@@ -1,8 +1,8 @@
 ================================================================
-Runs 51 to 60: register names, placement settings, release 1.1
+Runs 51 to 62: register names, placement settings, release 1.1
 ================================================================
 
-Release 1.0 left the reduction's registers listed under ``[[retimed]]``, because the rtl check could not pair them by name (run 41). Runs 51 to 60 fix the naming in the RTL, judge again two placement settings that came in before the east field's real cause was found, rebuild both databases and sign both off again. Every layout run used eight threads.
+Release 1.0 left the reduction's registers listed under ``[[retimed]]``, because the rtl check could not pair them by name (run 41). Runs 51 to 62 fix the naming in the RTL, judge again two placement settings that came in before the east field's real cause was found, rebuild both databases and sign both off again. Every layout run used eight threads.
 
 1 Register names in the reduction
 =================================
@@ -163,6 +163,18 @@ The bench check ran the saturation case with the period in which S saturates alo
 
 Run 60, CI from a fresh clone of commit eb7e327 with an empty HOME, passed 9 of 9 steps in 16 minutes, beside run 58.
 
+Run 61 was the release run of commit 09ab211, which adds the records of runs 58 and 59 to eb7e327: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone beside the locked limits, on an empty build folder, with an empty HOME. It rebuilt both databases (synthesis netlist 7719ab34ac25, frozen DEF 78462b2c9e1d as in run 57, change DEF 596656b6aaa3), ran the whole command with the release bars on each, and the own checks on each, in 112 minutes. Both ended with SIGNOFF PASS, the figures equal to runs 58 and 59, the record check comparing them with the rows those runs wrote:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rochlitz_ncm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       5 of 5 items passed, 587 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rochlitz_ncm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 62 was ``make views eco-views`` on commit 09ab211 in the main build folder. The settings file's grid comment had changed since run 57, so every stage ran again: the frozen DEF came out equal to run 57's and the change's equal to run 61's (596656b6aaa3), and both view sets were written. The change DEF of run 57 itself was not noted before this rebuild replaced it.
+
 6 Runs
 ======
 
@@ -180,4 +192,6 @@ Run    Content
 58     Whole sign-off of the frozen design on run 57 with ``--record``
 59     Whole sign-off of the change on run 57 with ``--record``
 60     CI from a fresh clone of commit eb7e327 with an empty HOME
+61     Release run: ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit 09ab211
+62     ``make views eco-views`` on commit 09ab211, both databases rebuilt
 =====  ===========================================================================================

@@ -63,6 +63,8 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 58     Whole sign-off, PASS         eb7e327   +26.1     0         +6.8       --        0      16,469      ``51_release_1_1.rst``
 59     Change sign-off, PASS        eb7e327   +26.1     0         +6.6       --        0      16,491      ``51_release_1_1.rst``
 60     CI from a fresh clone (h)    eb7e327   --        --        --         --        --     --          ``51_release_1_1.rst``
+61     Release, both PASS (n)       09ab211   +26.1     0         +6.8       0         0      16,469      ``51_release_1_1.rst``
+62     Views of both databases      09ab211   +19.9     0         +6.6       0         0      16,469      ``51_release_1_1.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -78,6 +80,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (k) 0 after one spreading round.
 (l) Commit 9904617 with placement density 0.65, in a work tree of its own.
 (m) Working tree on commit b03c0b7 without the ``[[retimed]]`` entry; the layout of run 53.
+(n) ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: both databases rebuilt and both configurations judged with the release bars; the figures are the frozen design's sign-off figures.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

@@ -8,7 +8,7 @@ The picture shows the routed design of run 57: residual banks in four columns on
 
 ## Targets and results
 
-Release 1.1 is the commit that adds the records of runs 58 and 59; run 61 rebuilds both databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`. Release 1.0 (commit 15427c1) stays buildable from its commit; the changes between the two are listed under Releases below.
+Release 1.1 is commit 09ab211. Run 61 rebuilt both databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, the frozen DEF byte for byte equal to run 57's, in 112 minutes, and ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18) and `rochlitz_ncm_eco` (30 passed, the record 18 of 18), with the project's own checks passing on both. Later commits add only run records and documents. Release 1.0 (commit 15427c1) stays buildable from its commit; the changes between the two are listed under Releases below.
 
 **The frozen design is signed off:** `signoff run signoff/rochlitz_ncm.toml` ended with SIGNOFF PASS for `rochlitz_ncm` (run 58, from commit eb7e327, on the routed database of run 57, 28 checks passed, figures written to `runs/signoff.csv`). CI from a fresh clone with an empty HOME passes 9 of 9 steps in 16 minutes (run 60, commit eb7e327). The late change of section 11 of the specification is the second database (below); `signoff/pending` is empty.
 
@@ -64,7 +64,7 @@ The late change makes the beam energy sums saturate and reports a saturated peri
 | Release | Commit | Databases judged | Verdicts |
 |---|---|---|---|
 | 1.0 | 15427c1 | runs 38 and 44 | SIGNOFF PASS with the release bars for both (runs 43 and 48) |
-| 1.1 | the commit of the records of runs 58 and 59 | run 57 | SIGNOFF PASS for both (runs 58 and 59); release run 61 |
+| 1.1 | 09ab211 | run 57, rebuilt by run 61 | SIGNOFF PASS for both (runs 58 and 59), and with the release bars from a clean clone (run 61) |
 
 Release 1.1 differs from 1.0 in the following.
 
@@ -79,7 +79,7 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: both databases pass every check of the sign-off command, the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on both, `signoff/pending` is empty, and the bench has no listed miss.
+Closed: both databases pass every check of the sign-off command with the release bars (run 61), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on both, `signoff/pending` is empty, and the bench has no listed miss.
 
 Open, each written down where it belongs:
 
