@@ -157,7 +157,9 @@ pad-currents:
 	for net in VDD VSS; do \
 	    $(CHECK_RUN) flow/pad_currents.py --settings flow/settings.tcl --net $$net \
 	        --current $(SIGNOFF_OUT)/ir/$$net.current.csv --total-ma $(RUN_POWER_MA) \
-	        | tee $(SIGNOFF_OUT)/ir/$$net.pads.txt || exit 1; \
+	        > $(SIGNOFF_OUT)/ir/$$net.pads.txt; status=$$?; \
+	    cat $(SIGNOFF_OUT)/ir/$$net.pads.txt; \
+	    [ $$status -eq 0 ] || exit 1; \
 	done
 
 pad-currents-bad:
