@@ -155,7 +155,7 @@ RUN_POWER_MA  = $(shell python3 -c "import json; print(json.load(open('$(SIGNOFF
 
 pad-currents:
 	for net in VDD VSS; do \
-	    $(CHECK_RUN) flow/pad_currents.py --settings flow/settings.tcl --net $$net \
+	    $(CHECK_RUN) flow/pad_currents.py --def $(LAYOUT_DIR)/final.def --net $$net \
 	        --current $(SIGNOFF_OUT)/ir/$$net.current.csv --total-ma $(RUN_POWER_MA) \
 	        > $(SIGNOFF_OUT)/ir/$$net.pads.txt; status=$$?; \
 	    cat $(SIGNOFF_OUT)/ir/$$net.pads.txt; \
@@ -163,7 +163,7 @@ pad-currents:
 	done
 
 pad-currents-bad:
-	$(CHECK_RUN) flow/pad_currents.py --settings flow/settings.tcl --net VDD \
+	$(CHECK_RUN) flow/pad_currents.py --def $(LAYOUT_DIR)/final.def --net VDD \
 	    --current $(SIGNOFF_OUT)/ir/VDD.current.csv --total-ma $$(python3 -c "print($(RUN_POWER_MA) / 2)") \
 	    > /dev/null; test $$? -eq 1
 	@echo "pad-currents-bad: a net current that the pads do not add up to fails"

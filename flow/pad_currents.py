@@ -7,23 +7,33 @@ import argparse
 import csv
 import sys
 
-from check_floorplan import read_settings
-
-
-def pads(settings, net):
-    """Boxes of the net's pads, in um, as the power grid script places them."""
-    pitch = float(settings["supply_pad_pitch"])
-    half = float(settings["supply_pad_size"]) / 2
-    x0, y0 = (float(value) for value in settings["supply_pad_origin"])
-    columns, rows = (int(value) for value in settings["supply_pad_counts"])
+def pads(def_path, net):
+    """Boxes of the net's pads, in um: the extent of each port of the
+    net's pin in the DEF's PINS section."""
     boxes = []
-    for row in range(rows):
-        for column in range(columns):
-            name = "VDD" if (row + column) % 2 == 0 else "VSS"
-            if name == net:
-                x = x0 + column * pitch
-                y = y0 + row * pitch
-                boxes.append(((column, row), (x - half, y - half, x + half, y + half)))
+    scale = None
+    in_pin = False
+    shapes = []
+    with open(def_path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                scale = float(words[3])
+            elif words[:1] == ["-"]:
+                in_pin = len(words) > 4 and words[2:4] == ["+", "NET"] and words[4] == net
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif in_pin and words[:2] == ["+", "LAYER"]:
+                shapes.append([float(words[i]) for i in (4, 5, 8, 9)])
+            elif in_pin and words[:1] == ["+"] and words[1] in ("FIXED", "PLACED", "FIRM", "COVER"):
+                if scale is None or not shapes:
+                    raise ValueError("%s: port of %s without units or shapes" % (def_path, net))
+                x, y = float(words[3]), float(words[4])
+                box = (min(s[0] for s in shapes), min(s[1] for s in shapes),
+                       max(s[2] for s in shapes), max(s[3] for s in shapes))
+                boxes.append(((round(x / scale, 3), round(y / scale, 3)),
+                              tuple(value / scale for value in (x + box[0], y + box[1], x + box[2], y + box[3]))))
+                shapes = []
     return boxes
 
 
@@ -33,7 +43,7 @@ def inside(box, x, y):
 
 def main():
     parser = argparse.ArgumentParser(description="Sum the grid current that leaves each supply pad.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="layout whose pins are the pads")
     parser.add_argument("--current", required=True, help="segment currents of one net, in A")
     parser.add_argument("--net", required=True)
     parser.add_argument("--total-ma", type=float, required=True,
@@ -41,9 +51,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.02, help="allowed share of the total missing")
     options = parser.parse_args()
 
-    boxes = pads(read_settings(options.settings), options.net)
+    boxes = pads(options.def_path, options.net)
     if not boxes:
-        raise ValueError("no pad of %s in the settings" % options.net)
+        raise ValueError("no pad of %s in %s" % (options.net, options.def_path))
     current = {key: 0.0 for key, _ in boxes}
     rows = 0
     with open(options.current) as table:
@@ -71,12 +81,12 @@ def main():
         raise ValueError("%s holds no segment" % options.current)
 
     total = sum(current.values()) * 1000
-    print("pad (column, row)   current mA")
+    print("pad at x, y um        current mA")
     for key, amps in sorted(current.items(), key=lambda item: (item[0][1], item[0][0])):
-        print("%-19s %10.2f" % ("(%d, %d)" % key, amps * 1000))
-    print("%-19s %10.2f" % ("sum of pads", total))
-    print("%-19s %10.2f" % ("mean of pads", total / len(current)))
-    print("%-19s %10.2f" % ("net current", options.total_ma))
+        print("%-21s %8.2f" % ("%.1f, %.1f" % key, amps * 1000))
+    print("%-21s %8.2f" % ("sum of pads", total))
+    print("%-21s %8.2f" % ("mean of pads", total / len(current)))
+    print("%-21s %8.2f" % ("net current", options.total_ma))
     if abs(total - options.total_ma) > options.tolerance * options.total_ma:
         print("pad_currents: the pads carry %.2f mA of the net's %.2f mA" % (total, options.total_ma),
               file=sys.stderr)

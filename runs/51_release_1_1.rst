@@ -143,7 +143,7 @@ coverage      99.4%, 97.8%                                           99.4%, 97.8
 goals         capture 778, loop 46, RSSI 7                           capture 778, loop 46, RSSI 7
 ============  =====================================================  =====================================================
 
-``make pad-currents`` on run 58's drop solution gives 14.0 mA a pad on average on both rails, at most 28.8 mA on VDD (pad column 1, row 3) and 30.0 mA on VSS (column 1, row 0), the pads beside the residual banks; the pads add up to the rails' 194.7 mA within 1%. With half the power as the net's current the script fails (``make pad-currents-bad``).
+``make pad-currents`` on run 58's drop solution sums the current that leaves each pad, the ports of the supply pins in the final DEF, which are also the sign-off's feed points. It gives 14.0 mA a pad on average on VDD and 13.7 mA on VSS, at most 28.8 mA on VDD (pad at 57.5, 126.1 um) and 30.0 mA on VSS (60.8, 8.1 um), the pads beside the residual banks; the pads add up to the rails' 194.7 mA within 1.3%. With half the power as the net's current the script fails (``make pad-currents-bad``). A first version took the pads' places from the settings, repeating the power grid script's rule, and gave the same VDD currents and 13.9 mA on average on VSS, whose 12 um squares reach beyond the pin shapes.
 
 Run 59 ran the whole command on the changed database with ``--record``, at six cores, in 51 minutes, and ended with SIGNOFF PASS for ``rochlitz_ncm_eco``: 29 checks passed, and antenna, rebuilt, levels, faults and record were not applicable. The ``[frozen]`` check passed with the generated include: outline, pins, pin order and placement 0 changes, the 933 exceptions each matching a removed cell. The table below gives the change's figures beside run 46's on release 1.0.
 
