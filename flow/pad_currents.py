@@ -7,6 +7,7 @@ import argparse
 import csv
 import sys
 
+
 def pads(def_path, net):
     """Boxes of the net's pads, in um: the extent of each port of the
     net's pin in the DEF's PINS section."""
