@@ -1,8 +1,8 @@
 ================================================================
-Runs 51 to 62: register names, placement settings, release 1.1
+Runs 51 to 63: register names, placement settings, release 1.1
 ================================================================
 
-Release 1.0 left the reduction's registers listed under ``[[retimed]]``, because the rtl check could not pair them by name (run 41). Runs 51 to 62 fix the naming in the RTL, judge again two placement settings that came in before the east field's real cause was found, rebuild both databases and sign both off again. Every layout run used eight threads.
+Release 1.0 left the reduction's registers listed under ``[[retimed]]``, because the rtl check could not pair them by name (run 41). Runs 51 to 63 fix the naming in the RTL, judge again two placement settings that came in before the east field's real cause was found, rebuild both databases and sign both off again. Every layout run used eight threads.
 
 1 Register names in the reduction
 =================================
@@ -194,4 +194,5 @@ Run    Content
 60     CI from a fresh clone of commit eb7e327 with an empty HOME
 61     Release run: ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit 09ab211
 62     ``make views eco-views`` on commit 09ab211, both databases rebuilt
+63     CI from a fresh clone of commit 2253d83 with an empty HOME: 9 of 9 steps in 15 minutes
 =====  ===========================================================================================

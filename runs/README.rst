@@ -65,6 +65,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 60     CI from a fresh clone (h)    eb7e327   --        --        --         --        --     --          ``51_release_1_1.rst``
 61     Release, both PASS (n)       09ab211   +26.1     0         +6.8       0         0      16,469      ``51_release_1_1.rst``
 62     Views of both databases      09ab211   +19.9     0         +6.6       0         0      16,469      ``51_release_1_1.rst``
+63     CI from a fresh clone (h)    2253d83   --        --        --         --        --     --          ``51_release_1_1.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
