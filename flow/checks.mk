@@ -167,3 +167,41 @@ pad-currents-bad:
 	    --current $(SIGNOFF_OUT)/ir/VDD.current.csv --total-ma $$(python3 -c "print($(RUN_POWER_MA) / 2)") \
 	    > /dev/null; test $$? -eq 1
 	@echo "pad-currents-bad: a net current that the pads do not add up to fails"
+
+# ----------------------------------------------------------------------
+# Hold buffer census
+# ----------------------------------------------------------------------
+
+# Hold buffers by what they serve, standard-cell area and the workload
+# power split, from a routed netlist (CENSUS_NETLIST) and the power table
+# of the whole sign-off run on it (SIGNOFF_OUT).  The bad inputs are a
+# netlist with one pin list cut short and a power table with a word for
+# a number, each of which must fail.
+CENSUS_DIR     ?= $(BUILD)/census
+CENSUS_NAME    ?= frozen
+CENSUS_NETLIST ?= $(LAYOUT_DIR)/final.v
+CENSUS_TITLE   ?= $(CENSUS_NAME) layout
+CENSUS_LEFS    := $(CHECK_LEFS)
+
+.PHONY: hold-census hold-census-bad
+
+hold-census:
+	mkdir -p $(CENSUS_DIR)
+	$(CHECK_RUN) flow/hold_census.py --netlist $(CENSUS_NETLIST) --lef $(CENSUS_LEFS) \
+	    --power $(SIGNOFF_OUT)/power/instances.tsv --signoff-report $(SIGNOFF_OUT)/report.json \
+	    --title "$(CENSUS_TITLE)" --out $(CENSUS_DIR)/$(CENSUS_NAME).txt
+
+hold-census-bad:
+	mkdir -p $(CENSUS_DIR)/bad
+	sed '0,/\.A(/s//.A((/' $(PLACED_NETLIST) > $(CENSUS_DIR)/bad/cut.v
+	! cmp -s $(PLACED_NETLIST) $(CENSUS_DIR)/bad/cut.v
+	$(CHECK_RUN) flow/hold_census.py --netlist $(CENSUS_DIR)/bad/cut.v --lef $(CENSUS_LEFS) \
+	    --out $(CENSUS_DIR)/bad/cut.txt > $(CENSUS_DIR)/bad/cut.log; test $$? -eq 1
+	grep -E '^FAIL  CensusError: .*cannot read' $(CENSUS_DIR)/bad/cut.log
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nx\tBUFx2_ASAP7_75t_R\t0\t0\t0\tlow\n' \
+	    > $(CENSUS_DIR)/bad/power.tsv
+	$(CHECK_RUN) flow/hold_census.py --netlist $(PLACED_NETLIST) --lef $(CENSUS_LEFS) \
+	    --power $(CENSUS_DIR)/bad/power.tsv --out $(CENSUS_DIR)/bad/power.txt > $(CENSUS_DIR)/bad/power.log; \
+	    test $$? -eq 1
+	grep -E '^FAIL  CensusError: .*no number' $(CENSUS_DIR)/bad/power.log
+	@echo "hold-census-bad: the cut netlist and the power table without a number fail"
