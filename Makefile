@@ -19,7 +19,7 @@ SIGNOFF   ?= signoff/rochlitz_ncm.toml
 SDC_FILES    := $(wildcard flow/constraints/*.sdc)
 MACRO_MODELS := $(wildcard macros/*.v)
 
-.PHONY: all synth equiv equiv-placed sim lint ci signoff clean FORCE
+.PHONY: all synth equiv equiv-cts sim lint ci signoff clean FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -73,12 +73,13 @@ include tools/tools.mk
 
 LAYOUT_DIR     ?= $(BUILD)/layout
 PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
+CTS_NETLIST    ?= $(LAYOUT_DIR)/cts.v
 PLACED_DEF     ?= $(LAYOUT_DIR)/placed.def
 
 include flow/checks.mk
 include flow/views.mk
 
-all: lint synth equiv sim place equiv-placed layout views eco-layout eco-equiv-layout eco-views
+all: lint synth equiv sim place equiv-cts layout views eco-layout eco-equiv-layout eco-views
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -102,17 +103,17 @@ $(EQUIV_DIR)/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 $(EQUIV_DIR)/synth/proved: $(EQUIV_DIR)/synth/inputs.sha256
 	$(call equiv_netlist,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth)
 
-$(EQUIV_DIR)/placed/inputs.sha256: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE
-	$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_DIR)/ref/rochlitz_ncm.ref.v tools/equiv.py,\
+$(EQUIV_DIR)/cts/inputs.sha256: $(SYNTH_NETLIST) $(CTS_NETLIST) FORCE
+	$(call stamp,$@,$(CTS_NETLIST) $(SYNTH_DIR)/ref/rochlitz_ncm.ref.v tools/equiv.py,\
 	    $(EQUIV_VERSION) $(EQUIV_LIBS))
 
-$(EQUIV_DIR)/placed/proved: $(EQUIV_DIR)/placed/inputs.sha256
-	$(call equiv_netlist,$(PLACED_NETLIST),$(EQUIV_DIR)/placed)
+$(EQUIV_DIR)/cts/proved: $(EQUIV_DIR)/cts/inputs.sha256
+	$(call equiv_netlist,$(CTS_NETLIST),$(EQUIV_DIR)/cts)
 
 equiv: $(EQUIV_DIR)/synth/proved
 
-# the last netlist of the placement flow, after scan stitching
-equiv-placed: $(EQUIV_DIR)/placed/proved
+# the netlist of the clock tree stage, the first with the scan chains
+equiv-cts: $(EQUIV_DIR)/cts/proved
 
 # ----------------------------------------------------------------------
 # Simulation

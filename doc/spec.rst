@@ -405,7 +405,7 @@ The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree
 8.3 Scan
 --------
 
-Nine chains are stitched by location after global placement. Chains 0 to 7 are on ``clk`` and chain 8 on ``ctrl_clk``. No chain ends on a synchronizer's first stage. LVT is the base library, SLVT is used only where timing needs it (at most 28% of cells), and RVT serves hold buffers.
+Nine chains are stitched once the clock trees are built. Chains 0 to 7 are on ``clk``, with lengths that differ by one at most, and chain 8 on ``ctrl_clk``. The flops of one leaf net stand next to each other in a chain, from the flop farthest from the leaf buffer to the nearest, so that a shift path inside a leaf sees only the leaf's own skew. The leaves follow each other in placement order, column by column across the core, north in one column and south in the next, so that both ends of a chain lie near the scan pins on the south edge. A shift path sees the skew between two leaves only where its chain passes from one leaf to the next. No chain ends on a synchronizer's first stage. LVT is the base library, SLVT is used only where timing needs it (at most 28% of cells), and RVT serves hold buffers.
 
 9 Late change
 =============

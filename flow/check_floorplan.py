@@ -523,7 +523,9 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a layout to the floorplan and scan rules.")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before scan")
-    parser.add_argument("--placed", required=True, help="DEF after global placement and stitching")
+    parser.add_argument("--placed", required=True, help="DEF after global placement")
+    parser.add_argument("--chained", help="DEF after the clock tree stage, which stitches the scan chains; "
+                        "default the placed DEF")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's")
     parser.add_argument("--expect-fail", nargs="+", metavar="CHECK",
                         help="pass only if each of these checks fails")
@@ -545,7 +547,8 @@ def main():
     checks = Checks()
     floorplan = Def(options.floorplan)
     placed = Def(options.placed)
-    unknown = sorted({component["master"] for layout in (floorplan, placed)
+    chained = Def(options.chained) if options.chained else placed
+    unknown = sorted({component["master"] for layout in (floorplan, placed, chained)
                       for component in layout.components.values()} - set(masters))
     if unknown:
         print("FAIL  setup          masters without LEF: %s" % " ".join(unknown))
@@ -557,7 +560,7 @@ def main():
     check_macros(checks, placed, masters, macros)
     check_pins(checks, placed, macros)
     check_net_layers(checks, placed)
-    check_scan(checks, placed, masters, settings)
+    check_scan(checks, chained, masters, settings)
     check_density(checks, placed, masters, settings)
 
     print("%d passed, %d failed" % (len(checks.passed), sum(len(items) for items in checks.failed.values())))

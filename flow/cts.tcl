@@ -1,5 +1,5 @@
 # ======================================================================
-# cts.tcl  Clock trees, scan enable tree and timing repair
+# cts.tcl  Clock trees, scan chains, scan enable tree and timing repair
 # ======================================================================
 
 set flow_dir [file dirname [info script]]
@@ -121,6 +121,10 @@ dict for {inst pins} $macro_clock_pins {
         [expr {$best_distance / double($dbu)}] [$best getName]]
 }
 
+# ---------------------------------------------------------------- scan chains
+# With the leaves known, the chains are stitched leaf by leaf.
+source $flow_dir/scan_stitch.tcl
+
 # ---------------------------------------------------------------- constraints behind the tree
 # The port budgets count from the mean arrival at the registers once the
 # tree stands, so the constraints are read again.
@@ -138,3 +142,4 @@ estimate_parasitics -placement
 stage_report cts [list "SLVT share" [format "%.1f %% (limit %.0f %%)" [slvt_share] $slvt_share_limit]]
 write_db $layout_dir/cts.odb
 write_def $layout_dir/cts.def
+write_verilog $layout_dir/cts.v

@@ -67,7 +67,7 @@ eco-layout: $(ECO_LAYOUT_DIR)/final.gds
 # ----------------------------------------------------------------------
 
 # The patched RTL's equivalence job, run on the final netlist with scan_en
-# held at 0 and scan_out left out, as for the placed netlist.  The inner
+# held at 0 and scan_out left out, as for the clock tree stage's netlist.  The inner
 # make is given a layout folder of its own, because under the change's
 # build folder its layout rules would claim the final netlist and run
 # the whole layout flow for it.

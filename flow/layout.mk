@@ -10,10 +10,10 @@ OPENROAD       ?= openroad
 
 LAYOUT_COMMON    := flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_FILES  := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl
 PICTURE_FILES    := flow/settings.tcl flow/picture.tcl
 STAGE_COMMON     := flow/settings.tcl flow/corners.tcl flow/repair.tcl flow/report.tcl
-CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl
+CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl
 ROUTE_FILES      := $(STAGE_COMMON) flow/route.tcl tools/route_notes.tcl
 FINISH_FILES     := $(STAGE_COMMON) flow/finish.tcl
 FLOORPLAN_BAD    := $(BUILD)/check_floorplan/floorplan_bad.def
@@ -83,6 +83,8 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha256
 	    $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
 	head -16 $(LAYOUT_DIR)/cts_report.txt
+
+$(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.v: $(LAYOUT_DIR)/cts.odb
 
 cts: $(LAYOUT_DIR)/cts.odb
 
@@ -171,9 +173,11 @@ layout: finish
 # Floorplan and scan check
 # ----------------------------------------------------------------------
 
-check-floorplan: $(LAYOUT_DIR)/place.odb
+# The chains are read from the clock tree stage, which stitches them.
+check-floorplan: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/cts.odb
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
-	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def
+	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
+	    --chained $(LAYOUT_DIR)/cts.def
 
 # The bad layout, written into the build folder by
 # tests/cases/make_floorplan_bad.py, breaks

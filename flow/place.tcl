@@ -1,5 +1,5 @@
 # ======================================================================
-# place.tcl  Scan swap, global placement, stitching and timing
+# place.tcl  Scan swap, global placement and timing
 # ======================================================================
 
 set flow_dir [file dirname [info script]]
@@ -25,10 +25,8 @@ source $flow_dir/scan_swap.tcl
 # detours cost the filter's multiplier 220 ps.
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
-# ---------------------------------------------------------------- scan chains
-# Stitching adds only wires, and the cells stay where timing placed them:
-# a second placement would let the chains pull flops off their logic.
-source $flow_dir/scan_stitch.tcl
+# The scan chains are stitched in the clock tree stage, in the order of
+# the tree's leaves: until then every SI pin stays open.
 
 # ---------------------------------------------------------------- ties, port buffers and repair
 # Synthesis shares one tie cell of each kind across the die, over the
@@ -37,7 +35,7 @@ repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
 buffer_ports -buffer_cell $port_buffer
 
-# Long unit-to-unit wires and the scan chains leave slew and load misses
+# Long unit-to-unit wires leave slew and load misses
 # that placement alone does not mend.
 estimate_parasitics -placement
 repair_design
