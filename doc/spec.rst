@@ -400,7 +400,7 @@ Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins ar
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 dense and wide since they carry no signals. Each macro gets M5 straps over its M4 supply pins. The block is fed only at 28 supply pads on M9, on a 40 um grid that the integration notes give (section 5). Static IR drop is at most 3% per rail at the workload's power, with 2.5 mW per 1R1W macro, 3 mW per 256 x 64, 5 mW for the 256 x 128 and 1 mW for the 32 x 46, which are estimates.
 
-The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree after clock tree synthesis, so they are not clocked ahead of their flops. Port registers lie within 30 ps of the mean arrival, and clock slew at the typical corner is at most 60 ps.
+The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree after clock tree synthesis, so that the builder does not make a macro tree of its own for them. Each SRAM is then clocked through a buffer of its own beside its clock pin, fed from the tree net that brings the pin the clock about 40 ps ahead of the registers of the nearest leaf at FF. An SRAM input needs 50 ps of hold at every corner, and every path into or out of an SRAM has over 400 ps of setup slack at SS, so the lead costs no setup and takes the place of hold buffers on the SRAM inputs. Port registers lie within 30 ps of the mean arrival, and clock slew at the typical corner is at most 60 ps.
 
 8.3 Scan
 --------

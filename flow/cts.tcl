@@ -59,11 +59,56 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 
+# ---------------------------------------------------------------- clock arrivals
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# arrival_ps PIN: midway between the early and late rising arrival at FF
+proc arrival_ps {pin} {
+    with_output_to_variable text {report_arrival -scene ff -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The arrival of a tree net at its driver's output, or at its port.
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [arrival_ps [get_pins [iterm_name $iterm]]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [arrival_ps [get_ports [$bterm getName]]]
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+
 # ---------------------------------------------------------------- macro clock pins back
-# Each SRAM takes a leaf buffer of its own beside its clock pins, fed by
-# the net that feeds the leaf buffer nearest to them.  A leaf is a net
-# behind buffers alone, never a clock gate, that reaches a register.
+# Each SRAM takes a leaf buffer of its own beside its clock pins.  Its
+# inputs need 50 ps of hold at every corner, and their paths have over
+# 400 ps of setup slack at SS (run 64), so the SRAM is clocked early:
+# the buffer is fed from the tree net, on the way from the root to the
+# leaf nearest to its clock pin, that reaches it macro_clock_lead before
+# that leaf's registers at FF, as far as the buffer's estimated delay
+# tells.  A leaf is a net behind buffers alone, never a clock gate, that
+# reaches a register.
 set dbu [$block getDbUnitsPerMicron]
+set macro_clock_record {}
 dict for {inst pins} $macro_clock_pins {
     lassign [lindex $pins 0] first root
     set pin [$first getBBox]
@@ -98,12 +143,42 @@ dict for {inst pins} $macro_clock_pins {
     if {$best eq {}} {
         error "no leaf net of [$root getName] for [$inst getName]"
     }
-    set feed $root
-    foreach driver [$best getITerms] {
-        if {[$driver isOutputSignal]} {
-            set feed [[[$driver getInst] findITerm A] getNet]
+
+    # The leaf's registers' mean arrival sets the target.
+    set arrivals {}
+    foreach load [$best getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend arrivals [arrival_ps [get_pins [iterm_name $load]]]
         }
     }
+    set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$leaf_arrival - $macro_clock_lead - $macro_clock_delay}]
+
+    # The nets from the leaf's feed up to the root, latest first: the
+    # first one that arrives by the target feeds the buffer.
+    set feed {}
+    set net $best
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set feed $net
+        set feed_arrival [net_arrival $net]
+        if {$feed_arrival <= $target} {
+            break
+        }
+    }
+    if {$feed eq {}} {
+        error "no tree net feeds the leaf [$best getName] for [$inst getName]"
+    }
+
     set names {}
     foreach entry $pins {
         set iterm [lindex $entry 0]
@@ -117,8 +192,46 @@ dict for {inst pins} $macro_clock_pins {
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $names] \
         -location [list $x [expr {[$pin yCenter] / double($dbu)}]] \
         -buffer_name macro_clock -net_name macro_clock
-    puts [format "macro clock %s from %s, %.1f um from the leaf %s" [$inst getName] [$feed getName] \
-        [expr {$best_distance / double($dbu)}] [$best getName]]
+    lappend macro_clock_record [list $inst [lindex $names 0] $feed $feed_arrival $best $leaf_arrival]
+}
+
+# The buffer's delay depends on the wire from its feed, which the
+# estimate leaves out: while an SRAM's clock pin is less than
+# macro_clock_lead - macro_clock_tolerance ahead of its leaf at FF, its
+# buffer is fed from the next net up.
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set next_record {}
+    foreach entry $macro_clock_record {
+        lassign $entry inst clock_pin feed feed_arrival best leaf_arrival
+        set arrival [arrival_ps [get_pins $clock_pin]]
+        set lead [expr {$leaf_arrival - $arrival}]
+        set driver [driver_inst $feed]
+        if {$lead < $macro_clock_lead - $macro_clock_tolerance && $driver ne {}
+            && [string match BUF* [[$driver getMaster] getName]]} {
+            set buffer [driver_inst [[$block findITerm $clock_pin] getNet]]
+            set parent [[$driver findITerm A] getNet]
+            [$buffer findITerm A] connect $parent
+            set feed $parent
+            set feed_arrival [net_arrival $parent]
+            incr moved
+        }
+        lappend next_record [list $inst $clock_pin $feed $feed_arrival $best $leaf_arrival $arrival]
+    }
+    set macro_clock_record $next_record
+    if {!$moved} {
+        break
+    }
+}
+# ---------------------------------------------------------------- SRAM clock arrivals
+estimate_parasitics -placement
+foreach entry $macro_clock_record {
+    lassign $entry inst clock_pin feed feed_arrival best leaf_arrival
+    set arrival [arrival_ps [get_pins $clock_pin]]
+    puts [format "macro clock %s from %s (%.1f ps), leaf %s at %.1f ps: clock pin at %.1f ps, %.1f ps ahead" \
+        [$inst getName] [$feed getName] $feed_arrival [$best getName] $leaf_arrival $arrival \
+        [expr {$leaf_arrival - $arrival}]]
 }
 
 # ---------------------------------------------------------------- scan chains

@@ -126,6 +126,13 @@ set clock_max_skew       20
 set clock_max_sink_slew  45
 set macro_clock_buffer   BUFx16f_ASAP7_75t_L
 set macro_clock_offset   2.0
+# An SRAM's clock pin is to arrive this many ps before the registers of
+# the leaf nearest to it, at FF; its own buffer is estimated at
+# macro_clock_delay ps, and a lead short by more than the tolerance
+# moves its feed one net up the tree.
+set macro_clock_lead     40
+set macro_clock_delay    20
+set macro_clock_tolerance 10
 set scan_enable_buffer   BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- timing repair
