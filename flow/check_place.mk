@@ -18,15 +18,17 @@ endef
 
 .PHONY: check-place check-place-bad
 
-check-place: $(LAYOUT_DIR)/place.odb
+# The constraints are judged after the clock tree stage, which stitches
+# the scan chains: until then every SI pin is open and unconstrained.
+check-place: $(LAYOUT_DIR)/cts.odb
 	$(call check_place,floorplan,$(LAYOUT_DIR)/floorplan.odb,$(CHECK_PLACE_SDC),$(CHECK_PLACE_DIR)/floorplan.log)
-	$(call check_place,placed,$(LAYOUT_DIR)/place.odb,$(CHECK_PLACE_SDC),$(CHECK_PLACE_DIR)/placed.log)
+	$(call check_place,placed,$(LAYOUT_DIR)/cts.odb,$(CHECK_PLACE_SDC),$(CHECK_PLACE_DIR)/placed.log)
 
 # Each bad set must fail: one names objects that do not exist, the other
 # gives clocks without port budgets.
 BAD_SDC_SETS := $(CHECK_PLACE_SDC):tests/cases/bad_constraint.sdc tests/cases/bad_unconstrained.sdc
 
-check-place-bad: $(LAYOUT_DIR)/place.odb
+check-place-bad: $(LAYOUT_DIR)/cts.odb
 	@for set in $(BAD_SDC_SETS); do \
 	    if $(MAKE) -s check-place CHECK_PLACE_SDC="$$(echo $$set | tr : ' ')" \
 	        CHECK_PLACE_DIR=$(CHECK_PLACE_DIR)/bad > /dev/null 2>&1; then \

@@ -3,9 +3,9 @@
 # ======================================================================
 
 # CHECK_ODB is the floorplan, whose grid, taps and macros must be joined
-# in metal, or the placed design, whose constraints, macros and supply
-# pins are checked; global placement leaves cells off the rails, so the
-# grid is judged on the floorplan.
+# in metal, or the placed design after the clock tree stage, whose
+# constraints, macros and supply pins are checked; global placement
+# leaves cells off the rails, so the grid is judged on the floorplan.
 set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
 read_db $::env(CHECK_ODB)
