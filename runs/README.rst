@@ -66,6 +66,15 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 61     Release, both PASS (n)       09ab211   +26.1     0         +6.8       0         0      16,469      ``51_release_1_1.rst``
 62     Views of both databases      09ab211   +19.9     0         +6.6       0         0      16,469      ``51_release_1_1.rst``
 63     CI from a fresh clone (h)    2253d83   --        --        --         --        --     --          ``51_release_1_1.rst``
+64     Finish, chains by leaf (o)   (o)       +29.7     0         +6.4       0         0      15,561      ``64_release_1_2.rst``
+65     Finish, SRAMs early (o)      (o)       +33.5     0         +10.4      0         0      15,272      ``64_release_1_2.rst``
+66     Finish, SRAM leads (o)       (o)       +34.1     0         +1.6       0         0      15,235      ``64_release_1_2.rst``
+67     Clock tree, stopped (p)      (o)       --        --        --         --        --     --          ``64_release_1_2.rst``
+68     Finish and change            f5130bf   +34.1     0         +1.6       0         0      15,235      ``64_release_1_2.rst``
+69     Sign-off subset (q)          f5130bf   +43.9     0         +5.7       --        0      --          ``64_release_1_2.rst``
+70     Whole sign-off, PASS         f5130bf   +43.9     0         +5.7       --        0      15,235      ``64_release_1_2.rst``
+71     Change sign-off, PASS        f5130bf   +43.9     0         +5.6       --        0      15,258      ``64_release_1_2.rst``
+72     CI from a fresh clone (r)    f5130bf   --        --        --         --        --     --          ``64_release_1_2.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -82,6 +91,10 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (l) Commit 9904617 with placement density 0.65, in a work tree of its own.
 (m) Working tree on commit b03c0b7 without the ``[[retimed]]`` entry; the layout of run 53.
 (n) ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: both databases rebuilt and both configurations judged with the release bars; the figures are the frozen design's sign-off figures.
+(o) Working tree on commit d7c5df5 with the flow changes that commits 1deca1d and 254ad73 landed, in a layout folder of its own; each run's difference is named in its record.
+(p) Stopped by hand at its clock tree stage, whose log showed the moved leaves later than before.
+(q) ``--only slack,electrical,clocks,routing``: the four groups passed, so the verdict was SIGNOFF PARTIAL.
+(r) 10 of 11 steps passed in 17 minutes; the constraint check before routing failed on the open SI pins of the placed database.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
