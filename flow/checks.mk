@@ -197,7 +197,7 @@ hold-census-bad:
 	! cmp -s $(PLACED_NETLIST) $(CENSUS_DIR)/bad/cut.v
 	$(CHECK_RUN) flow/hold_census.py --netlist $(CENSUS_DIR)/bad/cut.v --lef $(CENSUS_LEFS) \
 	    --out $(CENSUS_DIR)/bad/cut.txt > $(CENSUS_DIR)/bad/cut.log; test $$? -eq 1
-	grep -E '^FAIL  CensusError: .*cannot read' $(CENSUS_DIR)/bad/cut.log
+	grep -E '^FAIL  ValueError: .*cannot read the pins' $(CENSUS_DIR)/bad/cut.log
 	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nx\tBUFx2_ASAP7_75t_R\t0\t0\t0\tlow\n' \
 	    > $(CENSUS_DIR)/bad/power.tsv
 	$(CHECK_RUN) flow/hold_census.py --netlist $(PLACED_NETLIST) --lef $(CENSUS_LEFS) \

@@ -25,6 +25,9 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import read_netlist  # noqa: E402
+
 HOLD_BUFFER = re.compile(r"^BUF\w*_ASAP7_75t_R$")
 REPEATER = re.compile(r"^(BUF|INV)\w*_ASAP7_75t_(R|L|SL)$")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)\w*_ASAP7_75t_(R|L|SL)$")
@@ -93,73 +96,6 @@ def read_power(path):
 
 
 # ---------------------------------------------------------------- netlist
-def plain(name):
-    """A net or instance name without Verilog escaping."""
-    name = name.strip()
-    return name[1:].strip() if name.startswith("\\") else name
-
-
-def read_netlist(path, masters):
-    """Ports, each instance's master and pin connections, and assigns.
-
-    A bus pin joined to a concatenation gets one connection a bit, named
-    as in the LEF view (PIN[BIT]).  Any text that is not read fails."""
-    text = open(path).read()
-    body = re.search(r"^\s*module\s+\S+\s*\(.*?\);(.*)^\s*endmodule", text, re.M | re.S)
-    if not body:
-        raise CensusError("%s: no module" % path)
-    ports = {}
-    instances = {}
-    assigns = {}
-    declaration = re.compile(r"^\s*(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.+)$", re.S)
-    statement_form = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
-    pin_form = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^(){}\s]*)\s*\)\s*(,|$)")
-    for statement in body.group(1).split(";"):
-        if not statement.strip():
-            continue
-        declared = declaration.match(statement)
-        if declared:
-            for name in declared.group(5).split(","):
-                name = plain(name)
-                if declared.group(2):
-                    high, low = int(declared.group(3)), int(declared.group(4))
-                    for bit in range(min(high, low), max(high, low) + 1):
-                        ports["%s[%d]" % (name, bit)] = declared.group(1)
-                else:
-                    ports[name] = declared.group(1)
-            continue
-        if re.match(r"^\s*wire\b", statement):
-            continue
-        assigned = re.match(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", statement)
-        if assigned:
-            assigns[plain(assigned.group(1))] = plain(assigned.group(2))
-            continue
-        found = statement_form.match(statement)
-        if not found:
-            raise CensusError("%s: cannot read statement '%s'" % (path, " ".join(statement.split())[:120]))
-        master, name, body_text = found.group(1), plain(found.group(2)), found.group(3)
-        connections = {}
-        position = 0
-        while position < len(body_text.rstrip()):
-            pin = pin_form.match(body_text, position)
-            if not pin or pin.end() == position:
-                raise CensusError("%s: cannot read the pins of %s at '%s'"
-                                  % (path, name, " ".join(body_text[position:].split())[:80]))
-            position = pin.end()
-            net = pin.group(2).strip()
-            if net.startswith("{"):
-                bits = [plain(bit) for bit in net[1:-1].split(",")]
-                if any(not bit for bit in bits):
-                    raise CensusError("%s: an empty bit in %s's pin %s" % (path, name, pin.group(1)))
-                width = len(bits)
-                for index, bit in enumerate(bits):
-                    connections["%s[%d]" % (pin.group(1), width - 1 - index)] = bit
-            elif net:
-                connections[pin.group(1)] = plain(net)
-        instances[name] = (master, connections)
-    return ports, instances, assigns
-
-
 class Netlist:
     def __init__(self, ports, instances, assigns, masters):
         self.ports = ports
@@ -457,7 +393,7 @@ def main():
     options = parser.parse_args()
 
     masters = read_lef(options.lef)
-    ports, instances, assigns = read_netlist(options.netlist, masters)
+    ports, instances, assigns = read_netlist(options.netlist)
     if not instances:
         raise CensusError("%s: no instance" % options.netlist)
     netlist = Netlist(ports, instances, assigns, masters)

@@ -15,11 +15,15 @@ from cell_models import read_liberty  # noqa: E402
 # ---------------------------------------------------------------- netlist
 def plain(name):
     """A net or instance name without Verilog escaping."""
-    return name[1:].strip() if name.startswith("\\") else name.strip()
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
 
 
 def read_netlist(path):
-    """Ports, and each instance's master and pin connections."""
+    """Ports, each instance's master and pin connections, and assigns.
+
+    A bus pin joined to a concatenation gets one connection a bit, named
+    as in the LEF view (PIN[BIT]).  Any text that is not read fails."""
     text = open(path).read()
     body = re.search(r"^\s*module\s+\S+\s*\(.*?\);(.*)^\s*endmodule", text, re.M | re.S)
     if not body:
@@ -29,7 +33,7 @@ def read_netlist(path):
     assigns = {}
     declaration = re.compile(r"^\s*(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.+)$", re.S)
     statement_form = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
-    pin_form = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+    pin_form = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^(){}\s]*)\s*\)\s*(,|$)")
     for statement in body.group(1).split(";"):
         if not statement.strip():
             continue
@@ -53,8 +57,26 @@ def read_netlist(path):
         found = statement_form.match(statement)
         if not found:
             raise ValueError("%s: cannot read statement '%s'" % (path, " ".join(statement.split())[:120]))
-        connections = {pin: plain(net) for pin, net in pin_form.findall(found.group(3)) if net.strip()}
-        instances[plain(found.group(2))] = (found.group(1), connections)
+        master, name, body_text = found.group(1), plain(found.group(2)), found.group(3)
+        connections = {}
+        position = 0
+        while position < len(body_text.rstrip()):
+            pin = pin_form.match(body_text, position)
+            if not pin or pin.end() == position:
+                raise ValueError("%s: cannot read the pins of %s at '%s'"
+                             % (path, name, " ".join(body_text[position:].split())[:80]))
+            position = pin.end()
+            net = pin.group(2).strip()
+            if net.startswith("{"):
+                bits = [plain(bit) for bit in net[1:-1].split(",")]
+                if any(not bit for bit in bits):
+                    raise ValueError("%s: an empty bit in %s's pin %s" % (path, name, pin.group(1)))
+                width = len(bits)
+                for index, bit in enumerate(bits):
+                    connections["%s[%d]" % (pin.group(1), width - 1 - index)] = bit
+            elif net:
+                connections[pin.group(1)] = plain(net)
+        instances[name] = (master, connections)
     return ports, instances, assigns
 
 
