@@ -8,7 +8,7 @@ The picture shows the routed design of run 68: residual banks in four columns on
 
 ## Targets and results
 
-Release 1.2 cuts the hold buffers of release 1.1 by seven eighths (section below). It is the commit that records runs 70 and 71, on the flow of commit 697d971, which differs from f5130bf, where runs 68 to 71 were made, only in a CI check before routing. Its release run from a clean clone is recorded in `runs/64_release_1_2.rst`. Release 1.1 (commit 09ab211) and release 1.0 (commit 15427c1) stay buildable from their commits; the changes between releases are listed under Releases below.
+Release 1.2 cuts the hold buffers of release 1.1 by seven eighths (section below). It is the commit that follows the records of runs 70 and 71 with the flow of commit a54fc7c, which differs from f5130bf, where runs 68 to 71 were made, in the database that a CI check before routing reads and in one netlist reader shared by the census and the scan chain trace; neither changes a layout. Its release run from a clean clone is recorded in `runs/64_release_1_2.rst`. Release 1.1 (commit 09ab211) and release 1.0 (commit 15427c1) stay buildable from their commits; the changes between releases are listed under Releases below.
 
 **The frozen design is signed off:** `signoff run signoff/rochlitz_ncm.toml` ended with SIGNOFF PASS for `rochlitz_ncm` (run 70, from commit f5130bf, on the routed database of run 68, 28 checks passed, figures written to `runs/signoff.csv`). CI from a fresh clone of f5130bf with an empty HOME passed 10 of 11 steps in 17 minutes (run 72): the constraint check before routing read the placed database, whose SI pins are now open until the clock tree stage, and commit 697d971 moves it to the clock tree stage's database. The late change of section 11 of the specification is the second database (below); `signoff/pending` is empty.
 
