@@ -1,8 +1,8 @@
 ======================================================================
-Runs 64 to 74: scan chains by the clock tree, SRAM clocks, release 1.2
+Runs 64 to 76: scan chains by the clock tree, SRAM clocks, release 1.2
 ======================================================================
 
-Release 1.1 carried about 22,500 cells more after routing than synthesis gave, and most of them were RVT hold buffers. Runs 64 to 74 find where they sat, stitch the scan chains once the clock tree stands, clock the SRAMs ahead of their nearest leaf, rebuild both databases and sign both off again. RTL, constraints, testbench, outline, pins, macros, power grid and locked limits are those of release 1.1. Every layout run used eight threads, and every layout of this record started from the same placement (``placed.def`` sha256 a31a8d2a6786), since nothing before the clock tree stage changed.
+Release 1.1 carried about 22,500 cells more after routing than synthesis gave, and most of them were RVT hold buffers. Runs 64 to 76 find where they sat, stitch the scan chains once the clock tree stands, clock the SRAMs ahead of their nearest leaf, rebuild both databases and sign both off again. RTL, constraints, testbench, outline, pins, macros, power grid and locked limits are those of release 1.1. Every layout run used eight threads, and every layout of this record started from the same placement (``placed.def`` sha256 a31a8d2a6786), since nothing before the clock tree stage changed.
 
 1 Baseline
 ==========
@@ -45,7 +45,7 @@ From one leaf to the next                  1,078       330 none, 598 one, 114 tw
 From a ``scan_in`` port                    9           16
 =========================================  ==========  ===========================================
 
-A boundary link sees the skew between two leaves, which the builder leaves at up to about 37 ps at FF, so two boundaries in three still take a buffer. Ordering leaves by arrival instead of placement would remove some of these but lengthen the SI wires across the core, and the specification keeps placement order.
+A boundary link sees the skew between two leaves, which the builder leaves at up to about 37 ps at FF, so two boundaries in three still take a buffer. Ordering the leaves by arrival instead of placement was not tried: it would cross the core with SI wires, and the specification keeps placement order.
 
 3 Functional hold
 =================
@@ -145,3 +145,26 @@ CI from a fresh clone of f5130bf with an empty HOME (run 72) passed 10 of 11 ste
     FAIL  17894 ports or endpoints without a delay or bound: {u_capture.announced$_DFFE_PP_/SI} ...
 
 The placed database's SI pins are open until the clock tree stage stitches the chains, so that check now reads the clock tree stage's database (commit 697d971), where it passes, and both of its bad constraint sets still fail.
+
+6 Release run, views and CI
+===========================
+
+Release 1.2 is commit ebfe768: the flow of a54fc7c, whose changes since f5130bf touch no layout (the database that the CI check before routing reads, and one netlist reader shared by the census and the chain trace), with the records of runs 70 and 71. Run 73 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of it beside the lock, with an empty build folder and HOME. It rebuilt both databases byte for byte equal to run 68's (frozen DEF sha256 7d884d096fb6, changed DEF 4428f76dbd68) and judged both with the release bars:
+
+::
+
+    SIGNOFF PASS rochlitz_ncm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared 18 of 18 figures with ``runs/signoff.csv`` for each, and the project's own checks passed on both. The run took 112 minutes.
+
+Run 74 wrote the hand-off views of both databases of run 68 (``make views eco-views``), each timing model in a session with only its own corner loaded: the clock-to-output of ``rpt_valid`` starts at 395 ps in the SS model, 290 ps in TT and 230 ps in FF. A first CI of ebfe768 (run 75) passed 11 of 11 steps in 16 minutes, but its log was shared with a CI of 2718047 that had been stopped and whose shell went on in a removed folder, so CI was run again into a log of its own: 11 of 11 steps in 16 minutes from a fresh clone with an empty HOME (run 76).
+
+7 Not done or unchecked
+=======================
+
+- Hold at FF has +5.7 ps of margin (frozen) and +5.6 ps (change), against +6.8 and +6.6 ps in release 1.1; the route stage's own figure was +1.6 ps. The flow's margins were not changed.
+- 944 hold buffers stay at the chains' leaf boundaries and 923 on flop D pins. A tree with less spread between leaves was not found: run 67's attempt made gated branches later.
+- The specification's rule that SRAMs are not clocked ahead of their flops is replaced by the 40 ps lead (section 3). The plan that the specification came from states the old rule.
+- The census's standard-cell area is 30.6 um2 below the sign-off's ``cell_area_um2`` in both releases; which cells make the difference was not traced.
+- Ordering the leaves by arrival, and larger or smaller leaf clusters, were not tried.

@@ -75,6 +75,10 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 70     Whole sign-off, PASS         f5130bf   +43.9     0         +5.7       --        0      15,235      ``64_release_1_2.rst``
 71     Change sign-off, PASS        f5130bf   +43.9     0         +5.6       --        0      15,258      ``64_release_1_2.rst``
 72     CI from a fresh clone (r)    f5130bf   --        --        --         --        --     --          ``64_release_1_2.rst``
+73     Release, both PASS (n)       ebfe768   +43.9     0         +5.7       0         0      15,235      ``64_release_1_2.rst``
+74     Views of both databases      f5130bf   +34.1     0         +1.6       0         0      15,235      ``64_release_1_2.rst``
+75     CI from a fresh clone (s)    ebfe768   --        --        --         --        --     --          ``64_release_1_2.rst``
+76     CI from a fresh clone (h)    ebfe768   --        --        --         --        --     --          ``64_release_1_2.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -95,6 +99,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (p) Stopped by hand at its clock tree stage, whose log showed the moved leaves later than before.
 (q) ``--only slack,electrical,clocks,routing``: the four groups passed, so the verdict was SIGNOFF PARTIAL.
 (r) 10 of 11 steps passed in 17 minutes; the constraint check before routing failed on the open SI pins of the placed database.
+(s) 11 of 11 steps passed in 16 minutes, in a log shared with a stopped earlier CI; run 76 repeated it.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

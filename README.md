@@ -8,9 +8,9 @@ The picture shows the routed design of run 68: residual banks in four columns on
 
 ## Targets and results
 
-Release 1.2 cuts the hold buffers of release 1.1 by seven eighths (section below). It is the commit that follows the records of runs 70 and 71 with the flow of commit a54fc7c, which differs from f5130bf, where runs 68 to 71 were made, in the database that a CI check before routing reads and in one netlist reader shared by the census and the scan chain trace; neither changes a layout. Its release run from a clean clone is recorded in `runs/64_release_1_2.rst`. Release 1.1 (commit 09ab211) and release 1.0 (commit 15427c1) stay buildable from their commits; the changes between releases are listed under Releases below.
+Release 1.2 is commit ebfe768, and it cuts the hold buffers of release 1.1 by seven eighths (section below). Run 73 rebuilt both databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, byte for byte equal to run 68's, in 112 minutes, and ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18) and `rochlitz_ncm_eco` (30 passed, the record 18 of 18), with the project's own checks passing on both. It holds the flow of commit a54fc7c, which differs from f5130bf, where runs 68 to 71 were made, in the database that a CI check before routing reads and in one netlist reader shared by the census and the scan chain trace; neither changes a layout. Later commits add only run records and documents. Release 1.1 (commit 09ab211) and release 1.0 (commit 15427c1) stay buildable from their commits; the changes between releases are listed under Releases below.
 
-**The frozen design is signed off:** `signoff run signoff/rochlitz_ncm.toml` ended with SIGNOFF PASS for `rochlitz_ncm` (run 70, from commit f5130bf, on the routed database of run 68, 28 checks passed, figures written to `runs/signoff.csv`). CI from a fresh clone of f5130bf with an empty HOME passed 10 of 11 steps in 17 minutes (run 72): the constraint check before routing read the placed database, whose SI pins are now open until the clock tree stage, and commit 697d971 moves it to the clock tree stage's database. The late change of section 11 of the specification is the second database (below); `signoff/pending` is empty.
+**The frozen design is signed off:** `signoff run signoff/rochlitz_ncm.toml` ended with SIGNOFF PASS for `rochlitz_ncm` (run 70, from commit f5130bf, on the routed database of run 68, 28 checks passed, figures written to `runs/signoff.csv`). CI from a fresh clone of ebfe768 with an empty HOME passes 11 of 11 steps in 16 minutes (run 76). An earlier CI of f5130bf failed its constraint check before routing (run 72), which read the placed database, whose SI pins are now open until the clock tree stage; commit 697d971 moves it to the clock tree stage's database. The late change of section 11 of the specification is the second database (below); `signoff/pending` is empty.
 
 The table gives each target of the specification with the measured figure and the run and commit that gave it. Runs are described in `runs/`, those of release 1.2 in `runs/64_release_1_2.rst`. Run 68 is the routed database of commit f5130bf.
 
@@ -85,7 +85,7 @@ The late change makes the beam energy sums saturate and reports a saturated peri
 |---|---|---|---|
 | 1.0 | 15427c1 | runs 38 and 44 | SIGNOFF PASS with the release bars for both (runs 43 and 48) |
 | 1.1 | 09ab211 | run 57, rebuilt by run 61 | SIGNOFF PASS for both (runs 58 and 59), and with the release bars from a clean clone (run 61) |
-| 1.2 | the commit that records runs 70 and 71 | run 68 | SIGNOFF PASS for both (runs 70 and 71); the release run from a clean clone is in `runs/64_release_1_2.rst` |
+| 1.2 | ebfe768 | run 68, rebuilt by run 73 | SIGNOFF PASS for both (runs 70 and 71), and with the release bars from a clean clone (run 73) |
 
 Release 1.2 differs from 1.1 in the following. RTL, constraints, testbench, outline, pins, macros, power grid and locked limits are unchanged.
 
@@ -108,7 +108,7 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: both databases pass every check of the sign-off command (runs 70 and 71), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on both, every target of release 1.2's hold buffer, area and power list is met, `signoff/pending` is empty, and the bench has no listed miss.
+Closed: both databases pass every check of the sign-off command with the release bars (run 73), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on both, every target of release 1.2's hold buffer, area and power list is met, `signoff/pending` is empty, and the bench has no listed miss.
 
 Open, each written down where it belongs:
 
