@@ -184,15 +184,6 @@ class Netlist:
                         direct.append((load, pin))
         return ends, direct
 
-    def source_through_repeaters(self, net):
-        """The driver of a net, behind any buffers and inverters."""
-        for _ in range(256):
-            name, pin = self.driver.get(net, (None, None))
-            if name in (None, "PORT") or not REPEATER.match(self.master(name)):
-                return name, pin
-            net = self.input_net(name)
-        raise CensusError("a chain of more than 256 repeaters ends at %s" % net)
-
 
 # ---------------------------------------------------------------- clock tree
 def clock_tree_cells(netlist, clock_ports):

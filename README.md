@@ -8,7 +8,7 @@ The picture shows the routed design of run 68: residual banks in four columns on
 
 ## Targets and results
 
-Release 1.2 is commit ebfe768, and it cuts the hold buffers of release 1.1 by seven eighths (section below). Run 73 rebuilt both databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, byte for byte equal to run 68's, in 112 minutes, and ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18) and `rochlitz_ncm_eco` (30 passed, the record 18 of 18), with the project's own checks passing on both. It holds the flow of commit a54fc7c, which differs from f5130bf, where runs 68 to 71 were made, in the database that a CI check before routing reads and in one netlist reader shared by the census and the scan chain trace; neither changes a layout. Later commits add only run records and documents. Release 1.1 (commit 09ab211) and release 1.0 (commit 15427c1) stay buildable from their commits; the changes between releases are listed under Releases below.
+Release 1.2 is commit ebfe768, and it cuts the hold buffers of release 1.1 by seven eighths (section below). Run 73 rebuilt both databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, byte for byte equal to run 68's, in 112 minutes, and ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18) and `rochlitz_ncm_eco` (30 passed, the record 18 of 18), with the project's own checks passing on both. It holds the flow of commit a54fc7c, which differs from f5130bf, where runs 68 to 71 were made, in the database that a CI check before routing reads and in one netlist reader shared by the census and the scan chain trace; neither changes a layout. Later commits add run records and documents, and take an unused method out of the census script, whose figures stay the same. Release 1.1 (commit 09ab211) and release 1.0 (commit 15427c1) stay buildable from their commits; the changes between releases are listed under Releases below.
 
 **The frozen design is signed off:** `signoff run signoff/rochlitz_ncm.toml` ended with SIGNOFF PASS for `rochlitz_ncm` (run 70, from commit f5130bf, on the routed database of run 68, 28 checks passed, figures written to `runs/signoff.csv`). CI from a fresh clone of ebfe768 with an empty HOME passes 11 of 11 steps in 16 minutes (run 76). An earlier CI of f5130bf failed its constraint check before routing (run 72), which read the placed database, whose SI pins are now open until the clock tree stage; commit 697d971 moves it to the clock tree stage's database. The late change of section 11 of the specification is the second database (below); `signoff/pending` is empty.
 
