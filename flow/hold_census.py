@@ -11,7 +11,8 @@
 #     each directly or through other hold buffers only;
 #   - for the SI links that carry hold buffers, whether the two flops
 #     hang on one clock leaf net or on two;
-#   - the standard-cell area, the hold buffers' share of it;
+#   - the standard-cell area, the hold buffers' share of it, and the
+#     cell classes that sign-off's cell_area_um2 adds to it;
 #   - the workload power split into clock tree, registers, hold buffers,
 #     other standard cells and macros.
 # Every line of the netlist and the power table must be read, and every
@@ -33,6 +34,9 @@ REPEATER = re.compile(r"^(BUF|INV)\w*_ASAP7_75t_(R|L|SL)$")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 CLASSES = ("scan SI", "flop D", "clock gate", "macro pin", "output port", "logic")
+# Sign-off's cell_area_um2 leaves out fill, decap and taps and reports the
+# macros on their own, so it includes the tie cells that class CORE misses.
+SIGNOFF_LEAVES_OUT = ("CORE SPACER", "CORE WELLTAP")
 
 
 class CensusError(Exception):
@@ -280,6 +284,27 @@ def census(netlist, clock_ports, power, report_json):
     result["area_um2"] = {"standard cells": area(standard), "hold buffers": area(hold),
                           "taps": area(taps), "macros": area(macros)}
 
+    # ------------------------------------------------------------ area against sign-off's
+    by_class = defaultdict(list)
+    for name in names:
+        by_class[netlist.masters[netlist.master(name)]["class"]].append(name)
+    classes = {}
+    for cls, group in sorted(by_class.items()):
+        if cls == "CORE":
+            counted = "both"
+        elif cls.startswith("CORE") and cls not in SIGNOFF_LEAVES_OUT:
+            counted = "sign-off"
+        else:
+            counted = "neither"
+        classes[cls] = {"cells": len(group), "area": area(group), "counted by": counted}
+    signoff_set = [cls for cls, entry in classes.items() if entry["counted by"] != "neither"]
+    result["signoff_area_um2"] = {
+        "classes": classes,
+        "census": area(standard),
+        "added by sign-off": sum(classes[cls]["area"] for cls in signoff_set if cls != "CORE"),
+        "sign-off's set": sum(classes[cls]["area"] for cls in signoff_set),
+        "sign-off's set, cells": sum(classes[cls]["cells"] for cls in signoff_set)}
+
     # ------------------------------------------------------------ power
     if power is not None:
         listed = set(power)
@@ -335,6 +360,9 @@ def census(netlist, clock_ports, power, report_json):
         result["power_mw"]["macros"] = figures["macro_power_mw"]
         result["power_mw"]["total"] = figures["power_mw"]
         result["signoff_power_mw"] = {name: figures[name] for name in wanted}
+        for name in ("cell_area_um2", "placed_cells"):
+            if name in figures:
+                result["signoff_area_um2"]["sign-off's " + name] = figures[name]
     return result
 
 
@@ -358,6 +386,19 @@ def write_text(result, path, title):
     lines.append("area (um2)")
     for key, value in result["area_um2"].items():
         lines.append("  %-50s %11.1f" % (key, value))
+    lines.append("standard-cell area against sign-off's cell_area_um2 (cells, um2)")
+    reconcile = result["signoff_area_um2"]
+    ways = (("both", "counted by both: "), ("sign-off", "added by sign-off: "), ("neither", "left out by both: "))
+    for way, label in ways:
+        for cls, entry in reconcile["classes"].items():
+            if entry["counted by"] == way:
+                lines.append("  %-40s %9d %11.1f" % (label + cls, entry["cells"], entry["area"]))
+    lines.append("  %-40s %9d %11.1f" % ("sign-off's set", reconcile["sign-off's set, cells"],
+                                          reconcile["sign-off's set"]))
+    if "sign-off's cell_area_um2" in reconcile:
+        lines.append("  %-40s %9s %11.1f" % ("sign-off's placed_cells, cell_area_um2",
+                                              reconcile.get("sign-off's placed_cells", "-"),
+                                              reconcile["sign-off's cell_area_um2"]))
     if result["power_mw"]:
         lines.append("workload power (mW), sign-off power table")
         for key in ("clock tree", "registers", "hold buffers", "other standard cells", "standard cells",
