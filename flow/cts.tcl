@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/corners.tcl
+source $flow_dir/db_queries.tcl
 source $flow_dir/repair.tcl
 set layout_dir $::env(LAYOUT_DIR)
 source $flow_dir/report.tcl
@@ -89,15 +90,6 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return {}
-}
-
 # ---------------------------------------------------------------- macro clock pins back
 # Each SRAM takes a leaf buffer of its own beside its clock pins.  Its
 # inputs need 50 ps of hold at every corner, and their paths have over
@@ -159,12 +151,7 @@ dict for {inst pins} $macro_clock_pins {
     set feed {}
     set net $best
     while {1} {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [driver_of $net]
         if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
@@ -207,10 +194,10 @@ for {set round 1} {$round <= 4} {incr round} {
         lassign $entry inst clock_pin feed feed_arrival best leaf_arrival
         set arrival [arrival_ps [get_pins $clock_pin]]
         set lead [expr {$leaf_arrival - $arrival}]
-        set driver [driver_inst $feed]
+        set driver [driver_of $feed]
         if {$lead < $macro_clock_lead - $macro_clock_tolerance && $driver ne {}
             && [string match BUF* [[$driver getMaster] getName]]} {
-            set buffer [driver_inst [[$block findITerm $clock_pin] getNet]]
+            set buffer [driver_of [[$block findITerm $clock_pin] getNet]]
             set parent [[$driver findITerm A] getNet]
             [$buffer findITerm A] connect $parent
             set feed $parent
@@ -224,6 +211,7 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
+
 # ---------------------------------------------------------------- SRAM clock arrivals
 estimate_parasitics -placement
 foreach entry $macro_clock_record {

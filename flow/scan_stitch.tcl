@@ -12,42 +12,10 @@
 # leaves follow each other in placement order.  Only where a chain passes
 # from one leaf to the next does the shift path see the skew between two
 # leaves.  The chain's ends take the scan ports' buffers from placement.
+# The clock tree stage sources db_queries.tcl for driver_of, center_of
+# and clock_port.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# ---------------------------------------------------------------- clock of each flop
-# The clock port is found back through clock gates, buffers and inverters.
-proc clock_port {net} {
-    global clock_port_of
-    if {[info exists clock_port_of($net)]} {
-        return $clock_port_of($net)
-    }
-    set port {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set port [$bterm getName]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {$port ne {} || ![$iterm isOutputSignal]} {
-            continue
-        }
-        foreach input {CLK A} {
-            set source [[$iterm getInst] findITerm $input]
-            if {$source ne "NULL" && [$source getNet] ne "NULL"} {
-                set port [clock_port [$source getNet]]
-                break
-            }
-        }
-    }
-    set clock_port_of($net) $port
-    return $port
-}
-
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # ---------------------------------------------------------------- leaves
 # A leaf is the net on a flop's CLK pin.  domain_leaves holds, for each
@@ -91,12 +59,7 @@ proc leaf_center {flops} {
 # driver and its capturing flop takes the clock no later than the
 # launching one, as far as the wire length from the driver tells.
 proc leaf_order {flops} {
-    set driver {}
-    foreach iterm [[[[lindex $flops 0] findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+    set driver [driver_of [[[lindex $flops 0] findITerm CLK] getNet]]
     if {$driver eq {}} {
         error "the leaf of [[lindex $flops 0] getName] has no driver"
     }
@@ -177,15 +140,6 @@ if {[llength $chains] != $scan_chains} {
 }
 
 # ---------------------------------------------------------------- scan ports
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return {}
-}
-
 # The net that a chain starts from: the output of the scan_in port's
 # buffer, or the port's own net where placement gave it none.
 proc chain_start {port} {
