@@ -226,6 +226,15 @@ foreach entry $macro_clock_record {
 # With the leaves known, the chains are stitched leaf by leaf.
 source $flow_dir/scan_stitch.tcl
 
+# ---------------------------------------------------------------- spare flops held
+# Now on their leaves and chains, the spare flops are held against repair
+# like the rest of their clusters.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # ---------------------------------------------------------------- constraints behind the tree
 # The port budgets count from the mean arrival at the registers once the
 # tree stands, so the constraints are read again.

@@ -10,7 +10,7 @@ OPENROAD       ?= openroad
 
 LAYOUT_COMMON    := flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_FILES  := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl
+PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/spares.tcl flow/db_queries.tcl
 PICTURE_FILES    := flow/settings.tcl flow/picture.tcl
 STAGE_COMMON     := flow/settings.tcl flow/corners.tcl flow/repair.tcl flow/report.tcl
 CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/db_queries.tcl

@@ -22,6 +22,9 @@ foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# Spare cell clusters in the first highlight color
+select -type Inst -name spare_* -highlight 0
 # The area is given, since a session without a window has no view size.
 set width 2400
 if {[info exists ::env(PICTURE_WIDTH)]} {

@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
+source $flow_dir/db_queries.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $thread_count
 
@@ -27,6 +28,9 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 
 # The scan chains are stitched in the clock tree stage, in the order of
 # the tree's leaves: until then every SI pin stays open.
+
+# ---------------------------------------------------------------- spare cells
+source $flow_dir/spares.tcl
 
 # ---------------------------------------------------------------- ties, port buffers and repair
 # Synthesis shares one tie cell of each kind across the die, over the

@@ -95,6 +95,29 @@ set scan_clock_chains    {clk 8 ctrl_clk 1}
 set scan_swap            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage     {*stage1*}
 
+# ---------------------------------------------------------------- spare cells
+# Clusters on a staggered grid over the standard-cell area, set so that
+# every cell lies within spare_reach (x plus y) of a cluster's center, or
+# within spare_channel_reach in an SRAM pin channel too narrow for one.  No
+# cluster stands in a macro halo or within spare_strip of an SRAM's pin
+# edge, where the hold buffers of its inputs go.
+set spare_pitch          18.0
+set spare_reach          20.0
+set spare_channel_reach  45.0
+set spare_strip          8.0
+#  kind  master               count
+set spare_cells {
+    flop  SDFHx1_ASAP7_75t_L   1
+    inv   INVx1_ASAP7_75t_L    2
+    buf   BUFx2_ASAP7_75t_L    1
+    nand  NAND2x1_ASAP7_75t_L  2
+    nor   NOR2x1_ASAP7_75t_L   2
+    aoi   AOI22x1_ASAP7_75t_L  1
+    oai   OAI22x1_ASAP7_75t_L  1
+    xor   XOR2x1_ASAP7_75t_L   1
+    tie   TIELOx1_ASAP7_75t_L  1
+}
+
 # ---------------------------------------------------------------- placement
 # The thread count is pinned, since placement repeats exactly only at the
 # same count.
