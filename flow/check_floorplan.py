@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# check_floorplan.py  Floorplan, pin, layer, scan and density checks
+# check_floorplan.py  Floorplan, pin, layer, scan, density and spare cell checks
 # ======================================================================
 
 import argparse
@@ -29,16 +29,55 @@ FLUSH_TOLERANCE_UM = 0.048
 
 
 # ---------------------------------------------------------------- settings
+def tcl_words(text):
+    """Words of a Tcl list, a braced element as one word without its braces."""
+    words = []
+    depth = 0
+    word = ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                words.append(word)
+                word = ""
+        elif char.isspace() and not depth:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if word:
+        words.append(word)
+    return words
+
+
 def read_settings(path):
-    """Scalar and list values of 'set NAME VALUE' lines."""
+    """Values of 'set NAME VALUE' lines, a braced value as its list of words."""
     settings = {}
     text = open(path).read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        if value.startswith("{"):
-            settings[match.group(1)] = value[1:-1].split()
+    for match in re.finditer(r"^set\s+(\w+)[ \t]+", text, re.M):
+        start = match.end()
+        if text.startswith("{", start):
+            depth = 0
+            end = start
+            for end in range(start, len(text)):
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+            if depth:
+                raise ValueError("unbalanced braces in %s of %s" % (match.group(1), path))
+            settings[match.group(1)] = tcl_words(text[start + 1:end])
         else:
-            settings[match.group(1)] = value
+            settings[match.group(1)] = text[start:].split(None, 1)[0]
     return settings
 
 
@@ -125,9 +164,10 @@ class Def:
             words = statement.split()
             if words[0] != "-":
                 continue
-            component = {"master": words[2], "placed": None, "orient": None}
+            component = {"master": words[2], "placed": None, "orient": None, "status": "UNPLACED"}
             place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
             if place:
+                component["status"] = place.group(1)
                 component["placed"] = (int(place.group(2)) / self.units, int(place.group(3)) / self.units)
                 component["orient"] = place.group(4)
             self.components[words[1]] = component
@@ -210,6 +250,10 @@ class Checks:
             self.failed.setdefault(name, []).append(text)
             print("FAIL  %-14s %s" % (name, text))
 
+    @staticmethod
+    def note(name, text):
+        print("      %-14s %s" % (name, text))
+
 
 def check_utilization(checks, layout, masters, settings):
     core = layout.core()
@@ -243,6 +287,11 @@ def macro_boxes(layout, masters):
     return macros
 
 
+def pin_side(component):
+    """Side of a macro's pins: the LEF has them on its west edge, MY (FN) mirrors them east."""
+    return "west" if component["orient"] == "N" else "east"
+
+
 def check_macros(checks, layout, masters, macros):
     core = layout.core()
     for name, entry in sorted(macros.items()):
@@ -259,10 +308,9 @@ def check_macros(checks, layout, masters, macros):
         checks.result("flush", flush and inside, "%s spans y %.3f to %.3f, core %.3f to %.3f"
                       % (name, box[1], box[3], core[1], core[3]))
 
-        # pin side: west for N, east for FN
         if component["orient"] not in ("N", "FN"):
             continue
-        west = component["orient"] == "N"
+        west = pin_side(component) == "west"
         clearance = (box[0] - core[0]) if west else (core[2] - box[2])
         for other, other_entry in macros.items():
             if other == name or other_entry is None:
@@ -489,6 +537,7 @@ def check_scan(checks, layout, masters, settings):
     clock_lengths = lengths[:CLOCK_CHAINS]
     checks.result("chain-balance", bool(clock_lengths) and max(clock_lengths) - min(clock_lengths) <= 1,
                   "chains on clk hold %s flops" % " ".join(str(length) for length in clock_lengths))
+    return chained
 
 
 def check_density(checks, layout, masters, settings):
@@ -516,6 +565,411 @@ def check_density(checks, layout, masters, settings):
         density = used / free if free > 0 else float("inf")
         checks.result("density", density <= bound, "%s: %.1f of %.1f um2, %.3f (at most %.2f)"
                       % (region, used, free, density, bound))
+
+
+# ---------------------------------------------------------------- spare cells
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+)(\d+)$")
+SPARE_MASTER = "*_ASAP7_75t_L"
+
+
+def spare_table(settings):
+    """Kind, master and count of each row of the spare_cells table."""
+    words = settings.get("spare_cells", [])
+    if len(words) % 3:
+        raise ValueError("spare_cells holds %d words, not rows of kind, master and count" % len(words))
+    return [(words[index], words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)]
+
+
+def spare_clusters(layout, table):
+    """Spare cells by cluster as (kind, index, name), and spare names outside the table."""
+    kinds = {kind for kind, _, _ in table}
+    clusters = {}
+    strays = []
+    for name, component in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in kinds:
+            clusters.setdefault(int(match.group(1)), []).append((match.group(2), int(match.group(3)), name))
+        else:
+            strays.append(name)
+    return clusters, sorted(strays)
+
+
+def is_tap(masters, master):
+    return masters[master]["class"].startswith(("CORE WELLTAP", "ENDCAP"))
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def cluster_width(table, masters):
+    return sum(masters[master]["size"][0] * count for _, master, count in table)
+
+
+def cluster_center(layout, masters, cells):
+    boxes = [component_box(layout.components[name], masters) for _, _, name in cells
+             if layout.components[name]["placed"] is not None]
+    if not boxes:
+        return None
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+
+def spare_keepouts(macros, halo, strip):
+    """Halo of every macro and the strip beside every SRAM's pin edge, as (label, box)."""
+    keepouts = []
+    for name, entry in sorted(macros.items()):
+        if entry is None:
+            continue
+        component, box = entry
+        keepouts.append(("halo of " + clean(name), (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+        if component["orient"] not in ("N", "FN"):
+            continue
+        if pin_side(component) == "west":
+            keepouts.append(("pin strip of " + clean(name), (box[0] - strip, box[1], box[0], box[3])))
+        else:
+            keepouts.append(("pin strip of " + clean(name), (box[2], box[1], box[2] + strip, box[3])))
+    return keepouts
+
+
+def pin_channels(layout, macros, halo, strip, width):
+    """The channel in front of each SRAM's pin edge, cut where the facing obstruction changes.
+
+    The free width of a channel is taken across it, from the outer side of
+    the SRAM's own pin strip to the nearest keep-out that faces it: the
+    halo of the next macro on the pin side, its pin strip where that macro
+    turns its pins this way, or the core edge where no macro overlaps the
+    stretch in y.  A channel whose free width is less than a cluster's
+    width takes no cluster, and its cells fall under spare_channel_reach.
+    """
+    core = layout.core()
+    placed = [(name, entry[0], entry[1]) for name, entry in macros.items() if entry is not None]
+    channels = []
+    for name, component, box in placed:
+        if component["orient"] not in ("N", "FN"):
+            continue
+        west = pin_side(component) == "west"
+        edge = box[0] if west else box[2]
+        facing = []
+        for other, other_component, other_box in placed:
+            near = other_box[2] if west else other_box[0]
+            if other == name or (near > edge + TOLERANCE_UM if west else near < edge - TOLERANCE_UM):
+                continue
+            turned = other_component["orient"] in ("N", "FN") and pin_side(other_component) != pin_side(component)
+            reach = strip if turned else halo
+            facing.append((near, near + reach if west else near - reach, other_box, clean(other)))
+        cuts = sorted({box[1], box[3]} | {value for _, _, other_box, _ in facing for value in other_box[1::2]
+                                          if box[1] < value < box[3]})
+        for low, high in zip(cuts, cuts[1:]):
+            beside = [entry for entry in facing if entry[2][1] < high and entry[2][3] > low]
+            if beside:
+                near, obstruction, _, other = max(beside) if west else min(beside)
+            else:
+                near = obstruction = core[0] if west else core[2]
+                other = "the core edge"
+            free = (edge - strip) - obstruction if west else obstruction - (edge + strip)
+            previous = channels[-1] if channels else None
+            if previous and previous["macro"] == clean(name) and previous["facing"] == other \
+                    and abs(previous["box"][3] - low) < TOLERANCE_UM:
+                previous["box"] = previous["box"][:3] + (high,)
+                continue
+            channels.append({"macro": clean(name), "side": "west" if west else "east", "facing": other,
+                             "box": (near, low, edge, high) if west else (edge, low, near, high),
+                             "free": free, "narrow": free < width})
+    return channels
+
+
+def region_of(layout, x, y):
+    """The fence holding a point, else its region."""
+    found = [name for name, boxes in layout.regions.items()
+             if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes)]
+    fences = [name for name in found if name.endswith("_fence")]
+    return (fences or found or ["no region"])[0]
+
+
+def check_spare_mix(checks, layout, masters, table, clusters, strays):
+    source = os.path.basename(layout.path)
+    off_vt = [master for _, master, _ in table if not fnmatch(master, SPARE_MASTER)]
+    checks.result("spare-mix", not off_vt, "%d kinds in the settings, %s" % (
+        len(table), ("not LVT: " + " ".join(off_vt)) if off_vt else "all LVT"))
+
+    totals = {kind: 0 for kind, _, _ in table}
+    off_mix = []
+    off_row = []
+    widest = 0.0
+    for number, cells in sorted(clusters.items()):
+        problems = []
+        for kind, master, count in table:
+            indices = sorted(index for cell_kind, index, _ in cells if cell_kind == kind)
+            totals[kind] += len(indices)
+            if indices != list(range(count)):
+                problems.append("%s of %s0 to %s%d" % (" ".join("%s%d" % (kind, index) for index in indices)
+                                                        or "no " + kind, kind, kind, count - 1))
+            wrong = [name for cell_kind, _, name in cells
+                     if cell_kind == kind and layout.components[name]["master"] != master]
+            if wrong:
+                problems.append("%s is %s" % (wrong[0], layout.components[wrong[0]]["master"]))
+        if problems:
+            off_mix.append("spare_%d holds %s" % (number, ", ".join(problems)))
+        places = [layout.components[name] for _, _, name in cells]
+        if any(component["placed"] is None for component in places):
+            off_row.append("spare_%d is not placed" % number)
+            continue
+        rows = sorted({round(component["placed"][1], 3) for component in places})
+        if len(rows) != 1:
+            off_row.append("spare_%d spans rows at y %s" % (number, " ".join("%.3f" % row for row in rows)))
+        boxes = [component_box(component, masters) for component in places]
+        widest = max(widest, max(box[2] for box in boxes) - min(box[0] for box in boxes))
+
+    mix = ", ".join("%s %d" % (kind, totals[kind]) for kind, _, _ in table)
+    checks.result("spare-mix", bool(clusters) and not off_mix, "%d clusters, %d off the mix%s, cells %s (%s)" % (
+        len(clusters), len(off_mix), (" (%s)" % off_mix[0]) if off_mix else "", mix, source))
+    checks.result("spare-mix", bool(clusters) and not off_row, "%d of %d clusters not in one row%s, widest %.2f um"
+                  % (len(off_row), len(clusters), (", such as " + off_row[0]) if off_row else "", widest))
+    if strays:
+        checks.result("spare-mix", False, "%d spare cells named outside the table, such as %s"
+                      % (len(strays), strays[0]))
+
+
+def note_spare_area(checks, layout, masters, clusters, table):
+    spares = {name for cells in clusters.values() for _, _, name in cells}
+    spare_area = 0.0
+    other_area = 0.0
+    for name, component in layout.components.items():
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK") or is_tap(masters, component["master"]):
+            continue
+        area = master["size"][0] * master["size"][1]
+        if name in spares:
+            spare_area += area
+        else:
+            other_area += area
+    checks.note("spare-area", "%d clusters of %.2f um width, %.1f um2 of spare cells, %.2f %% of the %.1f um2 "
+                "of standard cells without spares and taps" % (
+                    len(clusters), cluster_width(table, masters), spare_area,
+                    100.0 * spare_area / other_area if other_area else 0.0, other_area))
+
+
+def check_spare_fixed(checks, layout, clusters):
+    names = [name for cells in clusters.values() for _, _, name in cells]
+    loose = sorted(name for name in names if layout.components[name]["status"] != "FIXED")
+    checks.result("spare-fixed", bool(names) and not loose, "%d of %d spare cells FIXED%s (%s)" % (
+        len(names) - len(loose), len(names),
+        (", not %s which is %s" % (loose[0], layout.components[loose[0]]["status"])) if loose else "",
+        os.path.basename(layout.path)))
+
+
+def check_spare_keepout(checks, layout, masters, macros, clusters, settings):
+    halo = float(settings["macro_halo"])
+    strip = float(settings["spare_strip"])
+    keepouts = spare_keepouts(macros, halo, strip)
+    inside = []
+    count = 0
+    for number, cells in sorted(clusters.items()):
+        for _, _, name in sorted(cells):
+            component = layout.components[name]
+            if component["placed"] is None:
+                continue
+            count += 1
+            box = component_box(component, masters)
+            hits = [label for label, keepout in keepouts if overlap(box, keepout) > 1e-6]
+            if hits:
+                inside.append((number, name, box, hits[0]))
+    checks.result("spare-keepout", bool(count) and not inside,
+                  "%d of %d spare cells in a macro halo (%.2f um) or SRAM pin strip (%.1f um)%s (%s)" % (
+                      len(inside), count, halo, strip,
+                      (" in clusters %s, such as %s at (%.2f, %.2f) in the %s" % (
+                          " ".join(str(number) for number in sorted({entry[0] for entry in inside})),
+                          inside[0][1], inside[0][2][0], inside[0][2][1], inside[0][3])) if inside else "",
+                      os.path.basename(layout.path)))
+
+
+def check_spare_reach(checks, layout, masters, macros, clusters, table, settings, describe=True):
+    source = os.path.basename(layout.path)
+    reach = float(settings["spare_reach"])
+    channel_reach = float(settings["spare_channel_reach"])
+    width = cluster_width(table, masters)
+    channels = pin_channels(layout, macros, float(settings["macro_halo"]), float(settings["spare_strip"]), width)
+    narrow = [channel for channel in channels if channel["narrow"]]
+    if describe:
+        checks.note("spare-reach", "x plus y from each cell's center to the nearest cluster's, taps left out")
+        checks.note("spare-reach", "%d SRAM pin channels, %d too narrow for a cluster of %.2f um%s" % (
+            len(channels), len(narrow), width, (": " + ", ".join(
+                "%s of %s %.2f um free up to %s" % (channel["side"], channel["macro"], channel["free"],
+                                                     channel["facing"]) for channel in narrow)) if narrow else ""))
+
+    centers = []
+    for number, cells in sorted(clusters.items()):
+        center = cluster_center(layout, masters, cells)
+        if center is not None:
+            centers.append((number, center[0], center[1]))
+    if not centers:
+        checks.result("spare-reach", False, "no placed cluster (%s)" % source)
+        return
+
+    spares = {name for cells in clusters.values() for _, _, name in cells}
+    points = [(x, y) for _, x, y in centers]
+    worst = {}
+    counts = {}
+    beyond = {}
+    for name, component in layout.components.items():
+        if name in spares or component["placed"] is None:
+            continue
+        if masters[component["master"]]["class"].startswith("BLOCK") or is_tap(masters, component["master"]):
+            continue
+        box = component_box(component, masters)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        channel = next((index for index, entry in enumerate(narrow)
+                        if entry["box"][0] <= x <= entry["box"][2] and entry["box"][1] <= y <= entry["box"][3]), None)
+        group = channel is not None
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in points)
+        counts[group] = counts.get(group, 0) + 1
+        if distance > (channel_reach if group else reach) + TOLERANCE_UM:
+            beyond[group] = beyond.get(group, 0) + 1
+        if group not in worst or distance > worst[group][0]:
+            worst[group] = (distance, name, x, y, channel)
+
+    for group, limit in ((False, reach), (True, channel_reach)):
+        if group not in worst:
+            checks.result("spare-reach", True, "no cell%s (%s)" % (" in a narrow pin channel" if group else "", source))
+            continue
+        distance, name, x, y, channel = worst[group]
+        number = min(centers, key=lambda entry: abs(x - entry[1]) + abs(y - entry[2]))[0]
+        place = region_of(layout, x, y)
+        if channel is not None:
+            place = "the pin channel %s of %s, %s" % (narrow[channel]["side"], narrow[channel]["macro"], place)
+        # global placement leaves some cells over macros until legalization
+        above = [clean(macro) for macro, entry in sorted(macros.items()) if entry is not None
+                 and entry[1][0] <= x <= entry[1][2] and entry[1][1] <= y <= entry[1][3]]
+        if above:
+            place += ", over " + above[0]
+        checks.result("spare-reach", not beyond.get(group),
+                      "%d of %d cells%s beyond %.1f um, worst %s at (%.2f, %.2f) in %s, %.2f um from spare_%d (%s)" % (
+                          beyond.get(group, 0), counts[group], " in narrow pin channels" if group else "",
+                          limit, clean(name), x, y, place, distance, number, source))
+
+
+def pin_nets(layout):
+    nets = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            nets[(instance, pin)] = net
+    return nets
+
+
+def check_spare_ties(checks, layout, masters, clusters):
+    source = os.path.basename(layout.path)
+    nets = pin_nets(layout)
+    tied = 0
+    open_outputs = 0
+    loose_inputs = []
+    driven_outputs = []
+    bad_nets = []
+    for number, cells in sorted(clusters.items()):
+        tie_net = "spare_%d_low" % number
+        wanted = set()
+        for kind, _, name in sorted(cells):
+            pins = masters[layout.components[name]["master"]]["pins"]
+            for pin, direction in sorted(pins.items()):
+                net = nets.get((name, pin))
+                if kind == "tie" and direction == "OUTPUT":
+                    wanted.add((name, pin))
+                    if net != tie_net:
+                        bad_nets.append("%s %s on %s" % (name, pin, net or "no net"))
+                elif kind == "flop":
+                    if pin == "D":
+                        wanted.add((name, pin))
+                        if net == tie_net:
+                            tied += 1
+                        else:
+                            loose_inputs.append("%s D on %s" % (name, net or "no net"))
+                elif direction == "INPUT":
+                    wanted.add((name, pin))
+                    if net == tie_net:
+                        tied += 1
+                    else:
+                        loose_inputs.append("%s %s on %s" % (name, pin, net or "no net"))
+                elif direction == "OUTPUT":
+                    if net is None or len(layout.nets.get(net, [])) <= 1:
+                        open_outputs += 1
+                    else:
+                        driven_outputs.append("%s %s on %s" % (name, pin, net))
+        if tie_net not in layout.nets:
+            bad_nets.append("no net %s" % tie_net)
+            continue
+        extra = sorted(set(layout.nets[tie_net]) - wanted)
+        if extra:
+            bad_nets.append("%s also holds %s %s" % (tie_net, clean(extra[0][0]), extra[0][1]))
+    checks.result("spare-ties", bool(clusters) and not loose_inputs,
+                  "%d gate inputs and flop D pins on their cluster's tie net, %d not%s (%s)" % (
+                      tied, len(loose_inputs), (", such as " + loose_inputs[0]) if loose_inputs else "", source))
+    checks.result("spare-ties", bool(clusters) and not bad_nets,
+                  "%d of %d tie nets driven by their own TIELO and holding nothing else%s" % (
+                      len(clusters) - len(bad_nets), len(clusters),
+                      (", not " + bad_nets[0]) if bad_nets else ""))
+    checks.result("spare-ties", bool(clusters) and not driven_outputs, "%d gate outputs open, %d connected%s" % (
+        open_outputs, len(driven_outputs), (", such as " + driven_outputs[0]) if driven_outputs else ""))
+
+
+def is_clock_leaf(layout, masters, nets, buffers, flop):
+    """True if a flop's clock comes from a clock tree buffer that drives no other repeater."""
+    net = nets.get((flop, "CLK"))
+    driver = driver_of(layout, masters, net)
+    if driver[0] in (None, "PIN"):
+        return False
+    if not any(fnmatch(layout.components[driver[0]]["master"], pattern) for pattern in buffers):
+        return False
+    loads = [instance for instance, pin in layout.nets.get(net, []) if (instance, pin) != driver]
+    return not any(instance in layout.components and is_repeater(layout, masters, instance) for instance in loads)
+
+
+def check_spare_scan(checks, layout, masters, clusters, chained_flops, settings):
+    source = os.path.basename(layout.path)
+    nets = pin_nets(layout)
+    buffers = settings.get("clock_buffers", ["BUF*"])
+    if isinstance(buffers, str):
+        buffers = [buffers]
+    flops = sorted(name for cells in clusters.values() for kind, _, name in cells if kind == "flop")
+    unenabled = []
+    for flop in flops:
+        instance, pin = source_through_repeaters(layout, masters, nets, nets.get((flop, "SE")))
+        if instance != "PIN" or clean(pin) != "scan_en":
+            unenabled.append(flop)
+    unchained = [flop for flop in flops if flop not in chained_flops]
+    unclocked = [flop for flop in flops if not is_clock_leaf(layout, masters, nets, buffers, flop)]
+    checks.result("spare-scan", bool(flops) and not unenabled, "%d of %d spare flops with SE off scan_en%s (%s)" % (
+        len(unenabled), len(flops), (", such as " + unenabled[0]) if unenabled else "", source))
+    checks.result("spare-scan", bool(flops) and not unchained, "%d of %d spare flops off the scan chains%s" % (
+        len(unchained), len(flops), (", such as " + unchained[0]) if unchained else ""))
+    checks.result("spare-scan", bool(flops) and not unclocked, "%d of %d spare flops off a clock tree leaf%s" % (
+        len(unclocked), len(flops), (", such as %s on %s" % (unclocked[0], nets.get((unclocked[0], "CLK"), "no net")))
+        if unclocked else ""))
+
+
+def check_spares(checks, placed, chained, masters, macros, settings, chained_flops):
+    """Placement rules on the placed DEF, connections on the chained one."""
+    table = spare_table(settings)
+    if not table:
+        checks.note("spare-mix", "no spare_cells table in the settings")
+        return
+    clusters, strays = spare_clusters(placed, table)
+    check_spare_mix(checks, placed, masters, table, clusters, strays)
+    note_spare_area(checks, placed, masters, clusters, table)
+    check_spare_fixed(checks, placed, clusters)
+    check_spare_keepout(checks, placed, masters, macros, clusters, settings)
+
+    # Global placement leaves cells over the macros until the clock tree
+    # stage legalizes them, so the reach is judged on the chained DEF
+    # where there is one.
+    chained_clusters = spare_clusters(chained, table)[0] if chained is not placed else clusters
+    if chained is not placed:
+        check_spare_fixed(checks, chained, chained_clusters)
+    check_spare_reach(checks, chained, masters, macro_boxes(chained, masters), chained_clusters, table, settings)
+    check_spare_ties(checks, chained, masters, chained_clusters)
+    check_spare_scan(checks, chained, masters, chained_clusters, chained_flops, settings)
 
 
 # ---------------------------------------------------------------- main
@@ -560,8 +1014,9 @@ def main():
     check_macros(checks, placed, masters, macros)
     check_pins(checks, placed, macros)
     check_net_layers(checks, placed)
-    check_scan(checks, chained, masters, settings)
+    chained_flops = check_scan(checks, chained, masters, settings)
     check_density(checks, placed, masters, settings)
+    check_spares(checks, placed, chained, masters, macros, settings, chained_flops)
 
     print("%d passed, %d failed" % (len(checks.passed), sum(len(items) for items in checks.failed.values())))
     if options.expect_fail:

@@ -188,4 +188,20 @@ check-floorplan-bad:
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(FLOORPLAN_BAD) --placed $(FLOORPLAN_BAD) --expect-fail \
 	    utilization outline orientation flush channel row-gap pin-side pin-band layer \
-	    chain-count chain-balance chain-end density
+	    chain-count chain-balance chain-end density \
+	    spare-mix spare-fixed spare-keepout spare-reach spare-ties spare-scan
+
+# The clock tree stage's layout without the spare cluster whose loss
+# leaves the most cells beyond reach, written by
+# tests/cases/drop_spare_cluster.py.  The chain through the missing flop
+# breaks too.
+SPARE_BAD := $(BUILD)/check_floorplan/cts_spare_bad.def
+
+.PHONY: check-floorplan-spare-bad
+check-floorplan-spare-bad: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/cts.odb
+	@mkdir -p $(dir $(SPARE_BAD))
+	$(LAYOUT_PYTHON) tests/cases/drop_spare_cluster.py --settings flow/settings.tcl \
+	    --placed $(LAYOUT_DIR)/cts.def --out $(SPARE_BAD)
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
+	    --chained $(SPARE_BAD) --expect-fail spare-reach chain-count chain-balance spare-scan

@@ -10,9 +10,39 @@ CORE = (2.16, 2.16, 97.84, 57.84)
 ROW_HEIGHT = 0.27
 SITE = 0.054
 
+# spare cluster: kind, master, count, width in um and input pins
+SPARE_MIX = [
+    ("flop", "SDFHx1_ASAP7_75t_L", 1, 1.350, ["D"]),
+    ("inv", "INVx1_ASAP7_75t_L", 2, 0.162, ["A"]),
+    ("buf", "BUFx2_ASAP7_75t_L", 1, 0.270, ["A"]),
+    ("nand", "NAND2x1_ASAP7_75t_L", 2, 0.324, ["A", "B"]),
+    ("nor", "NOR2x1_ASAP7_75t_L", 2, 0.324, ["A", "B"]),
+    ("aoi", "AOI22x1_ASAP7_75t_L", 1, 0.540, ["A1", "A2", "B1", "B2"]),
+    ("oai", "OAI22x1_ASAP7_75t_L", 1, 0.540, ["A1", "A2", "B1", "B2"]),
+    ("xor", "XOR2x1_ASAP7_75t_L", 1, 0.648, ["A", "B"]),
+    ("tie", "TIELOx1_ASAP7_75t_L", 1, 0.162, []),
+]
+
 
 def um(value):
     return int(round(value * UNITS))
+
+
+def spare_cluster(number, x, y, status="FIXED", missing=()):
+    """Components and tie net connections of one cluster abutted in a row."""
+    components = []
+    tie_pins = []
+    for kind, master, count, width, inputs in SPARE_MIX:
+        for index in range(count):
+            name = "spare_%d_%s%d" % (number, kind, index)
+            if name in missing:
+                continue
+            components.append((name, master, x, y, "N", status))
+            x += width
+            tie_pins += ["( %s %s )" % (name, pin) for pin in inputs]
+            if kind == "tie":
+                tie_pins.insert(0, "( %s L )" % name)
+    return components, tie_pins
 
 
 def main(path):
@@ -60,9 +90,29 @@ def main(path):
         components.append((name, "SDFHx1_ASAP7_75t_L", 5.0 + 2.0 * index, 30.0, "N"))
     components.append(("scan_out_buffer_0", "BUFx2_ASAP7_75t_L", 12.0, 30.0, "N"))
     components.append(("scan_out_buffer_1", "BUFx2_ASAP7_75t_L", 14.0, 30.0, "N"))
+    components = [entry + ("FIXED" if entry[1].startswith("fake") else "PLACED",) for entry in components]
+
+    # Each spare cluster breaks one rule: cluster 0 has a NAND input off its
+    # tie net and an XOR output in use, cluster 1 lacks a NOR, cluster 2 is
+    # only PLACED and cluster 3 stands in the pin strip of the energy SRAM.
+    # No cluster reaches the pile, and the flops hang on the clock port,
+    # off the chains.
+    spares = [
+        spare_cluster(0, 3.024, 45.09),
+        spare_cluster(1, 80.028, 5.13, missing=["spare_1_nor1"]),
+        spare_cluster(2, 5.022, 10.05, status="PLACED"),
+        spare_cluster(3, 48.006, 30.24),
+    ]
+    spare_nets = []
+    for number, (cells, tie_pins) in enumerate(spares):
+        components += cells
+        if number == 0:
+            tie_pins.remove("( spare_0_nand0 B )")
+        spare_nets.append(("spare_%d_low" % number, tie_pins))
+    spare_flops = ["spare_%d_flop0" % number for number in range(len(spares))]
+
     add("COMPONENTS %d ;" % len(components))
-    for name, master, x, y, orient in components:
-        status = "FIXED" if master.startswith("fake") else "PLACED"
+    for name, master, x, y, orient, status in components:
         add("    - %s %s + %s ( %d %d ) %s ;" % (name, master, status, um(x), um(y), orient))
     add("END COMPONENTS")
 
@@ -88,8 +138,8 @@ def main(path):
     add("END PINS")
 
     nets = [
-        ("clk", ["( PIN clk )"] + ["( %s CLK )" % flop for flop in flops]),
-        ("scan_en", ["( PIN scan_en )"] + ["( %s SE )" % flop for flop in flops]),
+        ("clk", ["( PIN clk )"] + ["( %s CLK )" % flop for flop in flops + spare_flops]),
+        ("scan_en", ["( PIN scan_en )"] + ["( %s SE )" % flop for flop in flops + spare_flops]),
         ("scan_in[0]", ["( PIN scan_in[0] )", "( %s SI )" % flops[0]]),
         ("chain_0_1", ["( %s QN )" % flops[0], "( %s SI )" % flops[1]]),
         ("chain_0_end", ["( %s QN )" % flops[1], "( scan_out_buffer_0 A )"]),
@@ -97,7 +147,8 @@ def main(path):
         ("scan_in[1]", ["( PIN scan_in[1] )", "( %s SI )" % flops[2]]),
         ("chain_1_end", ["( %s QN )" % flops[2], "( scan_out_buffer_1 A )"]),
         ("scan_out[1]", ["( scan_out_buffer_1 Y )", "( PIN scan_out[1] )"]),
-    ]
+        ("spare_0_stray", ["( spare_0_nand0 B )", "( spare_0_xor0 Y )"]),
+    ] + spare_nets
     add("NETS %d ;" % len(nets))
     for name, connections in nets:
         add("    - %s %s ;" % (name, " ".join(connections)))
