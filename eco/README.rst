@@ -74,3 +74,111 @@ The two equivalence runs used the commands below, each with its own job folder s
 
     make eco-equiv ECO_EQUIV_NETLIST=build/synth/rochlitz_ncm.v ECO_EQUIV_DIR=build/eco/equiv-frozen
     make eco-equiv ECO_EQUIV_NETLIST=build/eco/mutant/rochlitz_ncm.v ECO_EQUIV_DIR=build/eco/equiv-mutant
+
+5 Revision 2
+============
+
+Revision 2 adds the flag REPORT_STALL in STATUS bit 3 and changes the ID to 0x4E434D02. The flag is set in every ``clk`` cycle in which the filter waits at its record write for room in the report queue, and a write of 1 to bit 3 clears it. A set in the cycle of the clearing write wins. A core reset clears the flag and a control reset leaves it. Bits 2:0 of STATUS keep their meaning and bits 31:4 read 0.
+
+5.1 Files
+---------
+
+The patches of revision 2 apply after the three of the late change, in the order listed below, to a tree of their own in ``build/metal/tree``.
+
+===========================  ===============================================================
+File                         Content
+===========================  ===============================================================
+``revision2_rtl.patch``      The filter's hold as ``report_stall``, the flag in
+                             ``rtl/ncm_regs.sv``, and the new ID
+``revision2_model.patch``    The flag and the ID in the reference model, seven new tests,
+                             and the ``report_stall`` case of the generator
+``revision2_bench.patch``    The run list, and a check that STATUS bits 31:4 read 0 at
+                             every drain
+===========================  ===============================================================
+
+The model cannot tell the exact cycle in which the filter starts to wait. It takes a hold as possible once the records written with ``rpt_ready`` low pass 28, and as certain in a capture whose passes stall. A read of bit 3 is checked only where no hold can start or end, and no clear can land, within the model's margins of its access. The sign-off bench check allows twelve runs, so the case runs after ``registers`` in the run ``test=registers,report_stall``. Of the frozen case files only ``registers`` and ``core_reset`` change, in their reads of the ID.
+
+5.2 Targets
+-----------
+
+The targets below run the project's own stages on the tree of revision 2, as those of section 2 do for the late change.
+
+=================  ======================================================  ============================
+Target             Action                                                  Results
+=================  ======================================================  ============================
+``metal-tree``     Copy the sources, apply the six patches, write the      ``build/metal/tree``
+                   cases
+``metal-synth``    Synthesis of the tree's RTL by the ``synth`` target     ``build/metal/synth``
+``metal-equiv``    That netlist, or ``METAL_EQUIV_NETLIST``, against the   ``build/metal/equiv``, or
+                   tree's RTL by the ``equiv`` target                      ``METAL_EQUIV_DIR``
+``metal-sim``      Every bench run of the tree by the ``sim`` target, or   ``build/metal/sim/runs``
+                   one with ``RUN=name``
+=================  ======================================================  ============================
+
+5.3 Report stall case
+---------------------
+
+The case writes 18 cells of carrier 4 and holds the filter with two period-ending captures (36 records) while ``rpt_ready`` is 0. Its steps and the STATUS values it expects are listed below. Bits 2:1 are left out of the reads taken while a capture is held, and every other read checks all 32 bits.
+
+====  ==============================================================  ==============
+Step  Action                                                          STATUS
+====  ==============================================================  ==============
+1     First access after the core reset that starts the case, and an  0x00000001
+      ID read
+2     Writes of 0 and of 0xFFFFFFF7                                   0x00000001,
+                                                                      then 0
+3     Filter held on beams 0 and 1                                    0x00000008
+4     Write of 0x8 while the filter is still held                     0x00000008
+5     ``rpt_ready`` back at 1, drain                                  0x00000008
+6     Writes of 0 and 0xFFFFFFF7 to STATUS and of 0xFFFFFFFF to ID    0x00000008
+      and to 0x024
+7     First access after a control reset of 4 cycles                  0x00000008
+8     Write of 0x8                                                    0
+9     Filter held on beams 2 and 3, then the first access after a     0x00000008,
+      core reset of 8 cycles taken during the hold, and an ID read    then
+                                                                      0x00000001
+10    Cell list written again, filter held on beams 0 and 1, drain,   0x00000009,
+      write of 0x9                                                    then 0
+11    One capture with ``rpt_ready`` at 1, drain, loop lengths        0
+====  ==============================================================  ==============
+
+Note that the priority of the set over the clear is not seen at the ports. The filter is held for many cycles after a write that lands in a held cycle, so a flag whose clear wins is set again before any read.
+
+5.4 Failures seen
+-----------------
+
+The new run passes on the tree of revision 2 together with the other eleven, and the model's 62 tests pass there. Each bad input below was put into a copy of the repository made from the committed tree with this folder's files, and the run failed or passed as listed.
+
+==========================================  ==========================================================
+Bad input                                   Result of ``metal-sim RUN=registers_report_stall``
+==========================================  ==========================================================
+No ``revision2_rtl.patch``, so the RTL of   ``BENCH FAIL``, the limit of 10 checks reached at line
+the late change                             3117 of the case. The ID read 0x4E434D01 three times, and
+                                            bit 3 read 0 in the seven reads of steps 3 to 7 and of
+                                            the second hold.
+Flag also cleared by the control reset      ``BENCH FAIL``, 1 check, STATUS read 0 in step 7
+Flag set whenever the queue has no room     ``BENCH FAIL``, 4 checks, STATUS read 0x9 and 0x8 in
+                                            steps 1 and 2 and after the core reset, since the room
+                                            signal is 0 in the first cycle after a reset
+Clear taking priority over the set          ``BENCH PASS``, as noted in section 5.3
+==========================================  ==========================================================
+
+The runs used the commands below, the first on the working tree and the second in the copy after the RTL patch was removed or edited.
+
+::
+
+    make metal-sim
+    make metal-sim RUN=registers_report_stall
+
+Each of six faults made by hand in the model failed its tests, as listed below.
+
+======================================  ==============
+Fault in the model                      Tests failed
+======================================  ==============
+Clear wins over a held filter           1
+Core reset keeps the flag               2
+Control reset clears the flag           2
+Any write to STATUS clears the flag     1
+Hold certain from the 29th record       1
+ID of the late change                   3
+======================================  ==============

@@ -46,30 +46,35 @@ export eco_design
 $(ECO_DIR)/tree.sha256: FORCE
 	$(call stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,$(ECO_PATCHES))
 
-# The cases are written again when a patch changes the model or the
-# generator, since the bench reads its expected values from them.
-$(ECO_TREE)/design.json: $(ECO_DIR)/tree.sha256 eco/rtl.patch
-	rm -rf $(ECO_TREE) $(ECO_DIR)/sim/design.json
-	mkdir -p $(ECO_TREE) $(ECO_DIR)/sim
-	@cp --parents $(ECO_SOURCES) $(ECO_TREE)
-	@for name in $(ECO_PATCH_NAMES); do \
-	    patch=eco/$$name.patch; \
-	    if [ ! -f $$patch ]; then echo "eco: no $$patch, $$name files unchanged"; continue; fi; \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_TREE) < $$patch \
-	        > $(ECO_DIR)/$$name.patch.log 2>&1 \
-	        || { cat $(ECO_DIR)/$$name.patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
+# $(call patched_tree,LEVEL_DIR,PATCHES) copies the sources into
+# LEVEL_DIR/tree and applies the patches in order.  The cases are written
+# again when a patch changes the model or the generator, since the bench
+# reads its expected values from them.
+define patched_tree
+	rm -rf $(1)/tree $(1)/sim/design.json
+	mkdir -p $(1)/tree $(1)/sim
+	@cp --parents $(ECO_SOURCES) $(1)/tree
+	@for patch in $(2); do \
+	    if [ ! -f $$patch ]; then echo "eco: no $$patch, its files unchanged"; continue; fi; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(1)/tree < $$patch \
+	        > $(1)/$$(basename $$patch).log 2>&1 \
+	        || { cat $(1)/$$(basename $$patch).log; echo "eco: $$patch does not apply"; exit 1; }; \
 	    echo "eco: $$patch applied"; \
 	done
-	@if cmp -s model/ncm_model.py $(ECO_TREE)/model/ncm_model.py \
-	    && cmp -s model/gen_cases.py $(ECO_TREE)/model/gen_cases.py; then \
+	@if cmp -s model/ncm_model.py $(1)/tree/model/ncm_model.py \
+	    && cmp -s model/gen_cases.py $(1)/tree/model/gen_cases.py; then \
 	    echo "eco: model unchanged, cases kept"; \
 	else \
-	    python3 $(ECO_TREE)/model/gen_cases.py > $(ECO_DIR)/cases.log 2>&1 \
-	        || { tail -20 $(ECO_DIR)/cases.log; echo "eco: case generation failed"; exit 1; }; \
+	    python3 $(1)/tree/model/gen_cases.py > $(1)/cases.log 2>&1 \
+	        || { tail -20 $(1)/cases.log; echo "eco: case generation failed"; exit 1; }; \
 	    echo "eco: cases written by the patched generator"; \
 	fi
-	mv $(ECO_TREE)/design.json $(ECO_DIR)/sim/design.json
-	python3 -c "$$eco_design" $(ECO_TREE) < $(ECO_DIR)/sim/design.json > $@
+	mv $(1)/tree/design.json $(1)/sim/design.json
+	python3 -c "$$eco_design" $(1)/tree < $(1)/sim/design.json > $(1)/tree/design.json
+endef
+
+$(ECO_TREE)/design.json: $(ECO_DIR)/tree.sha256
+	$(call patched_tree,$(ECO_DIR),$(foreach name,$(ECO_PATCH_NAMES),eco/$(name).patch))
 
 eco-tree: $(ECO_TREE)/design.json
 
@@ -101,3 +106,42 @@ eco-sim: eco-tree
 	$(MAKE) --no-print-directory -C $(ECO_TREE) -f $(CURDIR)/Makefile -I $(CURDIR) \
 	    BUILD=$(abspath $(ECO_DIR)/sim) DESIGN=$(abspath $(ECO_DIR)/sim/design.json) \
 	    SIM_DIR=$(abspath $(ECO_DIR)/sim/runs) sim
+
+# ----------------------------------------------------------------------
+# Revision 2, a metal-only change on top of the late change
+# ----------------------------------------------------------------------
+
+# Its patches apply after the late change's, to a tree of its own.
+METAL_DIR  := $(BUILD)/metal
+METAL_TREE := $(METAL_DIR)/tree
+
+METAL_PATCH_FILES := $(foreach name,$(ECO_PATCH_NAMES),eco/$(name).patch) \
+                     $(foreach name,$(ECO_PATCH_NAMES),eco/revision2_$(name).patch)
+METAL_PATCHES     := $(wildcard $(METAL_PATCH_FILES))
+
+METAL_EQUIV_NETLIST ?= $(METAL_DIR)/synth/rochlitz_ncm.v
+METAL_EQUIV_DIR     ?= $(METAL_DIR)/equiv
+
+.PHONY: metal-tree metal-synth metal-equiv metal-sim
+
+$(METAL_DIR)/tree.sha256: FORCE
+	$(call stamp,$@,$(ECO_SOURCES) $(METAL_PATCHES) eco/eco.mk,$(METAL_PATCHES))
+
+$(METAL_TREE)/design.json: $(METAL_DIR)/tree.sha256
+	$(call patched_tree,$(METAL_DIR),$(METAL_PATCH_FILES))
+
+metal-tree: $(METAL_TREE)/design.json
+
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_DIR) DESIGN=$(METAL_TREE)/design.json \
+             SYNTH_DIR=$(METAL_DIR)/synth EQUIV_DIR=$(METAL_EQUIV_DIR)
+
+metal-synth: metal-tree
+	$(METAL_MAKE) synth
+
+metal-equiv: metal-synth
+	$(METAL_MAKE) SYNTH_NETLIST=$(METAL_EQUIV_NETLIST) equiv
+
+metal-sim: metal-tree
+	$(MAKE) --no-print-directory -C $(METAL_TREE) -f $(CURDIR)/Makefile -I $(CURDIR) \
+	    BUILD=$(abspath $(METAL_DIR)/sim) DESIGN=$(abspath $(METAL_DIR)/sim/design.json) \
+	    SIM_DIR=$(abspath $(METAL_DIR)/sim/runs) sim
