@@ -79,7 +79,8 @@ PLACED_DEF     ?= $(LAYOUT_DIR)/placed.def
 include flow/checks.mk
 include flow/views.mk
 
-all: lint synth equiv sim place equiv-cts layout views eco-layout eco-equiv-layout eco-views
+all: lint synth equiv sim place equiv-cts layout views eco-layout eco-equiv-layout eco-views \
+     metal-layout metal-equiv-layout metal-views
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -159,20 +160,24 @@ ci:
 # block (run 41), so its core count stays at six whatever THREADS is.
 SIGNOFF_CORES ?= 6
 
-# The frozen design and the late change, each signed off in a run of its
-# own, one after the other, since one whole run takes most of the memory.
-SIGNOFF_ECO ?= signoff/rochlitz_ncm_eco.toml
+# The frozen design, the late change and revision 2, each signed off in a
+# run of its own, one after the other, since one whole run takes most of
+# the memory.
+SIGNOFF_ECO   ?= signoff/rochlitz_ncm_eco.toml
+SIGNOFF_METAL ?= signoff/rochlitz_ncm_metal.toml
 
 # SIGNOFF_ARGS=--release applies the release bars, --record writes the
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: layout eco-layout eco-equiv-layout
+signoff: layout eco-layout eco-equiv-layout metal-layout metal-equiv-layout
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(SIGNOFF_METAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 clean:
@@ -188,3 +193,4 @@ print-%:
 
 include eco/eco.mk
 include flow/eco_layout.mk
+include flow/metal_layout.mk
