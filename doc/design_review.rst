@@ -94,3 +94,31 @@ E8     minor     The M6 reserve was not stated                                  
 =====  ========  ==============================================================  ==============================================================
 
 The review also recomputed and found sound the region widths, the band height, the accumulator and filter channel loads, the orientation of every macro toward its logic, the hold-buffer room at each pin side, the tapped rows, and the reach of the RSSI stages and of the stall from the accumulator to the scheduler.
+
+Review of release 1.3
+=====================
+
+Section 8.4 of the specification (spare cells), section 12 (revision 2) and the amended sentences of section 8.2 and 8.3 (SRAM clock lead and chains by leaf, from release 1.2) were reviewed by reading, from the requirements and the specification only, by one reviewer who had no part in them. The findings and the release 1.2 change that the review covered are listed below.
+
+=====  ========  ==============================================================  ==============================================================  ================================
+ID     Severity  Failing case                                                    Fix                                                             Covered by
+=====  ========  ==============================================================  ==============================================================  ================================
+L1     change    Clocked with their leaf, the SRAM inputs (50 ps of hold at      Each SRAM is clocked about 40 ps ahead of the registers of its  Runs 64 to 66 (leads 32.5 to
+                 every corner) took 3,562 hold buffers in release 1.1's flow;    nearest leaf at FF (section 8.2); every path into or out of an  52.6 ps at FF), hold census of
+                 the plan had kept SRAM clocks with their flops                  SRAM keeps over 350 ps of setup slack at SS                     releases 1.2 and 1.3, whole
+                                                                                                                                                 sign-off runs
+M1     serious   Spare flops off the chains, with SE and SI tied, fail the       Spare flops are stitched into their leaf's chain like every     Floorplan check (spare-scan,
+                 floorplan check's scan rules, stop the stitcher on tied SI      flop, SE on ``scan_en``, only D tied low; revision 2            chains) on the clock tree
+                 pins, and leave revision 2's flag register outside full scan    reconnects D alone                                              stage; scan shift through all
+                                                                                                                                                 nine chains on all three
+                                                                                                                                                 netlists
+M2     moderate  With whole pin channels excluded, the 20 um reach fails in the  Only the 8 um strip beside the pins is excluded; clusters       Floorplan check (spare-reach,
+                 bank pin channels and the filter channel (33 and 41 um)         stand in pin channels where they fit, and a 45 um reach holds   worst cell and channel) in the
+                                                                                 where they do not                                               run record
+M3     minor     Spare flops held against changes before the tree is built stop  Gates, ties and tie nets are held from insertion, the flops     Clock tree stage of the first
+                 the tree builder, so they never join a leaf                     only after the tree and the chains are built                    run with spares; floorplan
+                                                                                                                                                 check (spare-scan: every spare
+                                                                                                                                                 flop on a leaf)
+=====  ========  ==============================================================  ==============================================================  ================================
+
+The review also found sound the revision 2 function from about 25 to 40 spare gates of 3 to 5 clusters, the set-over-clear rule of the flag, the ID bits, the long stall net at SS (about 500 ps of 913), hold on the new paths, the SRAM clock lead against setup at SS, the spare area (0.73%), clock power and IR drop, and the late change beside the spares.

@@ -250,3 +250,21 @@ Bits          Name      Meaning
 ============  ========  ================================================
 
 SAT is the OR of the sticky bits of the entry's SSS-energy and DMRS-energy words at the period end. It describes one period, so the next record of the same cell and beam reads 0 unless its own period saturates. A saturated sum is held at 2^32 - 1, below its true value, and so are the rsrp_m, rssi_m or in_m computed from it. The record layout, the handshake and every other field are unchanged.
+
+9 Revision 2
+============
+
+Revision 2 of the block changes the two registers below and nothing else (specification, section 12). The handshake, the record layout and every other register are unchanged.
+
+=============  ==========  ======  ==========  ===========================================================
+Address        Name        Access  Reset       Content in revision 2
+=============  ==========  ======  ==========  ===========================================================
+0x000          ID          RO      0x4E434D02  Block identifier and version
+0x00C          STATUS      RO/W1C  0x00000001  Bit 0 CORE_RESET (W1C), bits 2:1 HALF_BUSY (RO),
+                                               bit 3 REPORT_STALL (W1C)
+=============  ==========  ======  ==========  ===========================================================
+
+REPORT_STALL is set in every ``clk`` cycle in which the layer-1 filter is held because the report path cannot take a record, which happens only while ``rpt_ready`` has been held low long enough to fill the report queue (section 4.3). It stays set until software writes 1 to bit 3. When a stall and such a write fall in the same ``clk`` cycle, the stall wins and the flag stays 1, so a write of 1 during a continued stall leaves it set. Writes of 0 to bit 3 and writes to other bits leave it unchanged.
+
+A core reset alone clears REPORT_STALL, together with the other core registers, and sets CORE_RESET. A control reset alone leaves REPORT_STALL as it is. An access in the first cycle allowed after either reset returns the flag as this section states.
+

@@ -308,7 +308,7 @@ computed in 33-bit signed arithmetic with an arithmetic shift. The record carrie
 6.3 Report queue and output
 ---------------------------
 
-Each period end writes one record (two beats) into ``u_report_queue``, 64 beats deep. The filter takes a period end only while the queue has room for a whole record. Otherwise the accumulator holds the result and the scheduler holds the next pass of that capture. The output stage reads the queue ahead into a two-entry skid buffer and loads the output register whenever ``rpt_valid`` is 0 or ``rpt_ready`` is 1. The filter takes a period end only while the queue holds at most 60 beats. With ``rpt_ready`` held low, the queue, the output stage and the results in flight in the filter, the accumulator and the scheduler take between 32 and 34 period ends before the passes of a period-ending capture stop.
+Each period end writes one record (two beats) into ``u_report_queue``, 64 beats deep. The filter takes a period end only while the queue has room for a whole record. Otherwise the accumulator holds the result and the scheduler holds the next pass of that capture. The output stage reads the queue ahead into a two-entry skid buffer and loads the output register whenever ``rpt_valid`` is 0 or ``rpt_ready`` is 1. The filter takes a period end only while at most 58 beats are counted between its record write and the output register, so that they never exceed 60 (30 records). With ``rpt_ready`` held low, the queue, the output stage and the results in flight in the filter, the accumulator and the scheduler take between 32 and 34 period ends before the passes of a period-ending capture stop.
 
 7 Clocks, resets and modes
 ==========================
@@ -407,6 +407,31 @@ The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree
 
 Nine chains are stitched once the clock trees are built. Chains 0 to 7 are on ``clk``, with lengths that differ by one at most, and chain 8 on ``ctrl_clk``. The flops of one leaf net stand next to each other in a chain, from the flop farthest from the leaf buffer to the nearest, so that a shift path inside a leaf sees only the leaf's own skew. The leaves follow each other in placement order, column by column across the core, north in one column and south in the next, so that both ends of a chain lie near the scan pins on the south edge. A shift path sees the skew between two leaves only where its chain passes from one leaf to the next. No chain ends on a synchronizer's first stage. LVT is the base library, SLVT is used only where timing needs it (at most 28% of cells), and RVT serves hold buffers.
 
+8.4 Spare cells
+---------------
+
+Spare cells let a later functional fix be made in the metal layers alone. They are inserted after global placement and fixed, in clusters on a staggered grid over the whole standard-cell area, the scheduler's fence, the accumulator channel and the SRAM pin channels included. The grid's rows lie 18 um apart, its points 36 um apart along a row, and alternate rows are offset by 18 um, so that the points form a square grid turned by 45 degrees and centered on the core. A cluster holds the cells listed below, all LVT, abutted in one row (5.13 um, 1.385 um2).
+
+===========  =====  ===================================================
+Cell         Count  Use
+===========  =====  ===================================================
+SDFHx1       1      Register, on its leaf's scan chain
+INVx1        2      Inverter
+BUFx2        1      Buffer, or delay on a short path
+NAND2x1      2      Gate
+NOR2x1       2      Gate
+AOI22x1      1      Gate, or NOR2 with its inputs paired
+OAI22x1      1      Gate, or NAND2 with its inputs paired
+XOR2x1       1      Gate, or a controlled inverter
+TIELOx1      1      Holds every gate input and the flop's D at 0
+===========  =====  ===================================================
+
+Gate outputs are left open. A reach measured as x plus y covers a square turned by 45 degrees, so on this grid every point of the core lies within one row pitch of a grid point, with half the clusters of an upright grid of the same reach. The row pitch is the reach of 20 um less a margin for the cluster's snap to a free row span and for the 1 um sampling of the reach, which gives 18 um. No cluster stands in a macro halo or within 8 um of an SRAM's pin edge, the strip that the SRAM inputs' hold buffers use. A grid point whose half pitch is all macro or keep-out takes no cluster. Every standard cell must lie within 20 um (x plus y, cell center to cluster center) of a cluster, and a cluster is added at the nearest free place wherever the grid leaves a cell farther. Where an SRAM pin channel is too narrow for a cluster beside its strip (the free width beyond the strip is less than a cluster), a cell there may lie up to 45 um from a cluster. The floorplan check measures the reach of every cell.
+
+Each spare flop takes the clock port of the register nearest to it, and the tree builder hangs it on a leaf of that clock. The clock tree stage stitches it into its leaf's chain like every other flop, with SE on ``scan_en``, so only its D is tied low. The gates, ties and tie nets are held against repair, buffer removal and tie-fanout repair from insertion. The flops are held only once the tree and the chains are built, because the tree builder stops on a held flop.
+
+A metal-only change reconnects spare cells of the clusters nearest to the logic that it joins and reroutes only the nets that it touches. It reconnects only the D pin of a spare flop, so the clock tree, the chains and full scan stay as they are. The starting utilization remains that of the synthesized netlist (53.98%), and the spare area comes on top of it.
+
 9 Late change
 =============
 
@@ -491,3 +516,24 @@ R      cap_rssi     32     2
 --------------
 
 The change is combinational logic in the update step of the accumulator's read-modify-write. No port, register, register name, pipeline stage, loop length, latency, record layout or macro changes.
+
+12 Revision 2
+=============
+
+Revision 2 adds a report-stall flag and raises the identifier. It is a metal-only change of the late change's layout (section 8.4), and its RTL, model and bench changes apply after the late change's. Sections 1 to 11 hold unless this section says otherwise.
+
+12.1 Report stall
+-----------------
+
+The filter waits at its record write (step 11) while the report queue has no room for a record (section 6.3). ``report_stall`` is high in every ``clk`` cycle of such a wait, that is while the filter is busy, at step 11 and without queue room. STATUS bit 3, REPORT_STALL, is set in the cycle after each such cycle. A register write of 1 to STATUS bit 3 clears it, but a stall in the cycle of the write wins, and the flag stays set. A core reset clears it. A control reset leaves it as it is, because the flag lies in the ``clk`` domain. The flag is read over the existing crossing of the register port.
+
+12.2 Identifier
+---------------
+
+ID reads 0x4E434D02.
+
+12.3 Implementation
+-------------------
+
+The flag register is a spare flop on a ``clk`` leaf, and the new logic is 37 spare gates. Each changed read bit is the old read data inverted by one XOR2 when the new value differs (a read of ID loads 01 into bits 1:0 in the old logic, and a read of STATUS loads 0 into bit 3), so the read path's setup slack loses only one gate. The equivalence checker proves the routed netlist equal to the revision 2 RTL.
+
