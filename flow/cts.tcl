@@ -222,6 +222,93 @@ foreach entry $macro_clock_record {
         [expr {$leaf_arrival - $arrival}]]
 }
 
+# ---------------------------------------------------------------- gated branches
+# The builder balances a clock gate's branch against the free registers
+# only coarsely, and the SRAM clock buffers load the nets they hang on.
+# In the first layout with spare cells the branches of 60 gates took the
+# clock 10 to 21 ps after the free registers at FF, and their launch and
+# capture pairs took the hold buffers.  A gate whose registers are later
+# than the free registers' mean by more than gate_branch_tolerance is fed
+# from the tree net above its own that brings them nearest to that mean.
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [driver_of $net]] ne {}} {
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+proc branch_arrivals {} {
+    global block
+    set free {}
+    set gates [dict create]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set clock_pin [$inst findITerm CLK]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || $clock_pin eq "NULL"
+            || [$clock_pin getNet] eq "NULL" || [clock_port [$clock_pin getNet]] ne "clk"} {
+            continue
+        }
+        set gate [gate_above $clock_pin]
+        if {$gate eq {}} {
+            if {[incr count] % 16 == 0} {
+                lappend free [arrival_ps [get_pins [iterm_name $clock_pin]]]
+            }
+        } elseif {![dict exists $gates $gate] || [llength [dict get $gates $gate]] < 6} {
+            dict lappend gates $gate [arrival_ps [get_pins [iterm_name $clock_pin]]]
+        }
+    }
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set lates [dict create]
+    dict for {gate arrivals} $gates {
+        dict set lates $gate [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $free_mean}]
+    }
+    return $lates
+}
+
+# Each move loads the net above, so the branches are measured again and
+# a second round moves those still late.
+set gate_moves 0
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    dict for {gate late} [branch_arrivals] {
+        if {$late <= $gate_branch_tolerance} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set current [net_arrival [$clock_pin getNet]]
+        set best [$clock_pin getNet]
+        set best_late $late
+        set net [$clock_pin getNet]
+        while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            set predicted [expr {$late - ($current - [net_arrival $net])}]
+            if {abs($predicted) < abs($best_late)} {
+                set best $net
+                set best_late $predicted
+            }
+        }
+        if {$best ne [$clock_pin getNet]} {
+            $clock_pin connect $best
+            incr gate_moves
+            puts [format "clock gate %s: %.1f ps late, fed from %s for %.1f ps" [$gate getName] $late \
+                [$best getName] $best_late]
+        }
+    }
+}
+estimate_parasitics -placement
+set lates [dict values [branch_arrivals]]
+puts [format "clock gates: %d moves, branches now %.1f to %.1f ps from the free registers" $gate_moves \
+    [lindex [lsort -real $lates] 0] [lindex [lsort -real $lates] end]]
+
 # ---------------------------------------------------------------- scan chains
 # With the leaves known, the chains are stitched leaf by leaf.
 source $flow_dir/scan_stitch.tcl

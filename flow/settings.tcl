@@ -156,6 +156,9 @@ set macro_clock_offset   2.0
 set macro_clock_lead     40
 set macro_clock_delay    20
 set macro_clock_tolerance 10
+# A clock gate's registers may take the clock this many ps after the
+# free registers' mean at FF before the gate is fed from higher up.
+set gate_branch_tolerance 8
 set scan_enable_buffer   BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- timing repair
