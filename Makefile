@@ -98,7 +98,7 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 
 $(EQUIV_DIR)/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/ref/rochlitz_ncm.ref.v tools/equiv.py,\
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/ref/rochlitz_ncm.ref.v tools/equiv.py $(EQUIV_RENAME),\
 	    $(EQUIV_VERSION) $(EQUIV_LIBS))
 
 $(EQUIV_DIR)/synth/proved: $(EQUIV_DIR)/synth/inputs.sha256

@@ -42,5 +42,7 @@ set revision2_ports {
     flag_next    spare                           D    new
 }
 
-# the flag's clock, which picks the spare flop among those on its leaves
-set revision2_flag_clock clk
+# the flag's clock, which picks the spare flop among those on its leaves,
+# and the RTL register that the spare flop holds
+set revision2_flag_clock    clk
+set revision2_flag_register u_regs.report_stall_flag

@@ -353,6 +353,15 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set setup_final [endpoint_slack $endpoints max ss]
 set hold_final [expr {min([endpoint_slack $endpoints min ss], [endpoint_slack $endpoints min ff])}]
 
+# The equivalence job compares the spare flop as the RTL register it holds.
+set record [open $layout_dir/register_names.txt w]
+puts $record "[$flag_flop getName] $revision2_flag_register"
+close $record
+
+set record [open $layout_dir/metal_nets.txt w]
+puts $record [join [lsort [dict keys $touched]] "\n"]
+close $record
+
 set record [open $layout_dir/metal_spares.txt w]
 puts $record [format "flag register  %s" [$flag_flop getName]]
 puts $record ""

@@ -24,7 +24,12 @@ $(METAL_LAYOUT_DIR)/final.odb: $(METAL_LAYOUT_DIR)/metal.sha256
 	    || { tail -20 $(METAL_LAYOUT_DIR)/metal.log; exit 1; }
 	sed -n '/^patch gates/,/^SLVT share/p' $(METAL_LAYOUT_DIR)/metal_report.txt
 
-$(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.v: $(METAL_LAYOUT_DIR)/final.odb
+$(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.v $(METAL_LAYOUT_DIR)/register_names.txt: $(METAL_LAYOUT_DIR)/final.odb
+
+# Nets and masks whose wires differ from the start's, read from the DEFs
+$(METAL_LAYOUT_DIR)/metal_wires.txt: $(METAL_LAYOUT_DIR)/final.odb flow/wire_changes.py
+	$(LAYOUT_PYTHON) flow/wire_changes.py --start $(METAL_START_DIR)/final.def \
+	    --final $(METAL_LAYOUT_DIR)/final.def --lef $(GDS_LEFS) --out $@
 
 # The change keeps the outline and the scan chains.
 $(METAL_LAYOUT_DIR)/scan_chains.txt $(METAL_LAYOUT_DIR)/floorplan_outline.txt: $(METAL_LAYOUT_DIR)/final.odb
@@ -40,17 +45,21 @@ $(METAL_LAYOUT_DIR)/gds.sha256: $(METAL_LAYOUT_DIR)/final.odb FORCE
 $(METAL_LAYOUT_DIR)/final.gds: $(METAL_LAYOUT_DIR)/gds.sha256
 	$(call gds_merge,$(METAL_LAYOUT_DIR))
 
-metal-layout: $(METAL_LAYOUT_DIR)/final.gds
+metal-layout: $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/metal_wires.txt
 
 # ----------------------------------------------------------------------
 # Equivalence of the routed netlist with the revision 2 RTL
 # ----------------------------------------------------------------------
 
+# The spare flop that holds the flag is compared under the flag
+# register's name, which the metal stage writes beside the netlist.
+
 METAL_EQUIV_LAYOUT_DIR ?= $(METAL_DIR)/equiv-layout
 
 metal-equiv-layout: $(METAL_LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_EQUIV_LAYOUT_DIR)/unused metal-equiv \
-	    METAL_EQUIV_NETLIST=$(METAL_LAYOUT_DIR)/final.v METAL_EQUIV_DIR=$(METAL_EQUIV_LAYOUT_DIR)
+	    METAL_EQUIV_NETLIST=$(METAL_LAYOUT_DIR)/final.v METAL_EQUIV_DIR=$(METAL_EQUIV_LAYOUT_DIR) \
+	    EQUIV_RENAME=$(METAL_LAYOUT_DIR)/register_names.txt
 
 # ----------------------------------------------------------------------
 # Own checks and hand-off views
