@@ -37,6 +37,28 @@ def strip_ports(text, ports):
     return text
 
 
+def rename_registers(text, rename_file, synth_netlist):
+    """Give layout instances the synthesized names of the RTL registers they hold."""
+    with open(synth_netlist) as source:
+        synthesized = re.findall(r"^\s*\w+\s+(\\?\S+)\s*\(", source.read(), re.M)
+    with open(rename_file) as source:
+        pairs = [line.split() for line in source if line.strip() and not line.startswith("#")]
+    for pair in pairs:
+        if len(pair) != 2:
+            sys.exit(f"equiv: unread line in {rename_file}: {' '.join(pair)}")
+        instance, register = pair
+        names = [name for name in synthesized if name.lstrip("\\").startswith(register + "$")]
+        if len(names) != 1:
+            sys.exit(f"equiv: {len(names)} registers {register} in {synth_netlist}")
+        name = names[0] if names[0].startswith("\\") else "\\" + names[0]
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda m: m.group(1) + name + " " + m.group(2), text)
+        if count != 1:
+            sys.exit(f"equiv: no instance {instance} in the netlist")
+        print(f"equiv: {instance} compared as {name}")
+    return text
+
+
 def drop_physical(text):
     """Remove tap, filler and decap instances, which have no Liberty view."""
     pattern = re.compile(r"^[ \t]*" + PHYSICAL_CELLS + r"[ \t]+\S+[ \t]*\([^;]*\);[ \t]*\n", re.M)
@@ -53,6 +75,8 @@ def main():
     parser.add_argument("--work", required=True, help="job folder, emptied first")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-time budget in seconds")
+    parser.add_argument("--rename-file", help="lines of a layout instance and the RTL register it holds")
+    parser.add_argument("--synth-netlist", help="synthesized netlist that names those registers")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links, and inputs in its own folder
@@ -64,6 +88,10 @@ def main():
     with open(args.netlist) as source:
         netlist, dropped = drop_physical(source.read())
     netlist = strip_ports(netlist, SCAN_OUTPUTS)
+    if args.rename_file:
+        if not args.synth_netlist:
+            sys.exit("equiv: --rename-file needs --synth-netlist")
+        netlist = rename_registers(netlist, args.rename_file, args.synth_netlist)
     print(f"equiv: {dropped} physical cells left out of the netlist copy")
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)

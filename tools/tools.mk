@@ -73,10 +73,14 @@ $(SYNTH_DIR)/rochlitz_ncm.v: $(SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------
 
 # $(call equiv_netlist,NETLIST,JOB_DIR)
+# EQUIV_RENAME names a file of layout instances that hold RTL registers
+# under other names (spare flops); the job's copy of the netlist gives
+# them the names that synthesis gave those registers.
 define equiv_netlist
 	rm -f $(2)/proved
 	$(EQUIV) --netlist $(1) --reference $(SYNTH_DIR)/ref/rochlitz_ncm.ref.v \
 	    --findings $(SYNTH_DIR)/ref/findings.txt --hints $(SYNTH_DIR)/stages \
+	    $(if $(EQUIV_RENAME),--rename-file $(EQUIV_RENAME) --synth-netlist $(SYNTH_DIR)/rochlitz_ncm.v) \
 	    --work $(2)/job > $(2)/equiv.log 2>&1 \
 	    || { tail -5 $(2)/equiv.log; exit 1; }
 	tail -1 $(2)/equiv.log
