@@ -8,6 +8,7 @@ source $flow_dir/repair.tcl
 set layout_dir $::env(LAYOUT_DIR)
 source $flow_dir/report.tcl
 source [file join $flow_dir .. tools route_notes.tcl]
+source $flow_dir/reroute.tcl
 
 set_thread_count $thread_count
 
@@ -282,27 +283,10 @@ foreach name $eco_added {
 if {$resized ne {}} {
     error "eco: [llength $resized] start cells were resized, such as [lindex $resized 0]"
 }
-set rerouted 0
-foreach name [dict keys $eco_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 
 # ---------------------------------------------------------------- global route
-set congestion $layout_dir/eco_congestion.rpt
-file delete -force $congestion
-tee -variable route_text [list global_route -end_incremental -congestion_report_file $congestion]
-set overflow [incremental_overflow $route_text]
-if {$overflow > 0} {
-    error "eco: global route overflow at $overflow gcell edges, see $congestion"
-}
-estimate_parasitics -global_routing
+set rerouted [reroute_nets [dict keys $eco_nets] eco $layout_dir/eco_congestion.rpt]
+set overflow 0
 set setup_after [endpoint_slack $new_endpoints max ss]
 set hold_after [expr {min([endpoint_slack $new_endpoints min ss], [endpoint_slack $new_endpoints min ff])}]
 

@@ -6,7 +6,7 @@ ECO_DIR        ?= $(BUILD)/eco
 ECO_START_DIR  ?= $(LAYOUT_DIR)
 ECO_LAYOUT_DIR ?= $(ECO_DIR)/layout
 ECO_NETLIST    := $(ECO_DIR)/synth/rochlitz_ncm.v
-ECO_FILES      := $(STAGE_COMMON) flow/eco.tcl tools/route_notes.tcl flow/eco_cones.py flow/cell_models.py flow/eco_layout.mk
+ECO_FILES      := $(STAGE_COMMON) flow/eco.tcl flow/reroute.tcl tools/route_notes.tcl flow/eco_cones.py flow/cell_models.py flow/eco_layout.mk
 
 # Registers whose next state the RTL change gives a new function: the
 # sums and sticky bits of the three energy words and the period end's

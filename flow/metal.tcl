@@ -9,6 +9,7 @@ source $flow_dir/db_queries.tcl
 set layout_dir $::env(LAYOUT_DIR)
 source $flow_dir/report.tcl
 source [file join $flow_dir .. tools route_notes.tcl]
+source $flow_dir/reroute.tcl
 source $::env(PATCH_PORTS)
 set_thread_count $thread_count
 
@@ -88,20 +89,29 @@ foreach {port base pin use} $revision2_ports {
 }
 set anchor_x [expr {$anchor_x / $anchor_count}]
 set anchor_y [expr {$anchor_y / $anchor_count}]
-set flag_flop {}
-set best {}
-foreach inst [$block getInsts] {
-    if {![string match spare_*_flop* [$inst getName]]
-        || [clock_port [[$inst findITerm CLK] getNet]] ne $revision2_flag_clock} {
-        continue
+# nearest_of INSTS X Y: the instance nearest to the point and its distance
+proc nearest_of {insts x y} {
+    set best {}
+    set chosen {}
+    foreach inst $insts {
+        lassign [center_of $inst] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq {} || $distance < $best} {
+            set best $distance
+            set chosen $inst
+        }
     }
-    lassign [center_of $inst] x y
-    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-    if {$best eq {} || $distance < $best} {
-        set best $distance
-        set flag_flop $inst
+    return [list $chosen $best]
+}
+
+set flag_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]
+        && [clock_port [[$inst findITerm CLK] getNet]] eq $revision2_flag_clock} {
+        lappend flag_flops $inst
     }
 }
+set flag_flop [lindex [nearest_of $flag_flops $anchor_x $anchor_y] 0]
 if {$flag_flop eq {}} {
     error "metal: no spare flop on $revision2_flag_clock"
 }
@@ -204,20 +214,13 @@ set assignment [dict create]
 set taken [dict create]
 foreach gate $gates {
     lassign $gate name master connections
-    lassign [dict get $place $name] x y
-    set best {}
-    set chosen {}
+    set free {}
     foreach inst [dict get $spares_by_master $master] {
-        if {[dict exists $taken [$inst getName]] || ![spare_is_free $inst]} {
-            continue
-        }
-        lassign [center_of $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq {} || $distance < $best} {
-            set best $distance
-            set chosen $inst
+        if {![dict exists $taken [$inst getName]] && [spare_is_free $inst]} {
+            lappend free $inst
         }
     }
+    lassign [nearest_of $free {*}[dict get $place $name]] chosen best
     if {$chosen eq {}} {
         error "metal: no free spare $master for $name"
     }
@@ -306,20 +309,8 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $start_cells
 }
 
 # ---------------------------------------------------------------- route of the touched nets
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set congestion $layout_dir/metal_congestion.rpt
-file delete -force $congestion
-tee -variable route_text [list global_route -end_incremental -congestion_report_file $congestion]
-set overflow [incremental_overflow $route_text]
-if {$overflow > 0} {
-    error "metal: global route overflow at $overflow gcell edges, see $congestion"
-}
-estimate_parasitics -global_routing
+reroute_nets [dict keys $touched] metal $layout_dir/metal_congestion.rpt
+set overflow 0
 
 # The timer's names carry no escapes, and its patterns take brackets
 # escaped.

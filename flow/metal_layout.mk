@@ -4,7 +4,7 @@
 
 METAL_START_DIR  ?= $(ECO_LAYOUT_DIR)
 METAL_LAYOUT_DIR ?= $(METAL_DIR)/layout
-METAL_FILES      := $(STAGE_COMMON) flow/metal.tcl flow/db_queries.tcl tools/route_notes.tcl \
+METAL_FILES      := $(STAGE_COMMON) flow/metal.tcl flow/db_queries.tcl flow/reroute.tcl tools/route_notes.tcl \
                     eco/revision2_patch.v eco/revision2_ports.tcl flow/metal_layout.mk
 
 .PHONY: metal-layout metal-equiv-layout metal-own-checks metal-views
