@@ -7,7 +7,7 @@ Rochlitz-NCM is delivered as a hard block for the top level. This document lists
 1 Views
 =======
 
-Two routed databases are delivered: the frozen design and the late change (section 6), which is the frozen database with the accumulator's new logic. ``make views`` builds the hand-off views of the frozen database into ``build/views/``, and ``make eco-views`` the same views of the changed database into ``build/eco/views/``. Both sets have the same names, pins and outline. The views are listed below.
+Three routed databases are delivered: the frozen design, the late change (section 6), which is the frozen database with the accumulator's new logic, and revision 2 (section 7), which is the late change's database with spare cells reconnected in the metal layers. ``make views`` builds the hand-off views of the frozen database into ``build/views/``, ``make eco-views`` those of the late change into ``build/eco/views/`` and ``make metal-views`` those of revision 2 into ``build/metal/views/``. All three sets have the same names, pins and outline. The views are listed below.
 
 ==================================  ============================================================
 View                                Content
@@ -55,4 +55,12 @@ At the workload's 135.6 mW (TT) the static drop of the frozen database is 1.89% 
 6 Late change
 =============
 
-The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,141 cells were added in the accumulator column beside the beam SRAMs and 936 removed, and no other cell moved (runs 68 and 71). Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.
+The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,143 cells were added in the accumulator column beside the beam SRAMs and 967 removed, and no other cell moved, spare cells included (run 81). Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.
+
+7 Revision 2 and spare cells
+============================
+
+Revision 2 adds STATUS bit 3 REPORT_STALL and reads ID 0x4E434D02 (interface, section 9). It was made from the late change's routed database in the metal layers alone (``make metal-layout``): 37 spare gates and one spare flop of ten clusters were reconnected, 75 nets were routed again on M1 to M7, and no cell was added, removed, moved or resized (run 81). Base layers, fill, pins, pin order, outline, clock tree, scan chains and the supply layers are those of the late change, so the top level takes the new GDS, netlist, parasitics and timing models and nothing else.
+
+Every database carries 80 clusters of spare cells in its base layers (specification, section 8.4), every standard cell within 20 um of one, or 45 um in six narrow SRAM pin channels. Revision 2 uses ten of them. A later metal-only fix starts from revision 2's database and takes spares of the 70 clusters still whole or the unused cells of the others. The spare flops are on scan chains and clock leaves of ``clk``, with D tied low, so a fix that uses one reconnects its D alone.
+

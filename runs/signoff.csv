@@ -2,32 +2,32 @@ name,figure,value
 rochlitz_ncm,bench_capture_cycles,778
 rochlitz_ncm,bench_loop_cycles,46
 rochlitz_ncm,bench_rssi_latency,7
-rochlitz_ncm,cell_area_um2,15235.4
+rochlitz_ncm,cell_area_um2,15351.3
 rochlitz_ncm,core_area_um2,35722.3
 rochlitz_ncm,die_area_um2,37477.7
 rochlitz_ncm,excepted_endpoints,316
 rochlitz_ncm,exceptions,7
-rochlitz_ncm,hold_slack_ns,0.005742
+rochlitz_ncm,hold_slack_ns,0.001043
 rochlitz_ncm,max_delays_ns,0.941
 rochlitz_ncm,period_ns,0.941
-rochlitz_ncm,power_mw,135.552
-rochlitz_ncm,setup_slack_ns,0.043885
+rochlitz_ncm,power_mw,136.369
+rochlitz_ncm,setup_slack_ns,0.040062
 rochlitz_ncm,synth_cells,91943
-rochlitz_ncm,timed_endpoints,74098
-rochlitz_ncm,wire_length_um,708312
+rochlitz_ncm,timed_endpoints,74258
+rochlitz_ncm,wire_length_um,709167
 rochlitz_ncm_eco,bench_capture_cycles,778
 rochlitz_ncm_eco,bench_loop_cycles,46
 rochlitz_ncm_eco,bench_rssi_latency,7
-rochlitz_ncm_eco,cell_area_um2,15257.5
+rochlitz_ncm_eco,cell_area_um2,15370.8
 rochlitz_ncm_eco,core_area_um2,35722.3
 rochlitz_ncm_eco,die_area_um2,37477.7
 rochlitz_ncm_eco,excepted_endpoints,316
 rochlitz_ncm_eco,exceptions,7
-rochlitz_ncm_eco,hold_slack_ns,0.005587
+rochlitz_ncm_eco,hold_slack_ns,0.000871
 rochlitz_ncm_eco,max_delays_ns,0.941
 rochlitz_ncm_eco,period_ns,0.941
-rochlitz_ncm_eco,power_mw,135.557
-rochlitz_ncm_eco,setup_slack_ns,0.043885
+rochlitz_ncm_eco,power_mw,136.374
+rochlitz_ncm_eco,setup_slack_ns,0.040062
 rochlitz_ncm_eco,synth_cells,92714
-rochlitz_ncm_eco,timed_endpoints,74102
-rochlitz_ncm_eco,wire_length_um,714991
+rochlitz_ncm_eco,timed_endpoints,74262
+rochlitz_ncm_eco,wire_length_um,715925
