@@ -122,3 +122,25 @@ M3     minor     Spare flops held against changes before the tree is built stop 
 =====  ========  ==============================================================  ==============================================================  ================================
 
 The review also found sound the revision 2 function from about 25 to 40 spare gates of 3 to 5 clusters, the set-over-clear rule of the flag, the ID bits, the long stall net at SS (about 500 ps of 913), hold on the new paths, the SRAM clock lead against setup at SS, the spare area (0.73%), clock power and IR drop, and the late change beside the spares.
+
+The clock gate feed rule of section 8.2, which this release added after that review, was reviewed in the same way by a second reviewer who had no part in it. Its findings are listed below. The rule as landed has no bound on the early side and does not choose the SRAM feeds again, so L2 and L4 stay open in the flow, and the rows give what the release layout (run 81) and its sign-off show instead.
+
+=====  ========  ==============================================================  ==============================================================  ================================
+ID     Severity  Failing case                                                    Fix                                                             Covered by
+=====  ========  ==============================================================  ==============================================================  ================================
+L2     serious   A gate fed one level higher can arrive early by the level's     Open in the flow: a move is not bounded on the early side.      Clock tree stage's gate report
+                 delay less its lateness, which makes hold paths out of its      After the second round the gated branches lie between -9.9 and  (run 81), sign-off hold at SS,
+                 registers, and the rule measures only lateness at FF.           +17.9 ps of the free registers' mean at FF, and hold is met at  TT and FF (runs 82 and 88)
+                                                                                 every corner.
+L3     moderate  A moved gate loads the higher net, which delays the other       The arrivals are measured again before the second round. Clock  Sign-off clocks check (runs 82
+                 branches under it, moves the mean and can raise clock slew.     slew at TT is 36.8 ps against 60 ps.                            and 88)
+L4     moderate  The SRAM feeds are chosen before the moves, so a leaf that      Open in the flow: the feeds are not chosen again. The SRAM      Hold census of release 1.3
+                 comes earlier shortens its SRAM's lead and brings hold buffers  pins' hold buffers rose from 7 (release 1.2) to 57 (run 81).    (``runs/census/``)
+                 back on the SRAM inputs.
+L5     moderate  An earlier clock at a gate shortens the setup slack of its      The enable pin is a setup check of the integrated gate cell,    Sign-off setup at SS (runs 82
+                 enable path.                                                    met within the block's worst slack of +40.1 ps at SS.           and 88)
+L6     minor     A move that overshoots can take port registers past the 30 ps   Port register skew is 25.8 ps at SS in sign-off.                Sign-off port skew (runs 82 and
+                 skew bound.                                                                                                                     88)
+=====  ========  ==============================================================  ==============================================================  ================================
+
+The second review found sound the chains by leaf, which keep their flops and order under a move, and the metal-only changes, which reconnect no clock pin. It asked that the specification state that the moves come before the spare flops are held and that the late change keeps the frozen tree, and section 8.2 now does.
