@@ -22,7 +22,7 @@ View                                Content
 ``rochlitz_ncm.pins``               Pin order by edge
 ==================================  ============================================================
 
-The kit gives one set of extraction rules, so the parasitics are the same at every corner (sign-off reads 111.5 pF of wire capacitance at SS, TT and FF, run 70). Each timing model is written in a session with only its own corner loaded, from constraints without the driving cells of the ports, so that the model's clock-to-output is not that of another corner.
+The kit gives one set of extraction rules, so the parasitics are the same at every corner (sign-off reads 112.0 pF of wire capacitance at SS, TT and FF, run 88). Each timing model is written in a session with only its own corner loaded, from constraints without the driving cells of the ports, so that the model's clock-to-output is not that of another corner.
 
 2 Clocks and resets
 ===================
@@ -50,7 +50,7 @@ The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 
 
 The supplies VDD and VSS are pins on M9, which with M8 carries only power. The block is fed through 28 supply pads of 12 x 12 um on a 40 um grid, centred at (15 + 40 i, 8 + 40 j) um from the die origin for i = 0 to 6 and j = 0 to 3. A pad is VDD where i + j is even and VSS where it is odd, so each rail has 14 pads, and each pad's pin is the part of its rail's M9 straps under it. The top level must land one bump on every pad. The grid below them has M8 straps of 1.6 um at a 5.4 um pitch and M9 straps of 4.0 um at a 10 um pitch, one VDD and VSS pair centred under each pad column, so nothing of the top level's grid is needed inside the block.
 
-At the workload's 135.6 mW (TT) the static drop of the frozen database is 1.89% on VDD and 1.87% on VSS (sign-off, run 70). The pads of each rail carry about 194 mA together, 14 mA a pad on average and up to 28.5 mA (VDD) and 29.8 mA (VSS) at the pads beside the north and south residual banks (``make pad-currents``, from the drop solution of run 70). The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
+At the workload's 136.4 mW (TT) the static drop of the frozen database is 1.89% on VDD and 1.87% on VSS (sign-off with the release bars, run 88). The pads of each rail carry about 195 mA together, 14 mA a pad on average and up to 28.6 mA (VDD) and 29.8 mA (VSS) at the pads beside the north and south residual banks (``make pad-currents``, from the drop solution of run 88). The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
 
 6 Late change
 =============

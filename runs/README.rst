@@ -79,6 +79,23 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 74     Views of both databases      f5130bf   +34.1     0         +1.6       0         0      15,235      ``64_release_1_2.rst``
 75     CI from a fresh clone (s)    ebfe768   --        --        --         --        --     --          ``64_release_1_2.rst``
 76     CI from a fresh clone (h)    ebfe768   --        --        --         --        --     --          ``64_release_1_2.rst``
+77a    Clock tree, spare trial (t)  (t)       --        --        --         --        --     --          ``77_release_1_3.rst``
+77b    Clock tree, spare trial (t)  (t)       --        --        --         --        --     --          ``77_release_1_3.rst``
+77c    Clock tree, spare trial (t)  (t)       --        --        --         --        --     --          ``77_release_1_3.rst``
+77d    Revision 2 trial (u)         (t)       --        --        --         --        --     --          ``77_release_1_3.rst``
+78     Finish                       (v)       +24.5     0         +3.1       0         --     15,375      ``77_release_1_3.rst``
+79     Finish                       (v)       +31.9     0         +9.2       0         --     15,399      ``77_release_1_3.rst``
+80     Finish                       (v)       +29.8     0         +5.6       0         --     15,376      ``77_release_1_3.rst``
+81     Finish, change, revision 2   3dec757   +32.1     0         +5.4       0         0      15,351      ``77_release_1_3.rst``
+82     Whole sign-off, PASS         (w)       +40.1     0         +1.0       --        0      15,351      ``77_release_1_3.rst``
+83     Change sign-off, PASS        (w)       +40.1     0         +0.9       --        0      15,371      ``77_release_1_3.rst``
+84     Revision 2 sign-off (x)      c2103ab   --        --        --         --        --     --          ``77_release_1_3.rst``
+85     Rebuild of run 81 (y)        77ae5ba   +32.1     0         +5.4       0         0      15,351      ``77_release_1_3.rst``
+86     Revision 2 sign-off, PASS    77ae5ba   +40.1     0         +0.9       --        0      15,371      ``77_release_1_3.rst``
+87     Views of three databases     77ae5ba   +32.1     0         +5.4       0         0      15,351      ``77_release_1_3.rst``
+88     Release, FAIL (aa)           77ae5ba   +40.1     0         +1.0       0         0      15,351      ``77_release_1_3.rst``
+89     CI from a fresh clone (z)    77ae5ba   --        --        --         --        --     --          ``77_release_1_3.rst``
+90     Rebuild of release 1.2       ebfe768   +34.1     0         +1.6       0         0      15,235      ``77_release_1_3.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -100,6 +117,14 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (q) ``--only slack,electrical,clocks,routing``: the four groups passed, so the verdict was SIGNOFF PARTIAL.
 (r) 10 of 11 steps passed in 17 minutes; the constraint check before routing failed on the open SI pins of the placed database.
 (s) 11 of 11 steps passed in 16 minutes, in a log shared with a stopped earlier CI; run 76 repeated it.
+(t) In a scratch folder on the flow of commit 46205e0 with the spare cell stage under work; judged by the floorplan check on the clock tree stage's DEF, and their timing figures were not kept. Run 77d is revision 2's first form on the late change of run 77a's layout.
+(u) Stopped after its route: the new read path of ``core_rdata[3]`` had +3.6 ps by the flow, and the stage was changed before sign-off.
+(v) Working tree on commit 9899ff3 with the clock tree change of each run, named in its record; hold buffer counts and DRC in the record, where kept.
+(w) Working tree on commits between d069926 and c2103ab, whose databases are byte for byte those of run 81.
+(x) Started beside run 83 and ended with the machine that ran it, before it wrote a record.
+(y) On a new machine, from an empty build folder: synthesis netlist 7719ab34ac25, frozen DEF ac32d9330c5f, change DEF 62740a47e1ef and revision 2 DEF 4a9331c2b6ed, each equal to run 81's, in 10 minutes.
+(z) 15 of 15 steps passed in 13 minutes, with an empty HOME.
+(aa) As (n), for three databases, in 96 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` and ``rochlitz_ncm_eco``, and every check of ``rochlitz_ncm_metal`` passed but record, since ``runs/signoff.csv`` held no row for it before run 86.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

@@ -31,3 +31,19 @@ rochlitz_ncm_eco,setup_slack_ns,0.040062
 rochlitz_ncm_eco,synth_cells,92714
 rochlitz_ncm_eco,timed_endpoints,74262
 rochlitz_ncm_eco,wire_length_um,715925
+rochlitz_ncm_metal,bench_capture_cycles,778
+rochlitz_ncm_metal,bench_loop_cycles,46
+rochlitz_ncm_metal,bench_rssi_latency,7
+rochlitz_ncm_metal,cell_area_um2,15370.8
+rochlitz_ncm_metal,core_area_um2,35722.3
+rochlitz_ncm_metal,die_area_um2,37477.7
+rochlitz_ncm_metal,excepted_endpoints,316
+rochlitz_ncm_metal,exceptions,7
+rochlitz_ncm_metal,hold_slack_ns,0.000884
+rochlitz_ncm_metal,max_delays_ns,0.941
+rochlitz_ncm_metal,period_ns,0.941
+rochlitz_ncm_metal,power_mw,136.376
+rochlitz_ncm_metal,setup_slack_ns,0.040062
+rochlitz_ncm_metal,synth_cells,91801
+rochlitz_ncm_metal,timed_endpoints,74264
+rochlitz_ncm_metal,wire_length_um,717418
