@@ -170,6 +170,18 @@ finish: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion
 layout: finish
 
 # ----------------------------------------------------------------------
+# README pictures
+# ----------------------------------------------------------------------
+
+# Scaled and cut to 64 colors without dithering, which would blur the
+# cell outlines, so that the committed pictures stay small.
+.PHONY: doc-images
+doc-images: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png
+	convert $(LAYOUT_DIR)/placed.png -resize 800x -dither None -colors 64 png8:doc/images/placed.png
+	convert $(LAYOUT_DIR)/final.png -resize 800x -dither None -colors 64 png8:doc/images/routed.png
+	convert $(LAYOUT_DIR)/congestion.png -resize 960x -dither None -colors 64 png8:doc/images/congestion.png
+
+# ----------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------
 

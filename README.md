@@ -23,7 +23,7 @@ The table gives each target of the specification with the measured figure on the
 | RSSI latency | <= 7 cycles | 7 cycles | run 88 |
 | Planned size | 50,000 cells (estimate) | 91,943 cells before scan, 100,671 routed | run 88 |
 | Utilization at the floorplan | 54% | 53.98% without spares (60.36% routed) | run 88 (own checks) |
-| Spare cells | about 80 clusters, < 1% of cell area, reach 20 um (45 um in narrow pin channels) | 80 clusters, 110.8 um2 (0.75%), worst reach 18.36 um and 41.34 um | floorplan check, run 85 |
+| Spare cells | about 80 clusters, < 1% of cell area, reach 20 um (45 um in narrow pin channels) | 80 clusters, 110.8 um2 (0.75%), worst reach 18.36 um and 41.34 um | floorplan check in CI, run 89 |
 | Outline | die 273.78 x 136.89 um | die 273.78 x 136.89 um (37,478 um2), core 269.46 x 132.57 um | run 88 (goals) |
 | SLVT share | <= 28% of cells | 7.8% | run 88 (own checks) |
 | Port registers from the mean clock arrival | <= 30 ps | 27.3 ps at SS, 16.6 ps at FF (own checks); 25.8 ps at SS (sign-off) | run 88 |
@@ -43,7 +43,7 @@ The rtl check pairs registers by name. The 3,700 points that rest on its random 
 
 ## Spare cells
 
-The frozen layout carries 80 clusters of spare cells (specification, section 8.4), inserted after global placement on a staggered 18 um grid and fixed. Each holds one scan flop, two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22 and an XOR2, all LVT, with a tie-low cell on their inputs and open outputs. The spare flops are on `clk` leaves and scan chains with D tied low, so the chains hold 2,236 or 2,237 flops on `clk` and 85 on `ctrl_clk`. The floorplan check measures every standard cell within 18.36 um (x plus y) of a cluster, and within 41.34 um in the six SRAM pin channel sides too narrow for one (run 85, the clock tree stage's DEF). The spares take 110.8 um2, 0.75% of the 14,741.6 um2 of standard cells without them, and utilization at the floorplan stays the netlist's 53.98%. `make check-floorplan-spare-bad` shows the check failing on the layout without the cluster whose loss leaves most cells beyond reach.
+The frozen layout carries 80 clusters of spare cells (specification, section 8.4), inserted after global placement on a staggered 18 um grid and fixed. Each holds one scan flop, two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22 and an XOR2, all LVT, with a tie-low cell on their inputs and open outputs. The spare flops are on `clk` leaves and scan chains with D tied low, so the chains hold 2,236 or 2,237 flops on `clk` and 85 on `ctrl_clk`. The floorplan check measures every standard cell within 18.36 um (x plus y) of a cluster, and within 41.34 um in the six SRAM pin channel sides too narrow for one (CI run 89, on the clock tree stage's DEF). The spares take 110.8 um2, 0.75% of the 14,741.6 um2 of standard cells without them, and utilization at the floorplan stays the netlist's 53.98%. `make check-floorplan-spare-bad` shows the check failing on the layout without the cluster whose loss leaves most cells beyond reach.
 
 ## Hold buffers, area and power
 
@@ -181,6 +181,6 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the reference model's tests, the sign-off lock, design, bench, mutant and coverage checks, the flow through the clock tree stage, the constraint checks before routing and on bad constraints, the equivalence of the clock tree stage's netlist with the RTL, the early sign-off of the placed layout, the floorplan, spare cell and scan chain check with its two bad inputs (a bad floorplan and a layout missing a spare cluster), revision 2's bench runs and synthesis with the early sign-off of its netlist, and the hold buffer census on bad inputs. The late change has no early run in CI, since its include is written from the routed frozen layout, which CI does not build. `make` rebuilds every result from the committed files. `make signoff` builds the frozen layout, the late change and revision 2 and runs the whole sign-off command and the project's own checks on each, one after the other; `make signoff SIGNOFF_ARGS=--release` applies the release bars. `make views`, `make eco-views` and `make metal-views` write the hand-off views of each database (`doc/integration.rst`). `make pad-currents` gives the current of each supply pad from the last whole sign-off run's drop solution, and `make hold-census` the hold buffer census of the frozen layout from the same run.
+It runs the reference model's tests, the sign-off lock, design, bench, mutant and coverage checks, the flow through the clock tree stage, the constraint checks before routing and on bad constraints, the equivalence of the clock tree stage's netlist with the RTL, the early sign-off of the placed layout, the floorplan, spare cell and scan chain check with its two bad inputs (a bad floorplan and a layout missing a spare cluster), revision 2's bench runs and synthesis with the early sign-off of its netlist, and the hold buffer census on bad inputs. The late change has no early run in CI, since its include is written from the routed frozen layout, which CI does not build. `make` rebuilds every result from the committed files. `make signoff` builds the frozen layout, the late change and revision 2 and runs the whole sign-off command and the project's own checks on each, one after the other; `make signoff SIGNOFF_ARGS=--release` applies the release bars. `make views`, `make eco-views` and `make metal-views` write the hand-off views of each database (`doc/integration.rst`). `make doc-images` writes the pictures of this page from the frozen layout's placed and routed databases and its last global route, with ImageMagick's `convert`. `make pad-currents` gives the current of each supply pad from the last whole sign-off run's drop solution, and `make hold-census` the hold buffer census of the frozen layout from the same run.
 
 The design is signed off only when `signoff run` ends with SIGNOFF PASS on `signoff/rochlitz_ncm.toml`, `signoff/rochlitz_ncm_eco.toml` and `signoff/rochlitz_ncm_metal.toml`. The sign-off command is a tool the project needs, not a part of it.
