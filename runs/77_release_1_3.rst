@@ -7,7 +7,7 @@ Release 1.3 puts spare cells into the base layers of the frozen layout, carries 
 1 Spare cells
 =============
 
-``flow/spares.tcl`` runs in the placement stage after global placement. Runs 77 tried it three ways, judged by the reach rule on the clock tree stage's legalized DEF (the floorplan check):
+``flow/spares.tcl`` runs in the placement stage after global placement. Runs 77a to 77c tried it three ways, judged by the reach rule on the clock tree stage's legalized DEF (the floorplan check):
 
 =====  ===============================================  ========  ========  ======================================
 Run    Grid                                             Clusters  Area um2  Result
@@ -150,7 +150,7 @@ Run 81 built the three databases from the flow of commit 3dec757. Later commits 
 
 Run 85 rebuilt everything on a new machine from an empty build folder at commit 77ae5ba in 10 minutes: synthesis netlist 7719ab34ac25, frozen DEF ac32d9330c5f, change DEF 62740a47e1ef and revision 2 DEF 4a9331c2b6ed, all equal to run 81's. The equivalence checker proved the synthesized netlist, the clock tree stage's netlist, the late change's routed netlist and revision 2's routed netlist equal to their RTL. Run 87 wrote the hand-off views of the three databases (``make views eco-views metal-views``), whose LEF views are byte for byte the same.
 
-Run 88 is the release: ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 77ae5ba beside the locked limits, with an empty HOME. It rebuilt the three databases with the same hashes in 96 minutes and judged each with the release bars:
+Run 88 was the first release run: ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 77ae5ba beside the locked limits, with an empty HOME. It rebuilt the three databases with the same hashes in 96 minutes and judged each with the release bars:
 
 ::
 
@@ -185,7 +185,15 @@ Line and branch coverage            99.4%, 97.8%  99.4%, 98.0%  99.4%, 98.0%
 
 The worst hold path at FF of the frozen design runs from ``scan_in[1]`` into the SI pin of ``u_seqgen.store_a[15][10]``, +1.0 ps.
 
-Run 86 ran the whole command with ``--record`` on revision 2 after run 88, at six cores, in 36 minutes, and ended with SIGNOFF PASS for ``rochlitz_ncm_metal`` (29 checks passed, record not applicable) with the figures of the table, and its rows went into ``runs/signoff.csv``. Run 91 is the release run again, from a clean clone of the commit that holds them. CI from a fresh clone of 77ae5ba with an empty HOME (run 89) passed 15 of 15 steps in 13 minutes, beside runs 85 and 88. Run 90 rebuilt release 1.2 from a clean clone of its commit ebfe768: frozen DEF 7d884d096fb6 and change DEF 4428f76dbd68, as in its release run 73.
+Run 86 ran the whole command with ``--record`` on revision 2 after run 88, at six cores, in 36 minutes, and ended with SIGNOFF PASS for ``rochlitz_ncm_metal`` (29 checks passed, record not applicable) with the figures of the table, and its rows went into ``runs/signoff.csv``. Run 91 is the release run again, from a clean clone of commit 25219b4, which holds them, in 96 minutes:
+
+::
+
+    SIGNOFF PASS rochlitz_ncm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its DEFs have the hashes of run 85, every sign-off figure but the RTL simulation time equals run 88's, and the own checks passed 8 of 8 on each netlist. CI from a fresh clone of 25219b4 (run 92) passed 15 of 15 steps in 15 minutes beside it. CI from a fresh clone of 77ae5ba with an empty HOME (run 89) passed 15 of 15 steps in 13 minutes, beside runs 85 and 88. Run 90 rebuilt release 1.2 from a clean clone of its commit ebfe768: frozen DEF 7d884d096fb6 and change DEF 4428f76dbd68, as in its release run 73.
 
 The hold buffer census of the late change (``runs/census/release_1_3_change.txt``) uses run 88's power table: 2,400 hold buffers, 1,430 of them on scan SI pins, and 15,336.8 um2 of standard cells. ``make pad-currents`` on run 88's drop solution gives each rail about 195 mA over its 14 pads, up to 28.6 mA (VDD) and 29.8 mA (VSS).
 

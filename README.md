@@ -8,36 +8,36 @@ The picture shows the routed frozen design of run 81: residual banks in four col
 
 ## Targets and results
 
-Release 1.3 adds spare cells to the base layers of the frozen design, carries the late change onto that layout again, and adds revision 2 as a metal-only change (sections below). Run 88 rebuilt all three databases from a clean clone of commit 77ae5ba with `make signoff SIGNOFF_ARGS=--release`, byte for byte equal to run 81's, in 96 minutes. It ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18) and `rochlitz_ncm_eco` (30 passed, the record 18 of 18), and `rochlitz_ncm_metal` passed 29 checks and failed the record check, since `runs/signoff.csv` held no row for it yet. The project's own checks passed on each. The figures of `runs/signoff.csv` come from runs 82 (frozen design), 83 (late change) and 86 (revision 2, SIGNOFF PASS), each a whole sign-off with `--record` on the same databases. Releases 1.0 to 1.2 stay buildable from their commits (run 90 rebuilt release 1.2's two databases byte for byte).
+Release 1.3 is commit 25219b4. It adds spare cells to the base layers of the frozen design, carries the late change onto that layout again, and adds revision 2 as a metal-only change (sections below). Run 91 rebuilt all three databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, byte for byte equal to run 81's, in 96 minutes, and ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18), `rochlitz_ncm_eco` (30 passed, the record 18 of 18) and `rochlitz_ncm_metal` (30 passed, the record 18 of 18), with the project's own checks passing on each. An earlier release run of commit 77ae5ba (run 88) failed only revision 2's record check, since `runs/signoff.csv` held no row for it yet. The figures of `runs/signoff.csv` come from runs 82 (frozen design), 83 (late change) and 86 (revision 2), each a whole sign-off with `--record` on the same databases and each SIGNOFF PASS. Later commits add run records, documents and the make target of the README pictures. Releases 1.0 to 1.2 stay buildable from their commits (run 90 rebuilt release 1.2's two databases byte for byte).
 
-**All three databases are signed off.** CI from a fresh clone of 77ae5ba with an empty HOME passes 15 of 15 steps in 13 minutes (run 89). The hold buffers on scan SI pins are 6 over the release's bound of 10% above release 1.2 (below, and under Closed and open).
+**All three databases are signed off.** CI from a fresh clone of 25219b4 with an empty HOME passes 15 of 15 steps in 15 minutes (run 92). The hold buffers on scan SI pins are 6 over the release's bound of 10% above release 1.2 (below, and under Closed and open).
 
-The table gives each target of the specification with the measured figure on the frozen database and the run that gave it. Runs are described in `runs/`, those of release 1.3 in `runs/77_release_1_3.rst`. Run 81 is the routed database, which runs 85 and 88 rebuilt byte for byte from commit 77ae5ba.
+The table gives each target of the specification with the measured figure on the frozen database and the run that gave it. Runs are described in `runs/`, those of release 1.3 in `runs/77_release_1_3.rst`. Run 81 is the routed database, which runs 85, 88 and 91 rebuilt byte for byte from commits 77ae5ba and 25219b4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +40.1 ps after routing (+32.1 ps by the flow) | run 88 on run 81 |
-| Hold at SS, TT and FF | >= 0 | +15.9 ps at SS, +6.6 ps at TT, +1.0 ps at FF | run 88 |
-| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 88 |
-| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 88 |
-| RSSI latency | <= 7 cycles | 7 cycles | run 88 |
-| Planned size | 50,000 cells (estimate) | 91,943 cells before scan, 100,671 routed | run 88 |
-| Utilization at the floorplan | 54% | 53.98% without spares (60.36% routed) | run 88 (own checks) |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +40.1 ps after routing (+32.1 ps by the flow) | run 91 on run 81 |
+| Hold at SS, TT and FF | >= 0 | +15.9 ps at SS, +6.6 ps at TT, +1.0 ps at FF | run 91 |
+| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 91 |
+| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 91 |
+| RSSI latency | <= 7 cycles | 7 cycles | run 91 |
+| Planned size | 50,000 cells (estimate) | 91,943 cells before scan, 100,671 routed | run 91 |
+| Utilization at the floorplan | 54% | 53.98% without spares (60.36% routed) | run 91 (own checks) |
 | Spare cells | about 80 clusters, < 1% of cell area, reach 20 um (45 um in narrow pin channels) | 80 clusters, 110.8 um2 (0.75%), worst reach 18.36 um and 41.34 um | floorplan check in CI, run 89 |
-| Outline | die 273.78 x 136.89 um | die 273.78 x 136.89 um (37,478 um2), core 269.46 x 132.57 um | run 88 (goals) |
-| SLVT share | <= 28% of cells | 7.8% | run 88 (own checks) |
-| Port registers from the mean clock arrival | <= 30 ps | 27.3 ps at SS, 16.6 ps at FF (own checks); 25.8 ps at SS (sign-off) | run 88 |
-| Clock slew at TT | <= 60 ps | 36.8 ps | run 88 |
-| Signal slew and load | 320 ps; the check's load limit | worst 231.5 ps at SS; 12.3 fF at FF (limit 23.0) | run 88 |
-| Routing | no open, marker or short | 0 of 109,275 nets open, 0 markers, 0 shorts | run 88 |
-| DRC (flow deck) and LVS | no marker; no short or open | 258 rules, no marker; 0 shorts, 0 opens | run 88 |
-| Static IR drop | <= 3% per rail | VDD 1.89%, VSS 1.87%, fed at the 28 supply pads | run 88 |
-| Power on the workload | (reported) | 136.4 mW at TT, 105.2 mW of it the SRAM estimates | run 88 |
-| Bench runs, RTL and both netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 88 |
+| Outline | die 273.78 x 136.89 um | die 273.78 x 136.89 um (37,478 um2), core 269.46 x 132.57 um | run 91 (goals) |
+| SLVT share | <= 28% of cells | 7.8% | run 91 (own checks) |
+| Port registers from the mean clock arrival | <= 30 ps | 27.3 ps at SS, 16.6 ps at FF (own checks); 25.8 ps at SS (sign-off) | run 91 |
+| Clock slew at TT | <= 60 ps | 36.8 ps | run 91 |
+| Signal slew and load | 320 ps; the check's load limit | worst 231.5 ps at SS; 12.3 fF at FF (limit 23.0) | run 91 |
+| Routing | no open, marker or short | 0 of 109,275 nets open, 0 markers, 0 shorts | run 91 |
+| DRC (flow deck) and LVS | no marker; no short or open | 258 rules, no marker; 0 shorts, 0 opens | run 91 |
+| Static IR drop | <= 3% per rail | VDD 1.89%, VSS 1.87%, fed at the 28 supply pads | run 91 |
+| Power on the workload | (reported) | 136.4 mW at TT, 105.2 mW of it the SRAM estimates | run 91 |
+| Bench runs, RTL and both netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 91 |
 | Final netlist against the RTL | equal | equivalence checker: synthesized netlist and clock tree stage's netlist proved (run 85); sign-off equiv: final equal to synthesized; rtl: every register paired, 0 differences, 3,700 of 55,614 points on random runs | runs 85 and 88 |
-| Line and branch coverage | >= 90% | 99.4% and 97.8% | run 88 |
-| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 88 |
-| Scan shift through all nine chains | every bit | 0 wrong bits, spare flops included | run 88 (own checks) |
+| Line and branch coverage | >= 90% | 99.4% and 97.8% | run 91 |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 91 |
+| Scan shift through all nine chains | every bit | 0 wrong bits, spare flops included | run 91 (own checks) |
 
 The rtl check pairs registers by name. The 3,700 points that rest on its random runs are squares, products and the adder trees behind them, grouped with their reasons in `runs/51_release_1_1.rst`, section 1.
 
@@ -67,20 +67,20 @@ The 80 spare flops stand in the chains at cluster places away from their leaves'
 
 The late change makes the beam energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11). Its RTL, model and bench changes are patches in `eco/` that `make` applies to a copy under `build/eco/`, so the frozen design's files stay as they are. `make eco-layout` carries it into the frozen routed database as a scripted engineering change (`flow/eco.tcl`), and its sign-off configuration is `signoff/rochlitz_ncm_eco.toml`, with the same locked limits, a `[frozen]` table that keeps outline, pins, pin order and placement, and an include that the change's cone script writes with the removed cells and the bounds on the change's size. The change uses no spare cell: the 960 spare cells keep their masters, places and FIXED status.
 
-The equivalence checker proves the changed routed netlist equal to the patched RTL (`make eco-equiv-layout`, run 85). The table gives the change's own bounds and the figures that moved; every target of the frozen design's table holds for the changed database too (run 88).
+The equivalence checker proves the changed routed netlist equal to the patched RTL (`make eco-equiv-layout`, run 85). The table gives the change's own bounds and the figures that moved; every target of the frozen design's table holds for the changed database too (run 91).
 
 | Figure | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added | <= 1,282 (new cone cells and an eighth) | 1,143 (1,139 of the new cones, 4 of repair) | run 88 on run 81 |
-| Cells removed | <= 974 (the old cones) | 967 | run 88 |
-| Start cells moved or resized | 0 | 0 and 0 | run 88 |
-| Nets rerouted | <= 3,055 | 2,512 with other wires (the stage gave 1,492 to the router) | run 88 |
-| Outline, pins, pin order, placement | unchanged | 0 changes beyond the 967 removed cells | run 88 |
-| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +52.0 ps and +24.7 ps by the flow | run 88; run 81 |
-| Bench runs with saturation | all pass | 16 of 16 bench items, `test=period,saturation` among them; gate-level 24 of 24; the saturation case fails on the frozen RTL | run 88; eco/VERIFICATION.rst |
-| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 88 |
-| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 88 |
-| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.87%; 136.4 mW | run 88 |
+| Cells added | <= 1,282 (new cone cells and an eighth) | 1,143 (1,139 of the new cones, 4 of repair) | run 91 on run 81 |
+| Cells removed | <= 974 (the old cones) | 967 | run 91 |
+| Start cells moved or resized | 0 | 0 and 0 | run 91 |
+| Nets rerouted | <= 3,055 | 2,512 with other wires (the stage gave 1,492 to the router) | run 91 |
+| Outline, pins, pin order, placement | unchanged | 0 changes beyond the 967 removed cells | run 91 |
+| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +52.0 ps and +24.7 ps by the flow | run 91; run 81 |
+| Bench runs with saturation | all pass | 16 of 16 bench items, `test=period,saturation` among them; gate-level 24 of 24; the saturation case fails on the frozen RTL | run 91; eco/VERIFICATION.rst |
+| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 91 |
+| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 91 |
+| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.87%; 136.4 mW | run 91 |
 
 ## Revision 2
 
@@ -90,16 +90,16 @@ Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cyc
 
 | Figure | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 88 on run 81 |
-| Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 88 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 91 on run 81 |
+| Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 91 |
 | Spares used | | 37 gates and one flop of 10 clusters (45, 79, 42, 78, 41, 25, 36, 37, 31, 24), 0.5 to 40.0 um from the pins they meet | run 81 (`metal_spares.txt`) |
 | Nets touched, masks with changed wires | | 75 nets; V1 to V6 and M1 to M7; the router also moved short pieces of 4 untouched nets (open) | run 85 (`metal_wires.txt`) |
-| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +56.9 ps and +46.7 ps by the flow | run 88; run 81 |
-| Bench runs with revision 2's case | all pass | 16 of 16 bench items, `test=registers,report_stall` among them; gate-level 24 of 24; the new case fails on the late change's RTL | run 88 |
-| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 88 |
-| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 88 |
-| Scan shift, four-state reset check | every bit; pass | 0 wrong bits in nine chains; no control output X after reset | run 88 (own checks) |
-| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.87%; 136.4 mW | run 88 |
+| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +56.9 ps and +46.7 ps by the flow | run 91; run 81 |
+| Bench runs with revision 2's case | all pass | 16 of 16 bench items, `test=registers,report_stall` among them; gate-level 24 of 24; the new case fails on the late change's RTL | run 91 |
+| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 91 |
+| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 91 |
+| Scan shift, four-state reset check | every bit; pass | 0 wrong bits in nine chains; no control output X after reset | run 91 (own checks) |
+| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.87%; 136.4 mW | run 91 |
 
 ## Releases
 
@@ -108,7 +108,7 @@ Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cyc
 | 1.0 | 15427c1 | runs 38 and 44 | SIGNOFF PASS with the release bars for both (runs 43 and 48) |
 | 1.1 | 09ab211 | run 57, rebuilt by run 61 | SIGNOFF PASS for both (runs 58 and 59), and with the release bars from a clean clone (run 61) |
 | 1.2 | ebfe768 | run 68, rebuilt by runs 73 and 90 | SIGNOFF PASS for both (runs 70 and 71), and with the release bars from a clean clone (run 73) |
-| 1.3 | 77ae5ba | run 81, rebuilt by runs 85 and 88 | SIGNOFF PASS for all three (runs 82, 83 and 86); with the release bars from a clean clone for two of them (run 88) |
+| 1.3 | 25219b4 | run 81, rebuilt by runs 85, 88 and 91 | SIGNOFF PASS for all three (runs 82, 83 and 86), and with the release bars from a clean clone (run 91) |
 
 Release 1.3 differs from 1.2 in the following. RTL, constraints, testbench, outline, pins, pin order, macros, power grid and locked limits of the frozen design are unchanged.
 
@@ -141,7 +141,7 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: the three databases pass every check of the sign-off command with the release bars (run 88), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on each, the equivalence checker proves each routed netlist equal to its RTL, `signoff/pending` is empty, and the bench has no listed miss.
+Closed: the three databases pass every check of the sign-off command with the release bars (run 91), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on each, the equivalence checker proves each routed netlist equal to its RTL, `signoff/pending` is empty, and the bench has no listed miss.
 
 Open, each written down where it belongs:
 
