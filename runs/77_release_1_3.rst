@@ -200,7 +200,7 @@ The hold buffer census of the late change (``runs/census/release_1_3_change.txt`
 6 Not done and open
 ===================
 
-- The SI hold buffer bound is missed by 6 (section 2).
+- The SI hold buffer bound is missed by 6 (section 2). It stands in ``signoff/pending`` as a row of the project's own (``hold-census-si``). Run 93, the frozen design's whole sign-off with ``--release`` and that row in place, ended with SIGNOFF PASS (29 checks), so the row does not hold the release bars back.
 - Four untouched nets have changed wires in revision 2 (section 4).
 - The two clusters in the register port's front end have their spare flops on ``clk`` (section 1), so a later fix of ``ctrl_clk`` logic has no spare flop of its clock.
 - The floorplan check's chain trace is used on the clock tree stage's DEF. Run on run 85's routed DEF, it loses chain 3 after 738 flops (16,476 of 17,974 flops traced, 4 spare flops among those missed), while the scan shift simulation of the routed netlist passes all nine chains. The cause was not found.

@@ -98,7 +98,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 90     Rebuild of release 1.2       ebfe768   +34.1     0         +1.6       0         0      15,235      ``77_release_1_3.rst``
 91     Release, three PASS (ab)     25219b4   +40.1     0         +1.0       0         0      15,351      ``77_release_1_3.rst``
 92     CI from a fresh clone (ac)   25219b4   --        --        --         --        --     --          ``77_release_1_3.rst``
-93     Pending list trial (ad)      (ad)      --        --        --         --        --     --          ``77_release_1_3.rst``
+93     Pending trial, PASS (ad)     (ad)      --        --        --         --        --     --          ``77_release_1_3.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -130,7 +130,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (aa) As (n), for three databases, in 96 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` and ``rochlitz_ncm_eco``, and every check of ``rochlitz_ncm_metal`` passed but record, since ``runs/signoff.csv`` held no row for it before run 86.
 (ab) As (n), for three databases, in 96 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30) and ``rochlitz_ncm_metal`` (30), each with the record 18 of 18; the DEFs and every sign-off figure but the RTL simulation time equal run 88's.
 (ac) 15 of 15 steps passed in 15 minutes, with an empty HOME, beside run 91.
-(ad) The frozen design's whole sign-off with ``--release`` on run 85's databases, with the SI hold buffer row in ``signoff/pending``; its outcome is in the record.
+(ad) The frozen design's whole sign-off with ``--release`` on run 85's databases, at eight cores, with the SI hold buffer row in ``signoff/pending`` (working tree on commit 01ef38d): SIGNOFF PASS, 29 checks, in 25 minutes.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

@@ -141,11 +141,11 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: the three databases pass every check of the sign-off command with the release bars (run 91), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on each, the equivalence checker proves each routed netlist equal to its RTL, `signoff/pending` is empty, and the bench has no listed miss.
+Closed: the three databases pass every check of the sign-off command with the release bars (run 91), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on each, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. `signoff/pending` holds one row of the project's own, the SI hold buffer bound below, which the sign-off command leaves to the project (run 93 gave SIGNOFF PASS with the release bars on the frozen design with the row in place).
 
 Open, each written down where it belongs:
 
-- Hold buffers on scan SI pins: 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs.
+- Hold buffers on scan SI pins (`signoff/pending`, row `hold-census-si`): 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs.
 - Hold at FF has +1.0 ps of margin on the frozen design (worst path from `scan_in[1]` into a sequence generator register's SI), against +5.7 ps in release 1.2.
 - The clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4); the SRAM pins' hold buffers rose from 7 to 57.
 - Revision 2's detailed route moved short pieces of four nets it was not given (`runs/77_release_1_3.rst`, section 4). The stage does not yet compare untouched nets' wires before it writes the database.
