@@ -4,7 +4,7 @@ Rochlitz-NCM is the neighbor-cell SSB measurement engine of a handset modem. It 
 
 ![Routed layout, run 81](doc/images/routed.png)
 
-The picture shows the routed frozen design of run 81: residual banks in four columns on the north and south edges of the west half, the scheduler's fence around the cell list at the bottom of the center, the SSS and DMRS energy SRAMs on the north and south edges beside the accumulator channel, the I+N SRAM on the north edge east of that channel, the filter-state SRAM in the north-east corner, and the report queue on the south edge beside the report and RSSI pins. The 80 spare cell clusters are the short light green bars spread over the standard-cell area. The placed design of the same run is in `doc/images/placed.png`, and the gcell usage of its last global route in `doc/images/congestion.png` (blue empty, green about 70%, yellow 85%, red full; no gcell over capacity).
+The picture shows the routed frozen design of run 81, drawn from its byte-for-byte rebuild in run 85 (`make doc-images`): residual banks in four columns on the north and south edges of the west half, the scheduler's fence around the cell list at the bottom of the center, the SSS and DMRS energy SRAMs on the north and south edges beside the accumulator channel, the I+N SRAM on the north edge east of that channel, the filter-state SRAM in the north-east corner, and the report queue on the south edge beside the report and RSSI pins. The 80 spare cell clusters are the short light green bars spread over the standard-cell area. The placed design of the same run is in `doc/images/placed.png`, and the gcell usage of its last global route in `doc/images/congestion.png` (blue empty, green about 70%, yellow 85%, red full; no gcell over capacity).
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ The rtl check pairs registers by name. The 3,700 points that rest on its random 
 
 ## Spare cells
 
-The frozen layout carries 80 clusters of spare cells (specification, section 8.4), inserted after global placement on a staggered 18 um grid and fixed. Each holds one scan flop, two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22 and an XOR2, all LVT, with a tie-low cell on their inputs and open outputs. The spare flops are on `clk` leaves and scan chains with D tied low, so the chains hold 2,236 or 2,237 flops on `clk` and 85 on `ctrl_clk`. The floorplan check measures every standard cell within 18.36 um (x plus y) of a cluster, and within 41.34 um in the six SRAM pin channel sides too narrow for one (CI run 89, on the clock tree stage's DEF). The spares take 110.8 um2, 0.75% of the 14,741.6 um2 of standard cells without them, and utilization at the floorplan stays the netlist's 53.98%. `make check-floorplan-spare-bad` shows the check failing on the layout without the cluster whose loss leaves most cells beyond reach.
+The frozen layout carries 80 clusters of spare cells (specification, section 8.4), inserted after global placement on a staggered 18 um grid and fixed. Each holds the eleven cells and the tie-low cell of the specification's table, all LVT. The spare flops are on `clk` leaves and scan chains with D tied low, so the chains hold 2,236 or 2,237 flops on `clk` and 85 on `ctrl_clk`. The floorplan check measures every standard cell within 18.36 um (x plus y) of a cluster, and within 41.34 um in the six SRAM pin channel sides too narrow for one (CI run 89, on the clock tree stage's DEF). The spares take 110.8 um2, 0.75% of the 14,741.6 um2 of standard cells without them, and utilization at the floorplan stays the netlist's 53.98%. `make check-floorplan-spare-bad` shows the check failing on the layout without the cluster whose loss leaves most cells beyond reach.
 
 ## Hold buffers, area and power
 
