@@ -2,8 +2,8 @@
 # synth.tcl  Synthesis of rochlitz_ncm at the slow corner
 # ======================================================================
 
-# gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
-lassign $argv file_list sdc_file out_dir threads
+# gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS [EFFORT]
+lassign $argv file_list sdc_file out_dir threads effort
 set top rochlitz_ncm
 
 # ----------------------------------------------------------------------
@@ -72,7 +72,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+if {$effort ne ""} {
+    synthesize -effort $effort -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 # ----------------------------------------------------------------------
 # Results

@@ -7,6 +7,11 @@ THREADS ?= 4
 # Synthesis repeats exactly only at one thread count, which the layout's
 # netlist depends on, so it is pinned whatever THREADS is.
 SYNTH_THREADS := 4
+
+# The speed grade is synthesized at high effort: its placed netlist met
+# 833 ps with 4% fewer cells and 2% less cell area than at the default
+# effort (run 95). SYNTH_OPTIONS joins the synthesis stamp.
+SYNTH_OPTIONS = $(if $(filter fast,$(LAYOUT_LEVEL)),high)
 export FLOW_HOME ?= /opt/orfs/flow
 
 # ----------------------------------------------------------------------
@@ -58,7 +63,7 @@ EQUIV := python3 tools/equiv.py --threads $(THREADS) --budget $(EQUIV_BUDGET) \
 # outputs, which the layout rewires.
 $(SYNTH_DIR)/rochlitz_ncm.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/ref
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/files.f $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/files.f $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_OPTIONS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	mkdir -p $(SYNTH_DIR)/ref
 	$(SYNTH) ref --top rochlitz_ncm $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
