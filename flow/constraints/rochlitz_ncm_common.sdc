@@ -3,7 +3,8 @@
 # ======================================================================
 
 # Times in ps, loads in fF. The mode file sets clk_period,
-# ctrl_clk_period and scan_mode before it sources this file.
+# ctrl_clk_period, crossing_bound and scan_mode before it sources this
+# file.
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -110,8 +111,8 @@ set_output_delay {*}$ctrl_outside -min 0                 $scan_ctrl_out
 # clk and ctrl_clk are asynchronous. Every path between them passes a
 # two-flop synchronizer or is data held stable under a synchronized
 # request or acknowledge, so it is bounded to one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
 
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
@@ -123,7 +124,7 @@ set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 
 # rst_n and ctrl_rst_n are asynchronous at the pins and enter two-flop
 # synchronizers, so they get a bound of one core period, not a budget.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 
 # An asynchronous input has no hold relation to the capturing clock.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
