@@ -88,7 +88,7 @@ all: lint synth equiv sim place equiv-cts layout views eco-layout eco-equiv-layo
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,$(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,\
-	    $(SYNTH_VERSION) $(SYNTH_LIBS) $(SYNTH_SDC) $(RTL_INC) threads $(SYNTH_THREADS))
+	    $(SYNTH_VERSION) $(SYNTH_LIBS) $(SYNTH_SDC) $(RTL_INC) threads $(SYNTH_THREADS) $(SYNTH_OPTIONS))
 	@printf '%s\n' $(foreach dir,$(RTL_INC),+incdir+$(dir)) $(RTL_FILES) > $(SYNTH_DIR)/files.f
 
 synth: $(SYNTH_NETLIST)
@@ -194,3 +194,4 @@ print-%:
 include eco/eco.mk
 include flow/eco_layout.mk
 include flow/metal_layout.mk
+include flow/fast_layout.mk

@@ -8,11 +8,16 @@ LAYOUT_SDC     ?= flow/constraints/rochlitz_ncm_func.sdc
 LAYOUT_PYTHON  ?= python3
 OPENROAD       ?= openroad
 
-LAYOUT_COMMON    := flow/settings.tcl flow/libraries.tcl
+# A level's own settings file, read by settings.tcl, joins every stamp.
+LAYOUT_LEVEL     ?=
+LEVEL_SETTINGS   := $(if $(LAYOUT_LEVEL),flow/settings_$(LAYOUT_LEVEL).tcl)
+export LAYOUT_LEVEL
+
+LAYOUT_COMMON    := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl
 FLOORPLAN_FILES  := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/spares.tcl flow/db_queries.tcl
-PICTURE_FILES    := flow/settings.tcl flow/picture.tcl
-STAGE_COMMON     := flow/settings.tcl flow/corners.tcl flow/repair.tcl flow/report.tcl
+PICTURE_FILES    := flow/settings.tcl $(LEVEL_SETTINGS) flow/picture.tcl
+STAGE_COMMON     := flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/repair.tcl flow/report.tcl
 CTS_FILES        := $(STAGE_COMMON) flow/cts.tcl flow/scan_stitch.tcl flow/db_queries.tcl
 ROUTE_FILES      := $(STAGE_COMMON) flow/route.tcl tools/route_notes.tcl
 FINISH_FILES     := $(STAGE_COMMON) flow/finish.tcl
@@ -186,10 +191,15 @@ doc-images: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/conge
 # ----------------------------------------------------------------------
 
 # The chains are read from the clock tree stage, which stitches them.
+# A level in another design's outline names that design's floorplan as
+# FLOORPLAN_REFERENCE, whose outline and macros it keeps.
+FLOORPLAN_REFERENCE ?=
+FLOORPLAN_SETTINGS  := flow/settings.tcl $(LEVEL_SETTINGS)
+
 check-floorplan: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/cts.odb
-	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) \
 	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
-	    --chained $(LAYOUT_DIR)/cts.def
+	    --chained $(LAYOUT_DIR)/cts.def $(if $(FLOORPLAN_REFERENCE),--reference-floorplan $(FLOORPLAN_REFERENCE))
 
 # The bad layout, written into the build folder by
 # tests/cases/make_floorplan_bad.py, breaks

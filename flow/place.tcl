@@ -44,6 +44,17 @@ buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 
+# ---------------------------------------------------------------- setup repair
+# A level whose clock the placed netlist misses by more than a few percent
+# sizes and buffers here in LVT, so that SLVT is left for the paths that
+# still need it behind the clock tree.
+if {$place_setup_repair} {
+    set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $dont_use_cells
+}
+
 # ---------------------------------------------------------------- timing
 estimate_parasitics -placement
 set report $layout_dir/place_timing.txt

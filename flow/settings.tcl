@@ -117,6 +117,11 @@ set spare_cells {
     xor   XOR2x1_ASAP7_75t_L   1
     tie   TIELOx1_ASAP7_75t_L  1
 }
+# Clock of every cluster's flop, empty for the clock of the register
+# nearest to the cluster, and the number of clusters nearest the ctrl_clk
+# registers that take one more flop on ctrl_clk.
+set spare_flop_clock     {}
+set spare_ctrl_flops     0
 
 # ---------------------------------------------------------------- placement
 # The thread count is pinned, since placement repeats exactly only at the
@@ -127,6 +132,8 @@ set place_seed           1
 set tie_separation       0.5
 set port_buffer          BUFx4_ASAP7_75t_L
 set worst_paths          5
+# setup repair in LVT before the clock tree
+set place_setup_repair   0
 
 # ---------------------------------------------------------------- corners
 # Setup is repaired at SS, hold at SS and FF.
@@ -195,3 +202,10 @@ set filler_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ---------------------------------------------------------------- late change
 # sites of padding on each side of a new cell while it is legalized
 set eco_padding          1
+
+# ---------------------------------------------------------------- level
+# Another level of the design, such as the speed grade, overrides some of
+# the values above from its own file, named by LAYOUT_LEVEL.
+if {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) ne ""} {
+    source [file join [file dirname [info script]] settings_$::env(LAYOUT_LEVEL).tcl]
+}

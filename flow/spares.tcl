@@ -151,8 +151,11 @@ foreach row [$block getRows] {
 # ---------------------------------------------------------------- slots
 # The nearest place to a point, x plus y, at which a whole cluster fits
 # in one row's free span on the site grid.  Returns {distance row x}.
-proc nearest_slot {px py} {
+proc nearest_slot {px py {width {}}} {
     global row_spans cluster_width site
+    if {$width eq {}} {
+        set width $cluster_width
+    }
     set best {}
     foreach row $row_spans index [lsearch -all $row_spans *] {
         lassign $row y height orient origin spans
@@ -162,17 +165,17 @@ proc nearest_slot {px py} {
         }
         foreach {start end} $spans {
             set low [expr {$origin + (($start - $origin + $site - 1) / $site) * $site}]
-            set high [expr {$end - $cluster_width}]
+            set high [expr {$end - $width}]
             if {$high < $low} {
                 continue
             }
-            set x [expr {$px - $cluster_width / 2}]
+            set x [expr {$px - $width / 2}]
             set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
             set x [expr {min(max($x, $low), $origin + (($high - $origin) / $site) * $site)}]
             if {$x < $low} {
                 continue
             }
-            set distance [expr {abs($x + $cluster_width / 2 - $px) + $dy}]
+            set distance [expr {abs($x + $width / 2 - $px) + $dy}]
             if {$best eq {} || $distance < [lindex $best 0]} {
                 set best [list $distance $index $x]
             }
@@ -217,7 +220,7 @@ set spare_count 0
 set spare_record {}
 
 proc place_cluster {slot origin} {
-    global block dbu row_spans cluster_masters cluster_width spare_count spare_record scan_enable
+    global block dbu row_spans cluster_masters cluster_width spare_count spare_record scan_enable spare_flop_clock
     lassign $slot distance index x
     lassign [lindex $row_spans $index] y height orient row_x spans
     set spans [cut_spans $spans $x [expr {$x + $cluster_width}]]
@@ -228,7 +231,10 @@ proc place_cluster {slot origin} {
     set low [odb::dbNet_create $block spare_${cluster}_low]
     set center_x [expr {$x + $cluster_width / 2}]
     set center_y [expr {$y + $height / 2}]
-    set clock [nearest_clock $center_x $center_y]
+    set clock $spare_flop_clock
+    if {$clock eq {}} {
+        set clock [nearest_clock $center_x $center_y]
+    }
     set group {}
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
@@ -375,10 +381,77 @@ foreach row [$block getRows] {
         lappend centers [list [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]]
     }
 }
+
+# ---------------------------------------------------------------- ctrl_clk flops
+# The clusters nearest the mean place of the ctrl_clk registers each take
+# one more flop on ctrl_clk, in the free slot nearest to the cluster, and
+# in its region if it has one.
+set ctrl_x 0.0
+set ctrl_y 0.0
+set ctrl_registers 0
+foreach register $registers {
+    lassign $register x y clock
+    if {[clock_port [$clock getNet]] eq "ctrl_clk"} {
+        set ctrl_x [expr {$ctrl_x + $x}]
+        set ctrl_y [expr {$ctrl_y + $y}]
+        incr ctrl_registers
+    }
+}
+set ctrl_flops {}
+if {$spare_ctrl_flops > 0} {
+    if {$ctrl_registers == 0} {
+        error "spares: no ctrl_clk register to place the ctrl_clk spare flops by"
+    }
+    set ctrl_x [expr {$ctrl_x / $ctrl_registers}]
+    set ctrl_y [expr {$ctrl_y / $ctrl_registers}]
+    set by_distance [lsort -real -index 0 [lmap entry $spare_record {
+        list [expr {abs([lindex $entry 2] * $dbu - $ctrl_x) + abs([lindex $entry 3] * $dbu - $ctrl_y)}] $entry
+    }]]
+    set flop_master [[$block findInst spare_0_flop0] getMaster]
+    set flop_width [$flop_master getWidth]
+    foreach candidate [lrange $by_distance 0 [expr {$spare_ctrl_flops - 1}]] {
+        lassign [lindex $candidate 1] cluster origin cx cy
+        set slot [nearest_slot [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}] $flop_width]
+        if {$slot eq {}} {
+            error "spares: no free slot for a ctrl_clk flop beside cluster $cluster"
+        }
+        lassign $slot distance index x
+        lassign [lindex $row_spans $index] y height orient row_x spans
+        lset row_spans $index [list $y $height $orient $row_x [cut_spans $spans $x [expr {$x + $flop_width}]]]
+        set sibling [$block findInst spare_${cluster}_flop0]
+        set low [$block findNet spare_${cluster}_low]
+        set inst [odb::dbInst_create $block $flop_master spare_${cluster}_flop1]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        if {[$sibling getGroup] ne "NULL"} {
+            [$sibling getGroup] addInst $inst
+        }
+        $low setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm isOutputSignal] || $pin eq "SI"} {
+                continue
+            }
+            switch -- $pin {
+                CLK     { $iterm connect [[$block findBTerm ctrl_clk] getNet] }
+                SE      { $iterm connect $scan_enable }
+                default { $iterm connect $low }
+            }
+        }
+        $low setDoNotTouch 1
+        lappend ctrl_flops [list $cluster [expr {($x + $flop_width / 2) / double($dbu)}] \
+            [expr {($y + $height / 2) / double($dbu)}] [expr {$distance / double($dbu)}]]
+    }
+}
 global_connect
 
 # ---------------------------------------------------------------- record
-set area [expr {$spare_count * $cluster_width * [[lindex $cluster_masters 1] getHeight] / double($dbu * $dbu)}]
+set spare_width [expr {$spare_count * $cluster_width}]
+if {[llength $ctrl_flops]} {
+    incr spare_width [expr {[llength $ctrl_flops] * $flop_width}]
+}
+set area [expr {$spare_width * [[lindex $cluster_masters 1] getHeight] / double($dbu * $dbu)}]
 set record [open $::env(LAYOUT_DIR)/spare_cells.txt w]
 puts $record [format "clusters        %d (%d on the grid, %d added for reach)" $spare_count $grid_count \
     [expr {$spare_count - $grid_count}]]
@@ -392,5 +465,15 @@ foreach entry $spare_record {
     lassign $entry cluster origin x y clock distance
     puts $record [format "%7d  %-6s  %8.3f  %8.3f  %-8s  %6.3f" $cluster $origin $x $y $clock $distance]
 }
+if {[llength $ctrl_flops]} {
+    puts $record ""
+    puts $record [format "ctrl_clk flops beside the clusters nearest (%.3f, %.3f), the mean of %d ctrl_clk registers" \
+        [expr {$ctrl_x / $dbu}] [expr {$ctrl_y / $dbu}] $ctrl_registers]
+    puts $record "cluster  x um      y um      slot distance um"
+    foreach entry $ctrl_flops {
+        lassign $entry cluster x y distance
+        puts $record [format "%7d  %8.3f  %8.3f  %6.3f" $cluster $x $y $distance]
+    }
+}
 close $record
-puts [format "spares: %d clusters, %.2f um2" $spare_count $area]
+puts [format "spares: %d clusters, %d ctrl_clk flops, %.2f um2" $spare_count [llength $ctrl_flops] $area]
