@@ -255,7 +255,7 @@ class Checks:
         print("      %-14s %s" % (name, text))
 
 
-def check_utilization(checks, layout, masters, settings):
+def check_utilization(checks, layout, masters, settings, reference=None):
     core = layout.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -263,6 +263,18 @@ def check_utilization(checks, layout, masters, settings):
         width, height = masters[component["master"]]["size"]
         used += width * height
     utilization = 100.0 * used / core_area
+    # A layout in another design's outline starts at whatever its own
+    # netlist fills: the outline is then held to the reference instead.
+    if reference is not None:
+        checks.note("utilization", "%.2f %% of the core, in the outline of %s" % (
+            utilization, os.path.basename(reference.path)))
+        same = (all(abs(a - b) <= TOLERANCE_UM for a, b in zip(layout.die, reference.die))
+                and all(abs(a - b) <= TOLERANCE_UM for a, b in zip(core, reference.core())))
+        checks.result("outline-reference", same, "die %s and core %s, reference die %s and core %s" % (
+            " ".join("%.3f" % value for value in layout.die), " ".join("%.3f" % value for value in core),
+            " ".join("%.3f" % value for value in reference.die),
+            " ".join("%.3f" % value for value in reference.core())))
+        return
     target = float(settings["utilization_pct"])
     checks.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
                   "%.2f %% of the core, target %.2f +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE_PCT))
@@ -290,6 +302,24 @@ def macro_boxes(layout, masters):
 def pin_side(component):
     """Side of a macro's pins: the LEF has them on its west edge, MY (FN) mirrors them east."""
     return "west" if component["orient"] == "N" else "east"
+
+
+def check_macro_reference(checks, layout, reference, masters):
+    """Macro masters, places and orientations equal to those of a reference floorplan."""
+    def placed_macros(source):
+        return {clean(name): (component["master"], component["placed"], component["orient"])
+                for name, component in source.components.items()
+                if masters[component["master"]]["class"].startswith("BLOCK")}
+    ours = placed_macros(layout)
+    theirs = placed_macros(reference)
+    differ = ["%s %s" % (name, "missing" if name not in ours else "extra" if name not in theirs else
+                         "%s at %s %s, reference %s at %s %s" % (ours[name][0], ours[name][1], ours[name][2],
+                                                                 theirs[name][0], theirs[name][1], theirs[name][2]))
+              for name in sorted(set(ours) | set(theirs)) if ours.get(name) != theirs.get(name)]
+    checks.result("macro-reference", bool(theirs) and not differ,
+                  "%d of %d macros placed as in %s%s" % (len(theirs) - len(differ), len(theirs),
+                                                         os.path.basename(reference.path),
+                                                         (", not " + differ[0]) if differ else ""))
 
 
 def check_macros(checks, layout, masters, macros):
@@ -689,7 +719,7 @@ def region_of(layout, x, y):
     return (fences or found or ["no region"])[0]
 
 
-def check_spare_mix(checks, layout, masters, table, clusters, strays):
+def check_spare_mix(checks, layout, masters, table, clusters, strays, ctrl_flops):
     source = os.path.basename(layout.path)
     off_vt = [master for _, master, _ in table if not fnmatch(master, SPARE_MASTER)]
     checks.result("spare-mix", not off_vt, "%d kinds in the settings, %s" % (
@@ -699,12 +729,15 @@ def check_spare_mix(checks, layout, masters, table, clusters, strays):
     off_mix = []
     off_row = []
     widest = 0.0
+    extra_flops = 0
     for number, cells in sorted(clusters.items()):
         problems = []
         for kind, master, count in table:
             indices = sorted(index for cell_kind, index, _ in cells if cell_kind == kind)
             totals[kind] += len(indices)
-            if indices != list(range(count)):
+            if kind == "flop" and ctrl_flops and indices == list(range(count + 1)):
+                extra_flops += 1
+            elif indices != list(range(count)):
                 problems.append("%s of %s0 to %s%d" % (" ".join("%s%d" % (kind, index) for index in indices)
                                                         or "no " + kind, kind, kind, count - 1))
             wrong = [name for cell_kind, _, name in cells
@@ -713,7 +746,7 @@ def check_spare_mix(checks, layout, masters, table, clusters, strays):
                 problems.append("%s is %s" % (wrong[0], layout.components[wrong[0]]["master"]))
         if problems:
             off_mix.append("spare_%d holds %s" % (number, ", ".join(problems)))
-        places = [layout.components[name] for _, _, name in cells]
+        places = [layout.components[name] for kind, index, name in cells if kind != "flop" or index == 0]
         if any(component["placed"] is None for component in places):
             off_row.append("spare_%d is not placed" % number)
             continue
@@ -731,6 +764,9 @@ def check_spare_mix(checks, layout, masters, table, clusters, strays):
     if strays:
         checks.result("spare-mix", False, "%d spare cells named outside the table, such as %s"
                       % (len(strays), strays[0]))
+    if ctrl_flops:
+        checks.result("spare-mix", extra_flops == ctrl_flops, "%d clusters with a second flop, %d in the settings"
+                      % (extra_flops, ctrl_flops))
 
 
 def note_spare_area(checks, layout, masters, clusters, table):
@@ -949,6 +985,116 @@ def check_spare_scan(checks, layout, masters, clusters, chained_flops, settings)
         if unclocked else ""))
 
 
+def clock_root(layout, masters, nets, net):
+    """The port at the start of a clock net, back through buffers, inverters and clock gates."""
+    for _ in range(64):
+        instance, pin = driver_of(layout, masters, net)
+        if instance is None:
+            return None
+        if instance == "PIN":
+            return clean(pin)
+        master = layout.components[instance]["master"]
+        if master.startswith("ICG"):
+            net = nets.get((instance, "CLK"))
+        elif is_repeater(layout, masters, instance):
+            net = nets.get((instance, "A"))
+        else:
+            return None
+    return None
+
+
+def check_spare_clocks(checks, layout, masters, clusters, settings):
+    """Clock of every spare flop, the ctrl_clk flops on the ctrl_clk chain, and the reach of each clock's spare flops."""
+    source = os.path.basename(layout.path)
+    nets = pin_nets(layout)
+    wanted_clock = settings.get("spare_flop_clock", "")
+    if isinstance(wanted_clock, list):
+        wanted_clock = " ".join(wanted_clock)
+    ctrl_flops = int(settings.get("spare_ctrl_flops", 0))
+    reach = float(settings["spare_reach"])
+    channel_reach = float(settings["spare_channel_reach"])
+    macros = macro_boxes(layout, masters)
+    narrow = [channel["box"] for channel in pin_channels(layout, macros, float(settings["macro_halo"]),
+                                                          float(settings["spare_strip"]),
+                                                          cluster_width(spare_table(settings), masters))
+              if channel["narrow"]]
+    spare_names = {name for cells in clusters.values() for _, _, name in cells}
+
+    clock_of = {}
+    places = {}
+    for cells in clusters.values():
+        for kind, index, name in cells:
+            if kind == "flop":
+                clock_of[name] = clock_root(layout, masters, nets, nets.get((name, "CLK")))
+                box = component_box(layout.components[name], masters)
+                places[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    first = [name for name in clock_of if name.endswith("_flop0")]
+    second = [name for name in clock_of if not name.endswith("_flop0")]
+    if wanted_clock:
+        off = [name for name in first if clock_of[name] != wanted_clock]
+        checks.result("spare-clock", bool(first) and not off, "%d of %d first spare flops off %s%s (%s)" % (
+            len(off), len(first), wanted_clock, (", such as %s on %s" % (off[0], clock_of[off[0]])) if off else "",
+            source))
+    if not ctrl_flops:
+        return
+    on_ctrl = [name for name in clock_of if clock_of[name] == "ctrl_clk"]
+    checks.result("spare-clock", len(on_ctrl) >= ctrl_flops and all(name in second for name in on_ctrl),
+                  "%d spare flops on ctrl_clk (%s), at least %d wanted as second flops of their clusters" % (
+                      len(on_ctrl), " ".join(sorted(on_ctrl)) or "none", ctrl_flops))
+
+    # a chain keeps to one clock, so the flop ahead of a ctrl_clk spare
+    # flop, or the port, tells its chain
+    off_chain = []
+    for name in on_ctrl:
+        instance, pin = source_through_repeaters(layout, masters, nets, nets.get((name, "SI")))
+        if instance == "PIN":
+            ahead = clean(pin)
+            good = ahead == "scan_in[8]"
+        elif instance is not None:
+            ahead = clean(instance)
+            good = clock_root(layout, masters, nets, nets.get((instance, "CLK"))) == "ctrl_clk"
+        else:
+            ahead, good = "nothing", False
+        if not good:
+            off_chain.append("%s after %s" % (name, ahead))
+    checks.result("spare-clock", bool(on_ctrl) and not off_chain, "%d of %d ctrl_clk spare flops off the ctrl_clk chain%s"
+                  % (len(off_chain), len(on_ctrl), (", such as " + off_chain[0]) if off_chain else ""))
+
+    # reach of each clock's spare flops from that clock's registers
+    registers = {}
+    for name, component in layout.components.items():
+        if name in spare_names or component["placed"] is None or "CLK" not in masters[component["master"]]["pins"]:
+            continue
+        if component["master"].startswith("ICG") or masters[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        clock = clock_root(layout, masters, nets, nets.get((name, "CLK")))
+        if clock is None:
+            continue
+        box = component_box(component, masters)
+        registers.setdefault(clock, []).append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    for clock in sorted(registers):
+        spares = [places[name] for name in clock_of if clock_of[name] == clock]
+        if not spares:
+            checks.result("spare-clock", False, "no spare flop on %s, which clocks %d registers" % (
+                clock, len(registers[clock])))
+            continue
+        worst = {}
+        for name, x, y in registers[clock]:
+            group = any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in narrow)
+            distance = min(abs(x - sx) + abs(y - sy) for sx, sy in spares)
+            if group not in worst or distance > worst[group][0]:
+                worst[group] = (distance, name)
+        for group, limit in ((False, reach), (True, channel_reach)):
+            if group not in worst:
+                continue
+            distance, name = worst[group]
+            checks.result("spare-clock", distance <= limit + TOLERANCE_UM,
+                          "%s registers%s within %.2f um of a spare flop on %s, worst %s (%d registers, "
+                          "%d spare flops, limit %.1f um)" % (
+                              clock, " in narrow pin channels" if group else "", distance, clock, clean(name),
+                              len(registers[clock]), len(spares), limit))
+
+
 def check_spares(checks, placed, chained, masters, macros, settings, chained_flops):
     """Placement rules on the placed DEF, connections on the chained one."""
     table = spare_table(settings)
@@ -956,7 +1102,8 @@ def check_spares(checks, placed, chained, masters, macros, settings, chained_flo
         checks.note("spare-mix", "no spare_cells table in the settings")
         return
     clusters, strays = spare_clusters(placed, table)
-    check_spare_mix(checks, placed, masters, table, clusters, strays)
+    ctrl_flops = int(settings.get("spare_ctrl_flops", 0))
+    check_spare_mix(checks, placed, masters, table, clusters, strays, ctrl_flops)
     note_spare_area(checks, placed, masters, clusters, table)
     check_spare_fixed(checks, placed, clusters)
     check_spare_keepout(checks, placed, masters, macros, clusters, settings)
@@ -970,12 +1117,16 @@ def check_spares(checks, placed, chained, masters, macros, settings, chained_flo
     check_spare_reach(checks, chained, masters, macro_boxes(chained, masters), chained_clusters, table, settings)
     check_spare_ties(checks, chained, masters, chained_clusters)
     check_spare_scan(checks, chained, masters, chained_clusters, chained_flops, settings)
+    if chained is not placed:
+        check_spare_clocks(checks, chained, masters, chained_clusters, settings)
 
 
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description="Holds a layout to the floorplan and scan rules.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="settings files, a later one overriding an earlier")
+    parser.add_argument("--reference-floorplan", help="DEF whose macro places and orientations the floorplan keeps")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before scan")
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--chained", help="DEF after the clock tree stage, which stitches the scan chains; "
@@ -985,7 +1136,9 @@ def main():
                         help="pass only if each of these checks fails")
     options = parser.parse_args()
 
-    settings = read_settings(options.settings)
+    settings = {}
+    for path in options.settings:
+        settings.update(read_settings(path))
     lef_files = options.lef
     if not lef_files:
         lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -1008,10 +1161,13 @@ def main():
         print("FAIL  setup          masters without LEF: %s" % " ".join(unknown))
         return 1
 
-    check_utilization(checks, floorplan, masters, settings)
+    reference = Def(options.reference_floorplan) if options.reference_floorplan else None
+    check_utilization(checks, floorplan, masters, settings, reference)
     check_outline(checks, placed, settings)
     macros = macro_boxes(placed, masters)
     check_macros(checks, placed, masters, macros)
+    if reference is not None:
+        check_macro_reference(checks, floorplan, reference, masters)
     check_pins(checks, placed, macros)
     check_net_layers(checks, placed)
     chained_flops = check_scan(checks, chained, masters, settings)
