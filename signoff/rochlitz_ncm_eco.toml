@@ -66,7 +66,7 @@ load_ff    = 10
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched in the clock tree stage"
 
 # ---------------------------------------------------------------- structure
 [[allow]]
