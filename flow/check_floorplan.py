@@ -481,9 +481,18 @@ def driver_of(layout, masters, net):
     return None, None
 
 
+def repeater_pins(layout, masters, instance):
+    """Input and output pin of a buffer or inverter, else None."""
+    # Known by its pins, not its name, because repair after routing resizes
+    # inverters on scan nets to clock inverters (CKINVDC).
+    pins = masters[layout.components[instance]["master"]]["pins"]
+    inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+    outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+    return (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 else None
+
+
 def is_repeater(layout, masters, instance):
-    master = layout.components[instance]["master"]
-    return master.startswith("BUF") or master.startswith("INV")
+    return repeater_pins(layout, masters, instance) is not None
 
 
 def loads_through_repeaters(layout, masters, pins_of, net):
@@ -497,9 +506,9 @@ def loads_through_repeaters(layout, masters, pins_of, net):
             continue
         seen.add(current)
         for instance, pin in layout.nets.get(current, []):
-            if instance != "PIN" and instance in layout.components and is_repeater(layout, masters, instance) \
-                    and masters[layout.components[instance]["master"]]["pins"].get(pin) == "INPUT":
-                output = pins_of.get((instance, "Y"))
+            repeater = repeater_pins(layout, masters, instance) if instance in layout.components else None
+            if repeater and pin == repeater[0]:
+                output = pins_of.get((instance, repeater[1]))
                 if output is not None:
                     pending.append(output)
                     continue
@@ -511,9 +520,10 @@ def source_through_repeaters(layout, masters, pins_of, net):
     """The port or pin at the start of a net's chain of buffers and inverters."""
     for _ in range(64):
         instance, pin = driver_of(layout, masters, net)
-        if instance is None or instance == "PIN" or not is_repeater(layout, masters, instance):
+        repeater = repeater_pins(layout, masters, instance) if instance in layout.components else None
+        if repeater is None:
             return instance, pin
-        net = pins_of.get((instance, "A"))
+        net = pins_of.get((instance, repeater[0]))
     return None, None
 
 
