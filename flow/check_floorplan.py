@@ -238,12 +238,15 @@ def overlap(first, second):
 
 # ---------------------------------------------------------------- checks
 class Checks:
-    def __init__(self):
+    def __init__(self, skipped=()):
         self.failed = {}
         self.passed = []
+        self.skipped = set(skipped)
 
     def result(self, name, ok, text):
-        if ok:
+        if name in self.skipped:
+            print("skip  %-14s %s" % (name, text))
+        elif ok:
             self.passed.append(name)
             print("pass  %-14s %s" % (name, text))
         else:
@@ -527,6 +530,21 @@ def source_through_repeaters(layout, masters, pins_of, net):
     return None, None
 
 
+def trace_chain(layout, masters, pins_of, net, stop, limit):
+    """Flops from a scan input net in shift order, and whether the port stop follows the last."""
+    chain = []
+    while net is not None and len(chain) <= limit:
+        loads = loads_through_repeaters(layout, masters, pins_of, net)
+        if any(instance == "PIN" and pin.replace("\\", "") == stop for instance, pin in loads):
+            return chain, True
+        nexts = [instance for instance, pin in loads if pin == "SI" and instance in layout.components]
+        if len(nexts) != 1:
+            break
+        chain.append(nexts[0])
+        net = pins_of.get((nexts[0], "QN"))
+    return chain, False
+
+
 def check_scan(checks, layout, masters, settings):
     chains_wanted = int(settings["scan_chains"])
     first_stage = settings.get("sync_first_stage", [])
@@ -550,20 +568,9 @@ def check_scan(checks, layout, masters, settings):
     lengths = []
     chained = set()
     for index in range(chains_wanted):
-        net = port_net.get("scan_in[%d]" % index)
         stop = "scan_out[%d]" % index
-        chain = []
-        reaches = False
-        while net is not None and len(chain) <= len(scan_flops):
-            loads = loads_through_repeaters(layout, masters, pins_of, net)
-            if any(instance == "PIN" and pin.replace("\\", "") == stop for instance, pin in loads):
-                reaches = True
-                break
-            nexts = [instance for instance, pin in loads if pin == "SI" and instance in layout.components]
-            if len(nexts) != 1:
-                break
-            chain.append(nexts[0])
-            net = pins_of.get((nexts[0], "QN"))
+        chain, reaches = trace_chain(layout, masters, pins_of, port_net.get("scan_in[%d]" % index), stop,
+                                     len(scan_flops))
         checks.result("chain-count", bool(chain) and reaches, "chain %d: %d flops from scan_in to %s"
                       % (index, len(chain), stop if reaches else "no scan_out"))
         lengths.append(len(chain))
@@ -1144,6 +1151,8 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's")
     parser.add_argument("--expect-fail", nargs="+", metavar="CHECK",
                         help="pass only if each of these checks fails")
+    parser.add_argument("--skip", nargs="+", metavar="CHECK", default=[],
+                        help="checks that do not apply to these layouts, reported but not counted")
     options = parser.parse_args()
 
     settings = {}
@@ -1161,9 +1170,9 @@ def main():
         return 1
     masters = read_lef_sizes(lef_files)
 
-    checks = Checks()
+    checks = Checks(options.skip)
     floorplan = Def(options.floorplan)
-    placed = Def(options.placed)
+    placed = floorplan if options.placed == options.floorplan else Def(options.placed)
     chained = Def(options.chained) if options.chained else placed
     unknown = sorted({component["master"] for layout in (floorplan, placed, chained)
                       for component in layout.components.values()} - set(masters))

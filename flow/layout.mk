@@ -227,3 +227,36 @@ check-floorplan-spare-bad: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/cts.odb
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/placed.def \
 	    --chained $(SPARE_BAD) --expect-fail spare-reach chain-count chain-balance spare-scan
+
+# ----------------------------------------------------------------------
+# Scan chains of a routed layout
+# ----------------------------------------------------------------------
+
+# The routed DEF is read, never made here, so that the target can be run
+# on the layout folder of any level.  Fill and decap cells take up the
+# rows after routing, so utilization and density are judged at placement
+# only.  Revision 2 wires spare gates into the logic, so spare-ties is
+# left out too.  All other rules of the check run on the routed DEF.
+ROUTED_DEF  ?= $(LAYOUT_DIR)/final.def
+ROUTED_SKIP := utilization density spare-ties
+ROUTED_BAD  := $(BUILD)/check_floorplan/routed_swapped.def
+
+.PHONY: check-chains-routed check-chains-routed-bad
+check-chains-routed:
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(ROUTED_DEF) --placed $(ROUTED_DEF) --skip $(ROUTED_SKIP)
+
+# The routed DEF with the SI nets of flop 100 of chain 1 and flop 1500 of
+# chain 5 swapped, written by tests/cases/swap_scan_inputs.py.  Each of
+# the two chains runs into the other's tail and out at its scan_out.
+check-chains-routed-bad:
+	@mkdir -p $(dir $(ROUTED_BAD))
+	$(LAYOUT_PYTHON) tests/cases/swap_scan_inputs.py --settings flow/settings.tcl --def $(ROUTED_DEF) \
+	    --chains 1 5 --positions 100 1500 --out $(ROUTED_BAD)
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(ROUTED_BAD) --placed $(ROUTED_BAD) --skip $(ROUTED_SKIP) \
+	    --expect-fail chain-count chain-balance > $(ROUTED_BAD:.def=.log) \
+	    || { tail -20 $(ROUTED_BAD:.def=.log); exit 1; }
+	grep -E '^FAIL  chain-count +chain 1: 836 flops from scan_in to no scan_out' $(ROUTED_BAD:.def=.log)
+	grep -E '^FAIL  chain-count +chain 5: 3636 flops from scan_in to no scan_out' $(ROUTED_BAD:.def=.log)
+	grep -E '^FAIL  chain-balance +chains on clk hold 2236 836 2236 2236 2236 3636 2236 2237 flops' $(ROUTED_BAD:.def=.log)
