@@ -1134,8 +1134,7 @@ def check_spares(checks, placed, chained, masters, macros, settings, chained_flo
     check_spare_reach(checks, chained, masters, macro_boxes(chained, masters), chained_clusters, table, settings)
     check_spare_ties(checks, chained, masters, chained_clusters)
     check_spare_scan(checks, chained, masters, chained_clusters, chained_flops, settings)
-    if chained is not placed:
-        check_spare_clocks(checks, chained, masters, chained_clusters, settings)
+    check_spare_clocks(checks, chained, masters, chained_clusters, settings)
 
 
 # ---------------------------------------------------------------- main

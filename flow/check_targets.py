@@ -166,7 +166,11 @@ def check_cells(table, options, layout):
     table.add("utilization (%s)" % layout, "--", "%.2f %% of %.1f um2" % (100.0 * used / area, area), "INFO")
 
 
-def check_floorplan(table, path):
+def outline_lines(path):
+    return [line.split(None, 1)[1].strip() for line in open(path) if line.split()[:1] in (["core"], ["die"])]
+
+
+def check_floorplan(table, path, reference=None):
     figures = {}
     for line in open(path):
         found = re.match(r"^(cell area|macro area|tap and endcap area)\s+([0-9.]+)\s+um2\s*$", line)
@@ -187,6 +191,15 @@ def check_floorplan(table, path):
     if abs(computed - figures["utilization"]) > 0.01:
         table.error("utilization at the floorplan", "areas give %.2f %%, the file states %.2f %%"
                     % (computed, figures["utilization"]))
+        return
+    # A level in the frozen design's outline starts at whatever its own
+    # netlist fills, and keeps that outline instead.
+    if reference:
+        table.add("utilization at the floorplan", "in the frozen outline", "%.2f %%" % computed, "INFO")
+        ours = outline_lines(path)
+        theirs = outline_lines(reference)
+        table.judge("core and die of the frozen design", " / ".join(theirs) or "no core or die line",
+                    " / ".join(ours) or "no core or die line", len(ours) == 2 and ours == theirs)
         return
     table.judge("utilization at the floorplan", "%.1f +- %.1f %%" % (FLOORPLAN_UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT),
                 "%.2f %%" % computed, abs(computed - FLOORPLAN_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
@@ -280,6 +293,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--outline-reference", help="floorplan record whose core and die the layout keeps")
     parser.add_argument("--clock-report")
     parser.add_argument("--bench-logs", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
@@ -288,7 +302,7 @@ def main():
     table = Table()
     steps = [
         ("cells", lambda: check_cells(table, options, options.layout)),
-        ("floorplan", lambda: check_floorplan(table, options.outline)),
+        ("floorplan", lambda: check_floorplan(table, options.outline, options.outline_reference)),
         ("clocks", lambda: check_clocks(table, options.clock_report) if options.clock_report
          else table.add("clock trees", "--", "not built in the %s layout" % options.layout, "INFO")),
         ("bench", lambda: check_bench(table, options.bench_logs, options.limits)),

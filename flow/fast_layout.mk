@@ -16,7 +16,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN)
             CHECK_SDC=$(FAST_SDC) CHECK_LIMITS=signoff/rochlitz_ncm_fast.limits.toml
 
 .PHONY: fast-design fast-synth fast-layout fast-equiv-layout fast-own-checks fast-views fast-check-floorplan \
-        fast-check-floorplan-bad
+        fast-check-floorplan-bad fast-own-checks-bad
 
 # ----------------------------------------------------------------------
 # Description
@@ -94,7 +94,10 @@ fast-equiv-layout: fast-layout
 # ----------------------------------------------------------------------
 
 fast-own-checks: fast-layout
-	$(FAST_MAKE) CHECK_DIR=$(BUILD)/owncheck_fast own-checks
+	$(FAST_MAKE) CHECK_DIR=$(BUILD)/owncheck_fast CHECK_OUTLINE_REFERENCE=$(LAYOUT_DIR)/floorplan_outline.txt own-checks
+
+fast-own-checks-bad: fast-layout
+	$(FAST_MAKE) CHECK_DIR=$(BUILD)/owncheck_fast CHECK_OUTLINE_REFERENCE=$(LAYOUT_DIR)/floorplan_outline.txt own-checks-bad
 
 fast-views: fast-layout
-	$(FAST_MAKE) VIEWS_DIR=$(FAST_DIR)/views views
+	$(FAST_MAKE) VIEWS_DIR=$(FAST_DIR)/views VIEW_SDC_PREFIX=flow/constraints/rochlitz_ncm_fast views

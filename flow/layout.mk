@@ -243,7 +243,7 @@ ROUTED_BAD  := $(BUILD)/check_floorplan/routed_swapped.def
 
 .PHONY: check-chains-routed check-chains-routed-bad
 check-chains-routed:
-	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --settings $(FLOORPLAN_SETTINGS) \
 	    --floorplan $(ROUTED_DEF) --placed $(ROUTED_DEF) --skip $(ROUTED_SKIP)
 
 # The routed DEF with the SI nets of flop 100 of chain 1 and flop 1500 of

@@ -11,6 +11,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set views_dir    $::env(VIEWS_DIR)
 set task         $::env(VIEW_TASK)
+set sdc_prefix   $::env(VIEW_SDC_PREFIX)
 set_thread_count $thread_count
 
 read_db $::env(FINAL_ODB)
@@ -47,7 +48,7 @@ set ::clock_tree_built 1
 # ---------------------------------------------------------------- constraints
 if {$task eq "sdc"} {
     set mode $::env(VIEW_MODE)
-    read_sdc flow/constraints/${design_name}_$mode.sdc
+    read_sdc ${sdc_prefix}_$mode.sdc
     write_sdc $views_dir/${design_name}_$mode.sdc
     exit
 }
@@ -56,5 +57,5 @@ if {$task eq "sdc"} {
 # The drivers of the ports are left out, since their delay would be
 # counted into every arc of the model.
 set port_drivers 0
-read_sdc flow/constraints/${design_name}_func.sdc
+read_sdc ${sdc_prefix}_func.sdc
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
