@@ -537,3 +537,40 @@ ID reads 0x4E434D02.
 
 The flag register is a spare flop on a ``clk`` leaf, and the new logic is 37 spare gates. Each changed read bit is the old read data inverted by one XOR2 when the new value differs (a read of ID loads 01 into bits 1:0 in the old logic, and a read of STATUS loads 0 into bit 3), so the read path's setup slack loses only one gate. The equivalence checker proves the routed netlist equal to the revision 2 RTL.
 
+
+13 Speed grade
+==============
+
+The speed grade ``rochlitz_ncm_fast`` runs revision 2's function (section 12) with ``clk`` at 1.2 GHz. It is a new implementation on every layer, in the frozen design's outline, with its pins in the same places and order, its macros in the same places and orientations and its power grid, so that the top level can place either grade in the same spot. The three released levels stay as they are. Sections 1 to 12 hold unless this section says otherwise.
+
+13.1 Targets
+------------
+
+The grade's targets differ from the released ones only as listed below.
+
+==========================================  ==================  =============================================
+Item                                        Released levels     Speed grade
+==========================================  ==================  =============================================
+``clk`` period                              941 ps              833 ps, with the same uncertainty and OCV
+Crossing and asynchronous input bound       0.941 ns            0.833 ns, in both modes
+Port budgets                                as in section 3     the same in ns, which leaves 453 ps inside for
+                                                                west inputs and 363 ps for report outputs
+SRAM power estimates for IR drop            section 6           scaled by 1.2 / 1.0625 (2.83, 3.39, 5.65 and
+                                                                1.13 mW)
+Cycle targets, ``ctrl_clk``, scan shift     section 7           the same
+SLVT share                                  at most 28%         the same
+Hold buffers (census of section 8.2)        --                  at most 3,000
+Standard-cell area (census)                 --                  at most 16,870 um2
+==========================================  ==================  =============================================
+
+The grade keeps the released size setting of 100,000 planned cells, so that the size check still allows 150,000 synthesized cells.
+
+13.2 Closure
+------------
+
+Closure takes its steps in a fixed order, each judged at placement first: synthesis and placement driven by the new period, sizing and buffering, SLVT on the paths that still need it after sizing, and only then clock skew toward late endpoints. Placed setup at SS, with scan flops, clock gates, OCV and uncertainty, must lie within about 5% of the period before the tree is built. Skew is used only where hold at FF allows it at the leaf and at every port, and only while the port registers stay within 30 ps of the mean clock arrival at every corner, because that mean is the reference of every port budget. Skew between the lane products and the reduction's adder trees is not used, since it only moves slack from one stage to the next. A path that these steps cannot close gets an RTL patch for the grade alone, applied after revision 2's, which keeps every port cycle and bench figure and is proved equal by the equivalence checker or listed as retimed with its proof. The SRAMs keep their clock lead of section 8.2.
+
+13.3 Spare cells
+----------------
+
+The spare cells follow section 8.4, except that every cluster's flop is on ``clk``. The two clusters nearest the mean place of the ``ctrl_clk`` registers each hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf, stitched into the ``ctrl_clk`` chain with D tied low, so that a fix in the register port's ``ctrl_clk`` logic finds a spare flop too. The front end's ``clk`` registers (the request synchronizer and revision 2's flag) keep their ``clk`` spare flops within reach. The floorplan check asks for at least two ``ctrl_clk`` spare flops and measures the reach of each clock's spare flops from that clock's registers.
