@@ -7,7 +7,7 @@ Rochlitz-NCM is delivered as a hard block for the top level. This document lists
 1 Views
 =======
 
-Three routed databases are delivered: the frozen design, the late change (section 6), which is the frozen database with the accumulator's new logic, and revision 2 (section 7), which is the late change's database with spare cells reconnected in the metal layers. ``make views`` builds the hand-off views of the frozen database into ``build/views/``, ``make eco-views`` those of the late change into ``build/eco/views/`` and ``make metal-views`` those of revision 2 into ``build/metal/views/``. All three sets have the same names, pins and outline. The views are listed below.
+Four routed databases are delivered: the frozen design, the late change (section 6), which is the frozen database with the accumulator's new logic, revision 2 (section 7), which is the late change's database with spare cells reconnected in the metal layers, and the speed grade of revision 2 at 1.2 GHz (section 8). ``make views`` builds the hand-off views of the frozen database into ``build/views/``, ``make eco-views`` those of the late change into ``build/eco/views/``, ``make metal-views`` those of revision 2 into ``build/metal/views/``, and ``make fast-views`` those of the speed grade into ``build/fast/views/``. All four sets have the same names, pins and outline. The views are listed below.
 
 ==================================  ============================================================
 View                                Content
@@ -64,3 +64,10 @@ Revision 2 adds STATUS bit 3 REPORT_STALL and reads ID 0x4E434D02 (interface, se
 
 Every database carries 80 clusters of spare cells in its base layers (specification, section 8.4), every standard cell within 20 um of one, or 45 um in six narrow SRAM pin channels. Revision 2 uses ten of them. A later metal-only fix starts from revision 2's database and takes spares of the 70 clusters still whole or the unused cells of the others. The spare flops are on scan chains and clock leaves of ``clk``, with D tied low, so a fix that uses one reconnects its D alone.
 
+
+8 Speed grade
+=============
+
+The speed grade ``rochlitz_ncm_fast`` runs revision 2's function with ``clk`` at 833 ps (specification, section 13). It is a layout of its own on every layer, but its outline, pins, pin order, macro places and orientations and power grid with its supply pads are those of the frozen database, so the top level can place either grade in the same spot with the same pin access and bumps. ``make fast-views`` builds its views into ``build/fast/views/`` under the names of section 1. Its timing models, netlist, parasitics and GDS differ from revision 2's and must be taken together. The functional constraints are ``rochlitz_ncm_func.sdc`` of that folder, with ``clk`` at 833 ps, the port budgets of section 3 in ps and the crossing bound at 833 ps. ``ctrl_clk``, the register port and scan shift are as in sections 2 to 4, and the shift constraints bound the crossings at 833 ps too.
+
+The grade carries 80 spare clusters as the other databases do, every cluster's flop on ``clk``, and two more spare flops on ``ctrl_clk`` leaves and the ``ctrl_clk`` chain in the clusters nearest the register port's front end, so chain 8 holds 87 flops instead of 85. The ``clk`` insertion delay of the grade differs from revision 2's, so a top level that balances its own registers against the block must use the grade's timing models.

@@ -101,3 +101,12 @@ fast-own-checks-bad: fast-layout
 
 fast-views: fast-layout
 	$(FAST_MAKE) VIEWS_DIR=$(FAST_DIR)/views VIEW_SDC_PREFIX=flow/constraints/rochlitz_ncm_fast views
+
+# ----------------------------------------------------------------------
+# README pictures
+# ----------------------------------------------------------------------
+
+.PHONY: fast-doc-images
+fast-doc-images: fast-layout
+	convert $(FAST_LAYOUT_DIR)/final.png -resize 800x -dither None -colors 64 png8:doc/images/fast_routed.png
+	convert $(FAST_LAYOUT_DIR)/congestion.png -resize 960x -dither None -colors 64 png8:doc/images/fast_congestion.png
