@@ -116,7 +116,7 @@ METAL_DIR  := $(BUILD)/metal
 METAL_TREE := $(METAL_DIR)/tree
 
 METAL_PATCH_FILES := $(foreach name,$(ECO_PATCH_NAMES),eco/$(name).patch) \
-                     $(foreach name,$(ECO_PATCH_NAMES),eco/revision2_$(name).patch)
+                     $(foreach name,$(ECO_PATCH_NAMES) checks,eco/revision2_$(name).patch)
 METAL_PATCHES     := $(wildcard $(METAL_PATCH_FILES))
 
 METAL_EQUIV_NETLIST ?= $(METAL_DIR)/synth/rochlitz_ncm.v
