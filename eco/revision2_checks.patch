@@ -221,7 +221,15 @@
  def build_cases():
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -676,6 +676,23 @@
+@@ -5,6 +5,7 @@
+ import json
+ import pathlib
+ import random
++import re
+ import sys
+ 
+ import pytest
+@@ -676,6 +677,28 @@
      assert len(held) == 3
  
  
@@ -240,6 +248,11 @@
 +        read = f"rdrange {status} 0 0" if offset < 0 else f"rd {status} {STALL:x} ffffffff"
 +        assert lines[number + 3] == read
 +    assert sum(line == "ready 0" for line in lines) == len(trials)
++
++    # the testbench's release module takes the trials in the same order
++    bench = (gen_cases.CASE_DIR.parent.parent / "tb" / "ncm_stall_release.sv").read_text()
++    offsets = re.search(r"OFFSETS \[TRIALS\] = '\{([^}]*)\}", bench).group(1)
++    assert tuple(int(value) for value in offsets.split(",")) == gen_cases.RELEASE_OFFSETS
 +
 +
  def test_case_budget(cases):
