@@ -94,9 +94,12 @@ File                         Content
                              and the ``report_stall`` case of the generator
 ``revision2_bench.patch``    The run list, and a check that STATUS bits 31:4 read 0 at
                              every drain
+``revision2_checks.patch``   The ``stall_release`` case of the generator and its test,
+                             the release module ``tb/ncm_stall_release.sv``, and the run
+                             list with the case and the module
 ===========================  ===============================================================
 
-The model cannot tell the exact cycle in which the filter starts to wait. It takes a hold as possible once the records written with ``rpt_ready`` low pass 28, and as certain in a capture whose passes stall. A read of bit 3 is checked only where no hold can start or end, and no clear can land, within the model's margins of its access. The sign-off bench check allows twelve runs, so the case runs after ``registers`` in the run ``test=registers,report_stall``. Of the frozen case files only ``registers`` and ``core_reset`` change, in their reads of the ID.
+The model cannot tell the exact cycle in which the filter starts to wait. It takes a hold as possible once the records written with ``rpt_ready`` low pass 28, and as certain in a capture whose passes stall. A read of bit 3 is checked only where no hold can start or end, and no clear can land, within the model's margins of its access. The sign-off bench check allows twelve runs, so the case runs after ``registers``, and the case of section 5.4 after it, in the run ``test=registers,report_stall,stall_release``. Of the frozen case files only ``registers`` and ``core_reset`` change, in their reads of the ID.
 
 5.2 Targets
 -----------
@@ -106,7 +109,7 @@ The targets below run the project's own stages on the tree of revision 2, as tho
 =================  ======================================================  ============================
 Target             Action                                                  Results
 =================  ======================================================  ============================
-``metal-tree``     Copy the sources, apply the six patches, write the      ``build/metal/tree``
+``metal-tree``     Copy the sources, apply the seven patches, write the    ``build/metal/tree``
                    cases
 ``metal-synth``    Synthesis of the tree's RTL by the ``synth`` target     ``build/metal/synth``
 ``metal-equiv``    That netlist, or ``METAL_EQUIV_NETLIST``, against the   ``build/metal/equiv``, or
@@ -142,15 +145,51 @@ Step  Action                                                          STATUS
 11    One capture with ``rpt_ready`` at 1, drain, loop lengths        0
 ====  ==============================================================  ==============
 
-Note that the priority of the set over the clear is not seen at the ports. The filter is held for many cycles after a write that lands in a held cycle, so a flag whose clear wins is set again before any read.
+The filter is held for many cycles after the write of step 4, so a flag whose clear wins is set again before the read of that step. The priority of the set over the clear is checked by the case of section 5.4.
 
-5.4 Failures seen
+5.4 Release case
+----------------
+
+The case ``stall_release`` writes 18 cells of carrier 4 and runs two trials. In each trial the filter is held by two period-ending captures with ``rpt_ready`` at 0, STATUS reads 0x8 with bits 2:1 left out, and a write of 0x8 follows after 100 idle ``clk`` cycles. The module ``ncm_stall_release``, which ``tb/ncm_stall_release.sv`` binds into the testbench, raises ``rpt_ready`` during that write at a cycle that it computes from the write's request. In the first trial the filter's last held cycle is the cycle before the one in which the write lands, and in the second it is the same cycle. After the drain, STATUS is read, cleared and read again. A capture with ``rpt_ready`` at 1 and the read of LAST_CAPTURE_CYCLES close the case. The expected reads are listed below.
+
+=====  ===========================  ==============  ===================
+Trial  Last held cycle              STATUS, set     STATUS, clear wins
+                                    wins
+=====  ===========================  ==============  ===================
+1      One before the write lands   0               0
+2      The cycle the write lands    0x00000008      0
+=====  ===========================  ==============  ===================
+
+The module counts ``clk`` edges from edge 0, the first ``clk`` edge after the ``ctrl_clk`` edge that forwards the request. An edge at the same time as that ``ctrl_clk`` edge takes the old request and is not edge 0. The events of the second trial are listed below, and in the first trial every event of the report path comes one edge earlier.
+
+===================================================  =========================================
+Event                                                ``clk`` edge or cycle
+===================================================  =========================================
+Request registered in ``ctrl_clk``                   First ``ctrl_clk`` edge after ``reg_req``
+                                                     rises
+Request forwarded                                    Second ``ctrl_clk`` edge
+First synchronizer flop set                          Edge 0
+Access started, then issued                          Edges 1 and 2
+Write lands                                          Cycle ending at edge 3
+``rpt_ready`` raised                                 Falling edge before edge 1
+First and second beat taken                          Edges 1 and 2
+Room for a record, from 58 beats counted             Edge 3
+Last held cycle                                      Cycle ending at edge 3
+===================================================  =========================================
+
+The request is forwarded at the second edge only when the acknowledge has been low for three ``ctrl_clk`` cycles, so the module requires the port to be idle for 16 ``ctrl_clk`` cycles before the request. The hold starts with 60 beats counted (30 records), and a beat leaves the count in the cycle after it is taken, so two beats must leave before the filter has room. The module takes both clock periods from their edges, so the edges follow the ``clk`` period that the testbench is given. The module fails the run through the testbench's error count when the port was not idle, when ``rpt_ready`` was not 0 from the request to the release, when no beat is taken at either edge, or when the case has a third trial.
+
+The model keeps the filter held until the ready line after the write, so it gives 0x8 for both trials. The read of the first trial is therefore a range read of bits 15:0 from 0 to 0, which the model does not check. The model's test ``test_stall_release_is_exercised`` checks the order of the trials against the module's and the commands around each write.
+
+5.5 Failures seen
 -----------------
 
-The new run passes on the tree of revision 2 together with the other eleven, and the model's 62 tests pass there. Each bad input below was put into a copy of the repository made from the committed tree with this folder's files, and the run failed or passed as listed.
+The run ``test=registers,report_stall`` passed on the tree of revision 2 together with the other eleven, and the model's 62 tests passed there. With the release case the run is ``test=registers,report_stall,stall_release``. It passes in the simulator with the other eleven (``make metal-sim``) and in the sign-off bench check (16 of 16 items), and the model's 63 tests pass. At a ``clk`` period of 0.833 ns the run passes as well.
+
+Each bad input below was put into a copy of the repository made from the committed tree with this folder's files, and the run failed or passed as listed. The first three rows were run before the release case was added, with ``RUN=registers_report_stall``, and the last row with both runs.
 
 ==========================================  ==========================================================
-Bad input                                   Result of ``metal-sim RUN=registers_report_stall``
+Bad input                                   Result of ``metal-sim``
 ==========================================  ==========================================================
 No ``revision2_rtl.patch``, so the RTL of   ``BENCH FAIL``, the limit of 10 checks reached at line
 the late change                             3117 of the case. The ID read 0x4E434D01 three times, and
@@ -160,17 +199,40 @@ Flag also cleared by the control reset      ``BENCH FAIL``, 1 check, STATUS read
 Flag set whenever the queue has no room     ``BENCH FAIL``, 4 checks, STATUS read 0x9 and 0x8 in
                                             steps 1 and 2 and after the core reset, since the room
                                             signal is 0 in the first cycle after a reset
-Clear taking priority over the set          ``BENCH PASS``, as noted in section 5.3
+Clear taking priority over the set          ``BENCH PASS`` without the release case. With it,
+                                            ``BENCH FAIL``, 1 check, STATUS read 0 after the second
+                                            trial (case line 3104). The sign-off bench check of the
+                                            copy failed at the same read (15 of 16 items), and so
+                                            did the run at 0.833 ns.
 ==========================================  ==========================================================
 
-The runs used the commands below, the first on the working tree and the second in the copy after the RTL patch was removed or edited.
+The runs used the commands below, the first on the working tree and the others in the copy after the RTL patch was removed or edited.
 
 ::
 
     make metal-sim
     make metal-sim RUN=registers_report_stall
+    make metal-sim RUN=registers_report_stall_stall_release
 
-Each of six faults made by hand in the model failed its tests, as listed below.
+The checks of the release case were seen to fail on the bad inputs below, each run alone (``+test=stall_release``) in the simulator on a copy of the tree.
+
+==========================================  ==========================================================
+Bad input                                   Result
+==========================================  ==========================================================
+Module releasing the first trial one cycle  ``BENCH FAIL``, 1 check, STATUS bits 15:0 read 8 in the
+late, as in the second                      range read of the first trial (case line 1572)
+1 idle cycle in place of 100 before the     ``BENCH FAIL``, 2 checks, the module found 1 idle
+first write                                 ``ctrl_clk`` cycle, and the range read gave 8
+Module raising ``rpt_ready`` at the         ``BENCH FAIL``, the limit of 10 checks reached, with
+request                                     ``rpt_ready`` high before the release
+Module leaving ``rpt_ready`` at 0           ``BENCH FAIL``, 5 checks, no beat taken at either edge
+                                            in both trials, and the range read gave 8
+Case with a third trial                     ``BENCH FAIL``, 1 check, a clear beyond the two trials
+==========================================  ==========================================================
+
+With the generator's trials in the other order, ``test_stall_release_is_exercised`` failed, since the module's order is that of the table above.
+
+Each of six faults made by hand in the model failed its tests, as listed below. These were made before the release case was added.
 
 ======================================  ==============
 Fault in the model                      Tests failed
