@@ -1,23 +1,15 @@
 --- /dev/null
-+++ b/tb/ncm_stall_release.sv
-@@ -0,0 +1,145 @@
++++ b/tb/ncm_release_tb.sv
+@@ -0,0 +1,125 @@
 +// ======================================================================
-+// ncm_stall_release.sv  rpt_ready release timed to a STATUS clear
++// ncm_release_tb.sv  Testbench top with a timed report release
 +// ======================================================================
 +
 +`timescale 1ns/1ps
 +
-+module ncm_stall_release (
-+    input logic        clk,
-+    input logic        ctrl_clk,
-+    input logic        reg_req,
-+    input logic        reg_we,
-+    input logic [11:0] reg_addr,
-+    input logic [31:0] reg_wdata,
-+    input logic        reg_ack,
-+    input logic        rpt_valid,
-+    input logic        rpt_ready
-+);
++module ncm_release_tb;
++
++    ncm_tb tb ();
 +
 +    localparam logic [11:0] ADDR_STATUS  = 12'h00C;
 +    localparam string       CASE_NAME    = "stall_release";
@@ -38,17 +30,17 @@
 +    realtime ctrl_period = 0.0;
 +    int      ctrl_quiet  = 0;
 +
-+    always @(posedge clk) begin
++    always @(posedge tb.clk) begin
 +        if (clk_rise >= 0.0)
 +            clk_period = $realtime - clk_rise;
 +        clk_rise = $realtime;
 +    end
 +
-+    always @(posedge ctrl_clk) begin
++    always @(posedge tb.ctrl_clk) begin
 +        if (ctrl_rise >= 0.0)
 +            ctrl_period = $realtime - ctrl_rise;
 +        ctrl_rise = $realtime;
-+        if (reg_req !== 1'b0 || reg_ack !== 1'b0)
++        if (tb.reg_req !== 1'b0 || tb.reg_ack !== 1'b0)
 +            ctrl_quiet = 0;
 +        else
 +            ctrl_quiet = ctrl_quiet + 1;
@@ -67,10 +59,10 @@
 +    // rpt_ready must stay low up to the release, so the output stays full
 +    task automatic wait_held(input realtime time_ns, input int trial);
 +        do begin
-+            @(posedge clk);
-+            if (rpt_ready !== 1'b0)
-+                ncm_tb.fail($sformatf("stall_release: rpt_ready high at %0.3f ns before the release of trial %0d",
-+                                      $realtime, trial));
++            @(posedge tb.clk);
++            if (tb.rpt_ready !== 1'b0)
++                tb.fail($sformatf("stall_release: rpt_ready high at %0.3f ns before the release of trial %0d",
++                                  $realtime, trial));
 +        end while ($realtime < time_ns - TOLERANCE_NS);
 +    endtask
 +
@@ -95,19 +87,19 @@
 +
 +        trial = 0;
 +        forever begin
-+            @(posedge reg_req);
-+            if (ncm_tb.current_case != CASE_NAME || reg_we !== 1'b1 || reg_addr !== ADDR_STATUS
-+                || reg_wdata[3] !== 1'b1 || ncm_tb.ready_pattern != "0")
++            @(posedge tb.reg_req);
++            if (tb.current_case != CASE_NAME || tb.reg_we !== 1'b1 || tb.reg_addr !== ADDR_STATUS
++                || tb.reg_wdata[3] !== 1'b1 || tb.ready_pattern != "0")
 +                continue;
 +
 +            request = $realtime;
 +            if (trial >= TRIALS) begin
-+                ncm_tb.fail($sformatf("stall_release: clear at %0.3f ns beyond the %0d trials", request, TRIALS));
++                tb.fail($sformatf("stall_release: clear at %0.3f ns beyond the %0d trials", request, TRIALS));
 +                continue;
 +            end
 +            if (ctrl_quiet < QUIET_CYCLES || ctrl_period <= 0.0 || clk_period <= 0.0) begin
-+                ncm_tb.fail($sformatf("stall_release: clear at %0.3f ns after only %0d quiet ctrl_clk cycles",
-+                                      request, ctrl_quiet));
++                tb.fail($sformatf("stall_release: clear at %0.3f ns after only %0d quiet ctrl_clk cycles",
++                                  request, ctrl_quiet));
 +                trial = trial + 1;
 +                continue;
 +            end
@@ -118,34 +110,22 @@
 +            first_take = sync_edge + (1 + OFFSETS[trial]) * clk_period;
 +
 +            wait_held(first_take - clk_period, trial);
-+            ncm_tb.ready_pattern = "1";
-+            ncm_tb.ready_index   = 0;
++            tb.ready_pattern = "1";
++            tb.ready_index   = 0;
 +            $display("stall_release: trial %0d, clear requested at %0.3f ns lands in the cycle ending at %0.3f ns, last held cycle %0d from it",
 +                     trial, request, landing, OFFSETS[trial]);
 +
 +            for (int beat = 0; beat < 2; beat++) begin
-+                @(posedge clk);
-+                if (rpt_valid !== 1'b1 || rpt_ready !== 1'b1)
-+                    ncm_tb.fail($sformatf("stall_release: no report beat taken at %0.3f ns in trial %0d",
-+                                          $realtime, trial));
++                @(posedge tb.clk);
++                if (tb.rpt_valid !== 1'b1 || tb.rpt_ready !== 1'b1)
++                    tb.fail($sformatf("stall_release: no report beat taken at %0.3f ns in trial %0d",
++                                      $realtime, trial));
 +            end
 +            trial = trial + 1;
 +        end
 +    end
 +
 +endmodule
-+
-+bind ncm_tb ncm_stall_release u_stall_release (
-+    .clk       (clk),
-+    .ctrl_clk  (ctrl_clk),
-+    .reg_req   (reg_req),
-+    .reg_we    (reg_we),
-+    .reg_addr  (reg_addr),
-+    .reg_wdata (reg_wdata),
-+    .reg_ack   (reg_ack),
-+    .rpt_valid (rpt_valid),
-+    .rpt_ready (rpt_ready)
-+);
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1148,9 +1148,69 @@
@@ -157,7 +137,7 @@
 +# ======================================================================
 +
 +# Last held cycle against the landing cycle of the clear, in the order in
-+# which the testbench's release module takes the trials
++# which the testbench top takes the trials
 +RELEASE_OFFSETS = (-1, 0)
 +RELEASE_NAMES = {-1: "one cycle before the clear lands", 0: "in the cycle in which the clear lands"}
 +
@@ -249,8 +229,8 @@
 +        assert lines[number + 3] == read
 +    assert sum(line == "ready 0" for line in lines) == len(trials)
 +
-+    # the testbench's release module takes the trials in the same order
-+    bench = (gen_cases.CASE_DIR.parent.parent / "tb" / "ncm_stall_release.sv").read_text()
++    # the testbench top takes the trials in the same order
++    bench = (gen_cases.CASE_DIR.parent.parent / "tb" / "ncm_release_tb.sv").read_text()
 +    offsets = re.search(r"OFFSETS \[TRIALS\] = '\{([^}]*)\}", bench).group(1)
 +    assert tuple(int(value) for value in offsets.split(",")) == gen_cases.RELEASE_OFFSETS
 +
@@ -260,13 +240,17 @@
      assert sum(len(case.text()) for case in cases.values()) < 5_000_000
 --- a/design.json
 +++ b/design.json
-@@ -49,7 +49,8 @@
-     "top": "ncm_tb",
+@@ -46,10 +46,11 @@
+     }
+   ],
+   "bench": {
+-    "top": "ncm_tb",
++    "top": "ncm_release_tb",
      "files": [
        "tb/ncm_port_checks.sv",
 -      "tb/ncm_tb.sv"
 +      "tb/ncm_tb.sv",
-+      "tb/ncm_stall_release.sv"
++      "tb/ncm_release_tb.sv"
      ],
      "inc": [],
      "data": [
