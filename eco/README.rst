@@ -95,8 +95,8 @@ File                         Content
 ``revision2_bench.patch``    The run list, and a check that STATUS bits 31:4 read 0 at
                              every drain
 ``revision2_checks.patch``   The ``stall_release`` case of the generator and its test,
-                             the release module ``tb/ncm_stall_release.sv``, and the run
-                             list with the case and the module
+                             the testbench top ``tb/ncm_release_tb.sv``, and the run list
+                             and bench top that take them
 ===========================  ===============================================================
 
 The model cannot tell the exact cycle in which the filter starts to wait. It takes a hold as possible once the records written with ``rpt_ready`` low pass 28, and as certain in a capture whose passes stall. A read of bit 3 is checked only where no hold can start or end, and no clear can land, within the model's margins of its access. The sign-off bench check allows twelve runs, so the case runs after ``registers``, and the case of section 5.4 after it, in the run ``test=registers,report_stall,stall_release``. Of the frozen case files only ``registers`` and ``core_reset`` change, in their reads of the ID.
@@ -150,7 +150,7 @@ The filter is held for many cycles after the write of step 4, so a flag whose cl
 5.4 Release case
 ----------------
 
-The case ``stall_release`` writes 18 cells of carrier 4 and runs two trials. In each trial the filter is held by two period-ending captures with ``rpt_ready`` at 0, STATUS reads 0x8 with bits 2:1 left out, and a write of 0x8 follows after 100 idle ``clk`` cycles. The module ``ncm_stall_release``, which ``tb/ncm_stall_release.sv`` binds into the testbench, raises ``rpt_ready`` during that write at a cycle that it computes from the write's request. In the first trial the filter's last held cycle is the cycle before the one in which the write lands, and in the second it is the same cycle. After the drain, STATUS is read, cleared and read again. A capture with ``rpt_ready`` at 1 and the read of LAST_CAPTURE_CYCLES close the case. The expected reads are listed below.
+The case ``stall_release`` writes 18 cells of carrier 4 and runs two trials. In each trial the filter is held by two period-ending captures with ``rpt_ready`` at 0, STATUS reads 0x8 with bits 2:1 left out, and a write of 0x8 follows after 100 idle ``clk`` cycles. The bench top of revision 2, ``ncm_release_tb``, holds the testbench ``ncm_tb`` as its instance ``tb`` and raises ``rpt_ready`` during that write, through the testbench's ready pattern, at a cycle that it computes from the write's request. In the first trial the filter's last held cycle is the cycle before the one in which the write lands, and in the second it is the same cycle. After the drain, STATUS is read, cleared and read again. A capture with ``rpt_ready`` at 1 and the read of LAST_CAPTURE_CYCLES close the case. The expected reads are listed below.
 
 =====  ===========================  ==============  ===================
 Trial  Last held cycle              STATUS, set     STATUS, clear wins
@@ -160,7 +160,7 @@ Trial  Last held cycle              STATUS, set     STATUS, clear wins
 2      The cycle the write lands    0x00000008      0
 =====  ===========================  ==============  ===================
 
-The module counts ``clk`` edges from edge 0, the first ``clk`` edge after the ``ctrl_clk`` edge that forwards the request. An edge at the same time as that ``ctrl_clk`` edge takes the old request and is not edge 0. The events of the second trial are listed below, and in the first trial every event of the report path comes one edge earlier.
+The bench top counts ``clk`` edges from edge 0, the first ``clk`` edge after the ``ctrl_clk`` edge that forwards the request. An edge at the same time as that ``ctrl_clk`` edge takes the old request and is not edge 0. The events of the second trial are listed below, and in the first trial every event of the report path comes one edge earlier.
 
 ===================================================  =========================================
 Event                                                ``clk`` edge or cycle
@@ -177,14 +177,14 @@ Room for a record, from 58 beats counted             Edge 3
 Last held cycle                                      Cycle ending at edge 3
 ===================================================  =========================================
 
-The request is forwarded at the second edge only when the acknowledge has been low for three ``ctrl_clk`` cycles, so the module requires the port to be idle for 16 ``ctrl_clk`` cycles before the request. The hold starts with 60 beats counted (30 records), and a beat leaves the count in the cycle after it is taken, so two beats must leave before the filter has room. The module takes both clock periods from their edges, so the edges follow the ``clk`` period that the testbench is given. The module fails the run through the testbench's error count when the port was not idle, when ``rpt_ready`` was not 0 from the request to the release, when no beat is taken at either edge, or when the case has a third trial.
+The request is forwarded at the second edge only when the acknowledge has been low for three ``ctrl_clk`` cycles, so the bench top requires the port to be idle for 16 ``ctrl_clk`` cycles before the request. The hold starts with 60 beats counted (30 records), and a beat leaves the count in the cycle after it is taken, so two beats must leave before the filter has room. The bench top takes both clock periods from their edges, so the edges follow the ``clk`` period that the testbench is given. It fails the run through the testbench's error count when the port was not idle, when ``rpt_ready`` was not 0 from the request to the release, when no beat is taken at either edge, or when the case has a third trial.
 
-The model keeps the filter held until the ready line after the write, so it gives 0x8 for both trials. The read of the first trial is therefore a range read of bits 15:0 from 0 to 0, which the model does not check. The model's test ``test_stall_release_is_exercised`` checks the order of the trials against the module's and the commands around each write.
+The model keeps the filter held until the ready line after the write, so it gives 0x8 for both trials. The read of the first trial is therefore a range read of bits 15:0 from 0 to 0, which the model does not check. The model's test ``test_stall_release_is_exercised`` checks the order of the trials against that of the bench top and the commands around each write. The release is not bound into the testbench with ``bind``, because sign-off's design check counts every ``bind`` as the bench reaching inside the design.
 
 5.5 Failures seen
 -----------------
 
-The run ``test=registers,report_stall`` passed on the tree of revision 2 together with the other eleven, and the model's 62 tests passed there. With the release case the run is ``test=registers,report_stall,stall_release``. It passes in the simulator with the other eleven (``make metal-sim``) and in the sign-off bench check (16 of 16 items), and the model's 63 tests pass. At a ``clk`` period of 0.833 ns the run passes as well.
+The run ``test=registers,report_stall`` passed on the tree of revision 2 together with the other eleven, and the model's 62 tests passed there. With the release case the run is ``test=registers,report_stall,stall_release``. It passes in the simulator with the other eleven (``make metal-sim``) and in the sign-off design and bench checks (14 of 14 and 16 of 16 items), and the model's 63 tests pass. The sign-off gate-level check passes 24 of 24 items on the netlists of synthesis and of the routed database of revision 2, with both trials timed in every start, and the run passes in four states. At a ``clk`` period of 0.833 ns the run passes as well.
 
 Each bad input below was put into a copy of the repository made from the committed tree with this folder's files, and the run failed or passed as listed. The first three rows were run before the release case was added, with ``RUN=registers_report_stall``, and the last row with both runs.
 
@@ -219,18 +219,18 @@ The checks of the release case were seen to fail on the bad inputs below, each r
 ==========================================  ==========================================================
 Bad input                                   Result
 ==========================================  ==========================================================
-Module releasing the first trial one cycle  ``BENCH FAIL``, 1 check, STATUS bits 15:0 read 8 in the
-late, as in the second                      range read of the first trial (case line 1572)
-1 idle cycle in place of 100 before the     ``BENCH FAIL``, 2 checks, the module found 1 idle
+Bench top releasing the first trial one     ``BENCH FAIL``, 1 check, STATUS bits 15:0 read 8 in the
+cycle late, as in the second                range read of the first trial (case line 1572)
+1 idle cycle in place of 100 before the     ``BENCH FAIL``, 2 checks, the bench top found 1 idle
 first write                                 ``ctrl_clk`` cycle, and the range read gave 8
-Module raising ``rpt_ready`` at the         ``BENCH FAIL``, the limit of 10 checks reached, with
+Bench top raising ``rpt_ready`` at the      ``BENCH FAIL``, the limit of 10 checks reached, with
 request                                     ``rpt_ready`` high before the release
-Module leaving ``rpt_ready`` at 0           ``BENCH FAIL``, 5 checks, no beat taken at either edge
+Bench top leaving ``rpt_ready`` at 0        ``BENCH FAIL``, 5 checks, no beat taken at either edge
                                             in both trials, and the range read gave 8
 Case with a third trial                     ``BENCH FAIL``, 1 check, a clear beyond the two trials
 ==========================================  ==========================================================
 
-With the generator's trials in the other order, ``test_stall_release_is_exercised`` failed, since the module's order is that of the table above.
+With the generator's trials in the other order, ``test_stall_release_is_exercised`` failed, since the order of the bench top is that of the table above.
 
 Each of six faults made by hand in the model failed its tests, as listed below. These were made before the release case was added.
 
