@@ -184,7 +184,7 @@ The model keeps the filter held until the ready line after the write, so it give
 5.5 Failures seen
 -----------------
 
-The run ``test=registers,report_stall`` passed on the tree of revision 2 together with the other eleven, and the model's 62 tests passed there. With the release case the run is ``test=registers,report_stall,stall_release``. It passes in the simulator with the other eleven (``make metal-sim``) and in the sign-off design and bench checks (14 of 14 and 16 of 16 items), and the model's 63 tests pass. The sign-off gate-level check passes 24 of 24 items on the netlists of synthesis and of the routed database of revision 2, with both trials timed in every start, and the run passes in four states. At a ``clk`` period of 0.833 ns the run passes as well.
+The run ``test=registers,report_stall`` passed on the tree of revision 2 together with the other eleven, and the model's 62 tests passed there. With the release case the run is ``test=registers,report_stall,stall_release``. It passes in the simulator with the other eleven (``make metal-sim``) and in the sign-off design and bench checks (14 of 14 and 16 of 16 items), and the model's 63 tests pass. The sign-off gate-level check passes 24 of 24 items on the netlists of synthesis and of the routed database of revision 2, with both trials timed in every start, and the run passes in four states. The sign-off coverage and mutant checks give lines 99.4% and branches 98.0%, and 30 of 30 mutants and 18 of 20 in control logic caught, with no mutant drawn in the flag's logic. At a ``clk`` period of 0.833 ns the run passes as well.
 
 Each bad input below was put into a copy of the repository made from the committed tree with this folder's files, and the run failed or passed as listed. The first three rows were run before the release case was added, with ``RUN=registers_report_stall``, and the last row with both runs.
 
