@@ -74,6 +74,21 @@ def order(layer):
     return (int(layer[1:]), layer[0] == "M")
 
 
+def components(text, path):
+    """Each component's statement, by instance name."""
+    result = {}
+    for statement in section(text, "COMPONENTS", path).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if match:
+            result[match.group(1)] = " ".join(statement.split())
+    return result
+
+
+def listed(names):
+    shown = " ".join(names[:5])
+    return shown + (" and %d more" % (len(names) - 5) if len(names) > 5 else "")
+
+
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description="Nets and masks whose wires differ between two DEFs.")
@@ -81,7 +96,15 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--touched", help="nets that may have other wires; any other net fails")
+    parser.add_argument("--layers", nargs="+", help="layers that may have other wires; any other fails")
     options = parser.parse_args()
+    touched = None
+    if options.touched:
+        with open(options.touched) as source:
+            touched = set(source.read().split())
+        if not touched:
+            raise WireError("%s: no nets" % options.touched)
 
     with open(options.start) as source:
         start_text = source.read()
@@ -93,6 +116,7 @@ def main():
     lines = ["Wires of %s against %s" % (options.final, options.start),
              "Written by flow/wire_changes.py", ""]
     masks = set()
+    untouched = []
     for kind in ("NETS", "SPECIALNETS"):
         before = nets(start_text, kind, options.start)
         after = nets(final_text, kind, options.final)
@@ -105,12 +129,31 @@ def main():
             masks |= wire_layers(before.get(name, ""), vias) | wire_layers(after.get(name, ""), vias)
         for name in (added + changed)[:200]:
             lines.append("  %s" % name)
+        if touched is not None:
+            untouched += [name for name in added + removed + changed if name not in touched]
+    before = components(start_text, options.start)
+    after = components(final_text, options.final)
+    moved = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+    lines.append("%-12s %d in the start, %d added, removed or changed" % ("components", len(before), len(moved)))
     lines.append("")
     lines.append("masks with changed wires  %s" % (" ".join(sorted(masks, key=order)) or "none"))
+
+    # ------------------------------------------------------------ limits of the change
+    failures = []
+    if touched is not None:
+        if untouched:
+            failures.append("%d untouched nets with other wires: %s" % (len(untouched), listed(untouched)))
+        if moved:
+            failures.append("%d components changed: %s" % (len(moved), listed(moved)))
+    if options.layers:
+        outside = sorted(masks - set(options.layers), key=order)
+        if outside:
+            failures.append("wires changed on %s, outside %s" % (" ".join(outside), " ".join(options.layers)))
+    lines += ["FAIL  %s" % failure for failure in failures]
     with open(options.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(lines[-1])
-    return 0
+    print("\n".join(lines[-1 - len(failures):]))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
