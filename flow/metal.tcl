@@ -11,7 +11,9 @@ source $flow_dir/report.tcl
 source [file join $flow_dir .. tools route_notes.tcl]
 source $flow_dir/reroute.tcl
 source $::env(PATCH_PORTS)
-set_thread_count $thread_count
+# The change routes at four threads whatever the other stages use, so
+# that its detailed route repeats.
+set_thread_count 4
 
 read_db $::env(START_DB)
 set ::clock_tree_built 1
@@ -330,15 +332,95 @@ set setup_global [endpoint_slack $endpoints max ss]
 set hold_global [expr {min([endpoint_slack $endpoints min ss], [endpoint_slack $endpoints min ff])}]
 puts [format "metal: new logic on global routes: setup %.1f ps, hold %.1f ps" $setup_global $hold_global]
 
+set record [open $layout_dir/metal_nets.txt w]
+puts $record [join [lsort [dict keys $touched]] "\n"]
+close $record
+
+# ---------------------------------------------------------------- held wires
+# The detailed router moves pieces of wire of nets it was not given, and
+# neither FIXED wires nor dont_touch stop it. Every untouched signal net
+# is made special for the route, with its shapes copied into special
+# boxes, which the router only avoids. Its own wire is detached meanwhile
+# and attached again unchanged.
+estimate_parasitics -global_routing -spef_file $layout_dir/metal_global.spef
+set shape_walk [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held_nets {}
+set held_wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        $shape_walk begin $wire
+        while {[$shape_walk next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        lappend held_wires $net $wire
+    }
+    $net setSpecial
+    lappend held_nets $net
+}
+puts "metal: [llength $held_nets] nets held, [expr {[llength $held_wires] / 2}] of them with wires"
+
+# Special nets lose their parasitics, and the router then took the new
+# logic for far from critical (123 ps of setup in place of 45), so the
+# global-route estimate is read back.
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $layout_dir/metal_global_$corner.spef
+    file delete $layout_dir/metal_global_$corner.spef
+}
+puts [format "metal: new logic with the wires held: setup %.1f ps" [endpoint_slack $endpoints max ss]]
+
 detailed_route -output_drc $layout_dir/metal_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations 0
 if {[file exists $layout_dir/metal_drc.rpt]} {
     set violations [regexp -all -line {^violation type} [exec cat $layout_dir/metal_drc.rpt]]
 }
 
-# ---------------------------------------------------------------- results
-write_db $layout_dir/final.odb
+foreach net $held_nets {
+    $net destroySWires
+    $net clearSpecial
+}
+foreach {net wire} $held_wires {
+    $wire attach $net
+}
+
+# ---------------------------------------------------------------- checks of the wires
+# The router saw the held wires only as boxes, so the rules are checked
+# again on the real wires.
+file delete -force $layout_dir/metal_drc_held.rpt
+detailed_route -check_only -output_drc $layout_dir/metal_drc_held.rpt
+set held_violations [regexp -all -line {^violation type} [exec cat $layout_dir/metal_drc_held.rpt]]
+if {$held_violations > $violations} {
+    error "metal: $held_violations DRC violations with the held wires back, $violations after the route,\
+           see $layout_dir/metal_drc_held.rpt"
+}
+
+# Every net but the touched ones keeps the start's wires, and the change
+# keeps to its layers.
 write_def $layout_dir/final.def
+if {[catch {exec {*}$::env(LAYOUT_PYTHON) $flow_dir/wire_changes.py --start $::env(START_DEF) \
+                 --final $layout_dir/final.def --lef {*}$::env(LEF_FILES) --out $layout_dir/metal_wires.txt \
+                 --touched $layout_dir/metal_nets.txt --layers {*}$::env(METAL_LAYERS) 2>@1} result]} {
+    file delete $layout_dir/final.def
+    error "metal: wires beyond the change\n$result"
+}
+puts $result
+
+write_db $layout_dir/final.odb
 write_verilog -remove_cells $filler_cells $layout_dir/final.v
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set setup_final [endpoint_slack $endpoints max ss]
@@ -347,10 +429,6 @@ set hold_final [expr {min([endpoint_slack $endpoints min ss], [endpoint_slack $e
 # The equivalence job compares the spare flop as the RTL register it holds.
 set record [open $layout_dir/register_names.txt w]
 puts $record "[$flag_flop getName] $revision2_flag_register"
-close $record
-
-set record [open $layout_dir/metal_nets.txt w]
-puts $record [join [lsort [dict keys $touched]] "\n"]
 close $record
 
 set record [open $layout_dir/metal_spares.txt w]
