@@ -99,6 +99,7 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 91     Release, three PASS (ab)     25219b4   +40.1     0         +1.0       0         0      15,351      ``77_release_1_3.rst``
 92     CI from a fresh clone (ac)   25219b4   --        --        --         --        --     --          ``77_release_1_3.rst``
 93     Pending trial, PASS (ad)     (ad)      --        --        --         --        --     --          ``77_release_1_3.rst``
+96     Revision 2, wires held       0adc251   +32.1     0         +5.4       0         0      15,371      ``96_revision2_held_wires.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.

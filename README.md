@@ -86,15 +86,15 @@ The equivalence checker proves the changed routed netlist equal to the patched R
 
 Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cycle in which the filter is held because the report path cannot take a record, with a set winning over a write of 1 in the same cycle, and raises ID to 0x4E434D02 (specification, section 12; interface, section 9). Its RTL, model and bench changes are patches in `eco/` that `make` applies after the late change's, to a copy under `build/metal/`. The new bench case (stall, read, clear, set against clear in one cycle, each reset alone, ID) fails on the late change's RTL and passes on revision 2 (`eco/README.rst`, section 5).
 
-`make metal-layout` (`flow/metal.tcl`) maps the patched netlist's difference, given as 37 gates of the spare masters in `eco/revision2_patch.v`, onto spare cells of the late change's routed database by query, each on the nearest free spare of its master, and the flag register onto spare flop `spare_42_flop0`. It reconnects their pins and gives only the touched nets to the router. Its configuration, `signoff/rochlitz_ncm_metal.toml`, has the same locked limits and a `[frozen]` table from the late change's routed database that keeps base layers, pins, pin order, outline and clock tree and holds V7, M8, V8 and M9, with goals of zero cells added, removed, moved and resized. The equivalence checker proves the routed netlist equal to the revision 2 RTL (`make metal-equiv-layout`, run 85), with the spare flop compared under the flag register's name.
+`make metal-layout` (`flow/metal.tcl`) maps the patched netlist's difference, given as 37 gates of the spare masters in `eco/revision2_patch.v`, onto spare cells of the late change's routed database by query, each on the nearest free spare of its master, and the flag register onto spare flop `spare_42_flop0`. It reconnects their pins, gives only the touched nets to the router and holds every other net's wires in place while it routes. Before it writes the database it compares its DEF with the late change's and stops if any other net, a cell or a layer above M7 changed (`make metal-wires-bad` shows the comparison failing). Its configuration, `signoff/rochlitz_ncm_metal.toml`, has the same locked limits and a `[frozen]` table from the late change's routed database that keeps base layers, pins, pin order, outline and clock tree and holds V7, M8, V8 and M9, with goals of zero cells added, removed, moved and resized. The equivalence checker proves the routed netlist equal to the revision 2 RTL (`make metal-equiv-layout`, runs 85 and 96), with the spare flop compared under the flag register's name.
 
 | Figure | Limit | Measured | Run |
 |---|---|---|---|
 | Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 91 on run 81 |
 | Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 91 |
 | Spares used | | 37 gates and one flop of 10 clusters (45, 79, 42, 78, 41, 25, 36, 37, 31, 24), 0.5 to 40.0 um from the pins they meet | run 81 (`metal_spares.txt`) |
-| Nets touched, masks with changed wires | | 75 nets; V1 to V6 and M1 to M7; the router also moved short pieces of 4 untouched nets (open) | run 85 (`metal_wires.txt`) |
-| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +56.9 ps and +46.7 ps by the flow | run 91; run 81 |
+| Nets touched, masks with changed wires | only touched nets | 75 nets and no other; V1 to V6 and M1 to M7 | run 96 (`metal_wires.txt`) |
+| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +35.0 ps and +47.2 ps by the flow | run 91; run 96 |
 | Bench runs with revision 2's case | all pass | 16 of 16 bench items, `test=registers,report_stall` among them; gate-level 24 of 24; the new case fails on the late change's RTL | run 91 |
 | Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 91 |
 | Line and branch coverage | >= 90% | 99.4% and 98.0% | run 91 |
@@ -148,7 +148,7 @@ Open, each written down where it belongs:
 - Hold buffers on scan SI pins (`signoff/pending`, row `hold-census-si`): 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs.
 - Hold at FF has +1.0 ps of margin on the frozen design (worst path from `scan_in[1]` into a sequence generator register's SI), against +5.7 ps in release 1.2.
 - The clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4); the SRAM pins' hold buffers rose from 7 to 57.
-- Revision 2's detailed route moved short pieces of four nets it was not given (`runs/77_release_1_3.rst`, section 4). The stage does not yet compare untouched nets' wires before it writes the database.
+- Revision 2's stage holds the untouched nets' wires through its detailed route and stops if any of them changed (run record *Run 96: revision 2 with the untouched wires held*). Its new logic has +35.0 ps of setup by the flow where release 1.3 had +56.9 ps, and the new database has passed only the sign-off's frozen, drc and routing checks so far.
 - Revision 2's same-cycle rule (a set wins over a clear) is not observable at the ports in one read, so a mutant that lets the clear win passes the bench (`eco/README.rst`).
 - All spare flops are on `clk`: no `ctrl_clk` register lies nearer to a cluster than a `clk` register, so a later fix in the register port's `ctrl_clk` logic has no spare flop of its clock.
 - The floorplan check's chain trace is run on the clock tree stage's DEF. On the routed DEF it loses one chain after 738 flops, while scan shift of the routed netlist passes all nine (`runs/77_release_1_3.rst`, section 6).
