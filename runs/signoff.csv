@@ -31,6 +31,22 @@ rochlitz_ncm_eco,setup_slack_ns,0.040062
 rochlitz_ncm_eco,synth_cells,92714
 rochlitz_ncm_eco,timed_endpoints,74262
 rochlitz_ncm_eco,wire_length_um,715925
+rochlitz_ncm_fast,bench_capture_cycles,778
+rochlitz_ncm_fast,bench_loop_cycles,46
+rochlitz_ncm_fast,bench_rssi_latency,7
+rochlitz_ncm_fast,cell_area_um2,15624.5
+rochlitz_ncm_fast,core_area_um2,35722.3
+rochlitz_ncm_fast,die_area_um2,37477.7
+rochlitz_ncm_fast,excepted_endpoints,316
+rochlitz_ncm_fast,exceptions,7
+rochlitz_ncm_fast,hold_slack_ns,0.005152
+rochlitz_ncm_fast,max_delays_ns,0.833
+rochlitz_ncm_fast,period_ns,0.833
+rochlitz_ncm_fast,power_mw,153.723
+rochlitz_ncm_fast,setup_slack_ns,0.02571
+rochlitz_ncm_fast,synth_cells,94055
+rochlitz_ncm_fast,timed_endpoints,74270
+rochlitz_ncm_fast,wire_length_um,716940
 rochlitz_ncm_metal,bench_capture_cycles,778
 rochlitz_ncm_metal,bench_loop_cycles,46
 rochlitz_ncm_metal,bench_rssi_latency,7
