@@ -99,7 +99,12 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 91     Release, three PASS (ab)     25219b4   +40.1     0         +1.0       0         0      15,351      ``77_release_1_3.rst``
 92     CI from a fresh clone (ac)   25219b4   --        --        --         --        --     --          ``77_release_1_3.rst``
 93     Pending trial, PASS (ad)     (ad)      --        --        --         --        --     --          ``77_release_1_3.rst``
-96     Revision 2, wires held       0adc251   +32.1     0         +5.4       0         0      15,371      ``96_revision2_held_wires.rst``
+94     Rebuild of release 1.3 (ae)  b687539   +32.1     0         +5.4       0         0      15,351      ``97_speed_grade.rst``
+95     Grade placement (af)         (af)      +44.8     0         --         --        --     15,279      ``97_speed_grade.rst``
+96     Revision 2, wires held       7d523b1   +32.1     0         +5.4       0         0      15,371      ``96_revision2_held_wires.rst``
+97     Grade, finish                cf1b25e   +22.6     0         +3.9       0         0      15,625      ``97_speed_grade.rst``
+98     Grade timing sign-off (ag)   cf1b25e   +25.7     0         +5.2       --        --     15,625      ``97_speed_grade.rst``
+99     Grade sign-off, PASS         cf1b25e   +25.7     0         +5.2       --        0      15,625      ``97_speed_grade.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -132,6 +137,9 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (ab) As (n), for three databases, in 96 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30) and ``rochlitz_ncm_metal`` (30), each with the record 18 of 18; the DEFs and every sign-off figure but the RTL simulation time equal run 88's.
 (ac) 15 of 15 steps passed in 15 minutes, with an empty HOME, beside run 91.
 (ad) The frozen design's whole sign-off with ``--release`` on run 85's databases, at eight cores, with the SI hold buffer row in ``signoff/pending`` (working tree on commit 01ef38d): SIGNOFF PASS, 29 checks, in 25 minutes.
+(ae) On this machine from an empty build folder: the synthesized netlist and the three DEFs equal run 81's byte for byte.
+(af) The speed grade's netlist at high synthesis effort, placed with setup repair in LVT, in a scratch folder on the working tree of commit 7d619c4; the default effort placed at -82.6 ps without that repair and at +40.7 ps with it. Area is the placed DEF's standard cells.
+(ag) The sign-off's slack, electrical and clocks checks alone (``--only``), in 19 minutes.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
