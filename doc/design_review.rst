@@ -155,7 +155,7 @@ ID     Severity  Failing case                                                   
 =====  ========  ==============================================================  ==============================================================  ================================
 S1     serious   Raising the grade's planned cells to 184,000 as a ceiling       The grade keeps 100,000, the released design's setting          Size check of the grade's
                  moves the size check's bar from 150,000 to 276,000                                                                              sign-off; synthesized cells in
-                 synthesized cells, while about 150,000 cells would already                                                                      the run record (94,069, run 97)
+                 synthesized cells, while about 150,000 cells would already                                                                      the run record (94,055, run 99)
                  fill some 77% of the fixed core                                                                                                 
 S2     moderate  Putting every cluster's flop within 20 um of a ``ctrl_clk``     Every cluster keeps its ``clk`` flop, and the two clusters      Floorplan check (spare-mix,
                  register on ``ctrl_clk`` converts the first row of clusters     nearest the front end take one more ``SDFHx1`` on a             spare-clock with the reach of

@@ -112,7 +112,7 @@ Figure                         Revision 2, 941 ps      Speed grade, 833 ps
 =============================  ======================  ======================
 Setup at SS                    +40.1 ps                +25.7 ps
 Hold at SS, TT, FF             +14.9, +6.6, +0.9 ps    +23.9, +11.0, +5.2 ps
-Port skew (sign-off)           25.7 ps                 18.0 ps
+Port skew (sign-off)           25.7 ps                 18.4 ps
 Synthesized cells              91,801                  94,055
 Placed cells                   100,847                 102,428
 Cell area (sign-off)           15,370.8 um2            15,624.5 um2
