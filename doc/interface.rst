@@ -29,7 +29,7 @@ Port                        Dir    Width  Clock       Function
 ``reg_wdata``               in     32     ctrl_clk    Write data
 ``reg_ack``                 out    1      ctrl_clk    Register acknowledge (four-phase)
 ``reg_rdata``               out    32     ctrl_clk    Read data, valid while ``reg_ack`` is 1
-``clk``                     in     1      --          Core clock, 941 ps
+``clk``                     in     1      --          Core clock, 941 ps (833 ps in the speed grade)
 ``ctrl_clk``                in     1      --          Control clock, 4.0 ns, asynchronous to clk
 ``rst_n``                   in     1      --          Core reset, active low, asynchronous
 ``ctrl_rst_n``              in     1      --          Control reset, active low, asynchronous
