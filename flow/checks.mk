@@ -141,7 +141,20 @@ check-targets-bad: sim-four-state $(CHECK_CLOCKS)
 	grep -E '^SLVT share .* FAIL$$' $(CHECK_BAD)/targets.txt
 	grep -E '^utilization at the floorplan .* FAIL$$' $(CHECK_BAD)/targets.txt
 	$(if $(CHECK_CLOCKS),grep -E '^clk port registers at ss .* FAIL$$' $(CHECK_BAD)/targets.txt)
+	$(if $(CHECK_OUTLINE_REFERENCE),$(call outline_reference_bad))
 	@echo "check-targets-bad: the planted misses fail"
+
+# A reference outline with another core, for a level in the frozen outline
+define outline_reference_bad
+	sed 's/^core .*/core                269.190 x 132.570 um, 35686.52 um2/' $(CHECK_OUTLINE_REFERENCE) \
+	    > $(CHECK_BAD)/outline_reference.txt
+	! cmp -s $(CHECK_OUTLINE_REFERENCE) $(CHECK_BAD)/outline_reference.txt
+	$(CHECK_RUN) flow/check_targets.py --def $(CHECK_DEF) --outline $(LAYOUT_DIR)/floorplan_outline.txt \
+	    $(if $(CHECK_CLOCKS),--clock-report $(CHECK_CLOCKS)) $(CHECK_TARGETS_ARGS) \
+	    --outline-reference $(CHECK_BAD)/outline_reference.txt > $(CHECK_BAD)/targets_reference.txt; \
+	    test $$? -eq 1
+	grep -E '^core and die of the frozen design .* FAIL$$' $(CHECK_BAD)/targets_reference.txt
+endef
 
 # ----------------------------------------------------------------------
 # Supply pad currents
