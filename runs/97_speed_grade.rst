@@ -132,3 +132,19 @@ The SRAM estimates grow by 1.2 / 1.0625, as the grade's limits set them, and the
 =================
 
 No clock skew step and no RTL patch were needed, so neither was tried. The leakage of section 3 rests on scratch sessions and is not part of the flow. The grade's CI steps are its synthesis and the early sign-off of its netlist; its layout is not built in CI.
+
+7 Release (runs 100 and 101)
+============================
+
+Run 100 ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit 9512656 beside the locked files, with an empty HOME, in 124 minutes. It rebuilt every database, each DEF equal to the one judged before (frozen design ac32d9330c5f, late change 62740a47e1ef, revision 2 04d2864fb599, speed grade dd29afaed0c4), and ended:
+
+::
+
+    SIGNOFF PASS rochlitz_ncm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record passed 18 of 18 items on each level. Revision 2's row is still release 1.3's, and the database of run 96 meets it within 2% (75 nets rerouted, setup +40.1 ps, hold +1.1 ps at FF, 136.38 mW). The own checks passed on every level (8 of 8 targets each), the chain trace of the routed DEF read 100 of 100 rules on the three released levels and 107 on the grade, and the grade's floorplan check passed 120 rules against the frozen floorplan. The grade's figures equal run 99's.
+
+Run 101, CI from a fresh clone of the same commit with an empty HOME, passed 17 of 17 steps in 16 minutes 44 seconds beside run 100. The grade's synthesis and the early sign-off of its netlist are among them.

@@ -105,6 +105,8 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 97     Grade, finish                cf1b25e   +22.6     0         +3.9       0         0      15,625      ``97_speed_grade.rst``
 98     Grade timing sign-off (ag)   cf1b25e   +25.7     0         +5.2       --        --     15,625      ``97_speed_grade.rst``
 99     Grade sign-off, PASS         cf1b25e   +25.7     0         +5.2       --        0      15,625      ``97_speed_grade.rst``
+100    Release, four PASS (ah)      9512656   +40.1     0         +1.0       0         0      15,351      ``97_speed_grade.rst``
+101    CI from a fresh clone (ai)   9512656   --        --        --         --        --     --          ``97_speed_grade.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -140,6 +142,8 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (ae) On this machine from an empty build folder: the synthesized netlist and the three DEFs equal run 81's byte for byte.
 (af) The speed grade's netlist at high synthesis effort, placed with setup repair in LVT, in a scratch folder on the working tree of commit 7d619c4; the default effort placed at -82.6 ps without that repair and at +40.7 ps with it. Area is the placed DEF's standard cells.
 (ag) The sign-off's slack, electrical and clocks checks alone (``--only``), in 19 minutes.
+(ah) As (n), for four databases, in 124 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30), ``rochlitz_ncm_metal`` (30) and ``rochlitz_ncm_fast`` (30), each with the record 18 of 18. The DEFs equal runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade). The figures are the frozen design's; the grade's are those of run 99.
+(ai) 17 of 17 steps passed in 17 minutes, with an empty HOME, beside run 100.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

@@ -1,6 +1,6 @@
 # Rochlitz-NCM
 
-Rochlitz-NCM is the neighbor-cell SSB measurement engine of a handset modem. It stores the SSS and PBCH-DMRS resource elements of a capture for two receive antennas in eight residual banks, correlates every listed cell of the carrier against SSS and Gold references generated on the fly, strongest first, cancels each detected cell from the residual before the next one is correlated, and filters RSRP, RSRQ, RSSI and SINR per cell and beam into two-beat report records. It is one flat ASAP7 block, `rochlitz_ncm`, with 14 SRAM macros, clocked at 1.0625 GHz (941 ps), with a 250 MHz register port. Three routed databases are delivered: the frozen design, the late change (saturating beam energies) and revision 2 (a report-stall flag and ID 0x4E434D02), which is made in the metal layers alone on spare cells of the late change's layout.
+Rochlitz-NCM is the neighbor-cell SSB measurement engine of a handset modem. It stores the SSS and PBCH-DMRS resource elements of a capture for two receive antennas in eight residual banks, correlates every listed cell of the carrier against SSS and Gold references generated on the fly, strongest first, cancels each detected cell from the residual before the next one is correlated, and filters RSRP, RSRQ, RSSI and SINR per cell and beam into two-beat report records. It is one flat ASAP7 block, `rochlitz_ncm`, with 14 SRAM macros, clocked at 1.0625 GHz (941 ps), with a 250 MHz register port. Four routed databases are delivered: the frozen design, the late change (saturating beam energies), revision 2 (a report-stall flag and ID 0x4E434D02), which is made in the metal layers alone on spare cells of the late change's layout, and the speed grade, a layout of its own of revision 2's function at 1.2 GHz (833 ps) in the frozen design's outline, pins and power grid.
 
 ![Routed layout, run 81](doc/images/routed.png)
 
@@ -8,11 +8,11 @@ The picture shows the routed frozen design of run 81, drawn from its byte-for-by
 
 ## Targets and results
 
-Release 1.3 is commit 25219b4. It adds spare cells to the base layers of the frozen design, carries the late change onto that layout again, and adds revision 2 as a metal-only change (sections below). Run 91 rebuilt all three databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, byte for byte equal to run 81's, in 96 minutes, and ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed, the record 18 of 18), `rochlitz_ncm_eco` (30 passed, the record 18 of 18) and `rochlitz_ncm_metal` (30 passed, the record 18 of 18), with the project's own checks passing on each. An earlier release run of commit 77ae5ba (run 88) failed only revision 2's record check, since `runs/signoff.csv` held no row for it yet. The figures of `runs/signoff.csv` come from runs 82 (frozen design), 83 (late change) and 86 (revision 2), each a whole sign-off with `--record` on the same databases and each SIGNOFF PASS. Later commits add run records, documents and the make target of the README pictures. Releases 1.0 to 1.2 stay buildable from their commits (run 90 rebuilt release 1.2's two databases byte for byte).
+Release 1.4 is commit 9512656. It adds the speed grade `rochlitz_ncm_fast` (section below), holds the untouched wires through revision 2's route, gives revision 2's same-cycle rule a bench case that catches the clear-wins fault, and makes the floorplan check read the chains of a routed layout. The frozen design and the late change are release 1.3's, byte for byte (run 94, and the DEFs of run 100). Run 100 rebuilt all four databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, beside the locked files and with an empty HOME, in 124 minutes. It ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed), `rochlitz_ncm_eco` (30), `rochlitz_ncm_metal` (30) and `rochlitz_ncm_fast` (30), each with the record 18 of 18. The project's own checks and the chain trace of the routed DEF passed on each level, and the grade's floorplan check passed against the frozen floorplan. The speed grade's row of `runs/signoff.csv` comes from run 99, its whole sign-off with `--record`. Revision 2's row is release 1.3's (run 86), which the new database of run 96 meets within the record's 2%. The frozen design's and the late change's rows are from runs 82 and 83. Later commits add run records, documents and one bad input of the grade's own target check.
 
-**All three databases are signed off.** CI from a fresh clone of 25219b4 with an empty HOME passes 15 of 15 steps in 15 minutes (run 92). The hold buffers on scan SI pins are 6 over the release's bound of 10% above release 1.2 (below, and under Closed and open).
+**All four databases are signed off.** CI from a fresh clone of 9512656 with an empty HOME passes 17 of 17 steps in 17 minutes (run 101). The frozen design's hold buffers on scan SI pins stay 6 over release 1.3's bound (below, and under Closed and open).
 
-The table gives each target of the specification with the measured figure on the frozen database and the run that gave it. Runs are described in `runs/`, those of release 1.3 in `runs/77_release_1_3.rst`. Run 81 is the routed database, which runs 85, 88 and 91 rebuilt byte for byte from commits 77ae5ba and 25219b4.
+The table gives each target of the specification with the measured figure on the frozen database and the run that gave it. Runs are described in `runs/`, those of release 1.3 in `runs/77_release_1_3.rst` and those of release 1.4 in `runs/97_speed_grade.rst` and `runs/96_revision2_held_wires.rst`. Run 81 is the routed database, which runs 85, 88, 91, 94 and 100 rebuilt byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -84,22 +84,58 @@ The equivalence checker proves the changed routed netlist equal to the patched R
 
 ## Revision 2
 
-Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cycle in which the filter is held because the report path cannot take a record, with a set winning over a write of 1 in the same cycle, and raises ID to 0x4E434D02 (specification, section 12; interface, section 9). Its RTL, model and bench changes are patches in `eco/` that `make` applies after the late change's, to a copy under `build/metal/`. The new bench case (stall, read, clear, set against clear in one cycle, each reset alone, ID) fails on the late change's RTL and passes on revision 2 (`eco/README.rst`, section 5).
+Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cycle in which the filter is held because the report path cannot take a record, with a set winning over a write of 1 in the same cycle, and raises ID to 0x4E434D02 (specification, section 12; interface, section 9). Its RTL, model and bench changes are patches in `eco/` that `make` applies after the late change's, to a copy under `build/metal/`. The bench case of release 1.3 (stall, read, clear, each reset alone, ID) fails on the late change's RTL and passes on revision 2. Release 1.4 adds the release case, in a bench top of its own (`eco/revision2_checks.patch`): it times the end of the backpressure to the cycle in which a clearing write lands, so that a set in that cycle must win, and fails on an RTL whose clear wins (`eco/README.rst`, sections 5.4 and 5.5).
 
 `make metal-layout` (`flow/metal.tcl`) maps the patched netlist's difference, given as 37 gates of the spare masters in `eco/revision2_patch.v`, onto spare cells of the late change's routed database by query, each on the nearest free spare of its master, and the flag register onto spare flop `spare_42_flop0`. It reconnects their pins, gives only the touched nets to the router and holds every other net's wires in place while it routes. Before it writes the database it compares its DEF with the late change's and stops if any other net, a cell or a layer above M7 changed (`make metal-wires-bad` shows the comparison failing). Its configuration, `signoff/rochlitz_ncm_metal.toml`, has the same locked limits and a `[frozen]` table from the late change's routed database that keeps base layers, pins, pin order, outline and clock tree and holds V7, M8, V8 and M9, with goals of zero cells added, removed, moved and resized. The equivalence checker proves the routed netlist equal to the revision 2 RTL (`make metal-equiv-layout`, runs 85 and 96), with the spare flop compared under the flag register's name.
 
 | Figure | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 91 on run 81 |
-| Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 91 |
-| Spares used | | 37 gates and one flop of 10 clusters (45, 79, 42, 78, 41, 25, 36, 37, 31, 24), 0.5 to 40.0 um from the pins they meet | run 81 (`metal_spares.txt`) |
-| Nets touched, masks with changed wires | only touched nets | 75 nets and no other; V1 to V6 and M1 to M7 | run 96 (`metal_wires.txt`) |
-| Setup at SS, hold at FF | >= 0 | +40.1 ps, +0.9 ps; the new logic +35.0 ps and +47.2 ps by the flow | run 91; run 96 |
-| Bench runs with revision 2's case | all pass | 16 of 16 bench items, `test=registers,report_stall` among them; gate-level 24 of 24; the new case fails on the late change's RTL | run 91 |
-| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 91 |
-| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 91 |
-| Scan shift, four-state reset check | every bit; pass | 0 wrong bits in nine chains; no control output X after reset | run 91 (own checks) |
-| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.87%; 136.4 mW | run 91 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 100 on run 96 |
+| Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 100 |
+| Spares used | | 37 gates and one flop of 10 clusters (45, 79, 42, 78, 41, 25, 36, 37, 31, 24), 0.5 to 40.0 um from the pins they meet | run 96 (`metal_spares.txt`) |
+| Nets touched, masks with changed wires | only touched nets | 75 nets and no other (sign-off: 75 rerouted); V1 to V6 and M1 to M7 | runs 96 and 100 |
+| Setup at SS, hold at SS, TT and FF | >= 0 | +40.1 ps; +14.6, +6.7 and +1.1 ps; the new logic +35.0 ps and +47.2 ps by the flow | run 100; run 96 |
+| Bench runs with revision 2's cases | all pass | 16 of 16 bench items, `test=registers,report_stall,stall_release` among them; gate-level 24 of 24; the cases fail on the late change's RTL, and the release case on an RTL whose clear wins | run 100; `eco/README.rst` |
+| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 100 |
+| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 100 |
+| Scan shift, four-state reset check, chain trace of the routed DEF | every bit; pass | 0 wrong bits in nine chains; no control output X after reset; nine chains traced | run 100 (own checks) |
+| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.87%; 136.4 mW | run 100 |
+
+## Speed grade
+
+The speed grade `rochlitz_ncm_fast` builds revision 2's patched RTL again on every layer with `clk` at 833 ps (specification, section 13). It keeps the frozen design's outline, pins, pin order, macro places and orientations and power grid, so the top level can place either grade in the same spot (integration notes, section 8). `make fast-layout` runs the released stage scripts with the grade's settings file (`flow/settings_fast.tcl`) and constraints under `build/fast`, and `signoff/rochlitz_ncm_fast.toml` includes only the grade's locked limits, with a `[frozen]` table that keeps pins, pin order and outline against the frozen design's routed DEF. The grade closed at synthesis (high effort), sizing and buffering in LVT at placement, and SLVT in the clock tree stage's repair, without clock skew or an RTL patch (`runs/97_speed_grade.rst`).
+
+![Speed grade, routed, run 97](doc/images/fast_routed.png)
+
+The table gives each target of the grade with the run that gave it. Run 97 is the grade's routed database, and run 99 its whole sign-off with `--record` (SIGNOFF PASS, 29 checks passed).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 833 ps, WNS >= 0 | +25.7 ps after routing (+22.6 ps by the flow), worst `rpt_ready` into `u_report.held[0]` | run 99 on run 97 |
+| Hold at SS, TT and FF, both modes | >= 0 | +23.9 ps at SS, +11.0 ps at TT, +5.2 ps at FF | run 99 |
+| Port budgets | the released ones in ns | met in both modes | run 99 |
+| Crossing and asynchronous input bound | 0.833 ns in both modes | 0.833 ns | run 99 |
+| 16-cell capture, loop, RSSI latency | < 800, <= 46, <= 7 cycles | 778, 46 and 7 cycles | run 99 |
+| Outline, pins, pin order | the frozen design's | 0 changes against the frozen routed DEF; LEF view byte-identical | run 99; run 97 views |
+| Macro places and orientations | the frozen floorplan's | 14 of 14 | run 97 (floorplan check) |
+| Planned size | 100,000 cells, at most 1.5 times synthesized | 93,481 cells by the size check (94,055 synthesized), 102,428 placed | run 99 |
+| SLVT share | <= 28% of cells | 8.2% | run 97 (own checks) |
+| Port registers from the mean clock arrival | <= 30 ps at every corner | 8.6, 6.9 and 5.8 ps at SS, TT and FF (own checks); 18.4 ps at SS (sign-off) | runs 97 and 99 |
+| Clock slew at TT | <= 60 ps | 34.6 ps | run 99 |
+| Signal slew and load | 320 ps; the check's load limit | worst 291.8 ps at SS; 32.8 fF at SS (limit 46.1) | run 99 |
+| Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 110,668 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 99 |
+| Static IR drop | <= 3% per rail | VDD 2.13%, VSS 2.11% | run 99 |
+| Bench runs, RTL and netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 99 |
+| Routed netlist against revision 2's RTL | equal | proved by the equivalence checker | run 97 |
+| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 99 |
+| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 99 |
+| Scan shift through all nine chains, four-state reset check | every bit; no control output X | 0 wrong bits, 82 spare flops included; pass | run 97 (own checks) |
+| Hold buffers (census) | <= 3,000 | 2,199, of them 1,245 on scan SI pins | run 97 with run 99's power |
+| Standard-cell area (census) | <= 16,870 um2 | 15,590.5 um2 | run 97 with run 99's power |
+| Spare cells | 80 clusters with a `clk` flop each, two more flops on `ctrl_clk`, reach 20 um per clock | 80 clusters, `ctrl_clk` flops in clusters 45 and 79; `clk` registers within 18.25 um, `ctrl_clk` registers within 17.55 um | run 97 (floorplan check) |
+| Power on the workload at TT | reported beside release 1.3 | 153.7 mW (revision 2 of release 1.3: 136.4 mW), 118.6 mW of it the SRAM estimates scaled by 1.2 / 1.0625; leakage 2.01 mW (2.00 mW) | run 99; run 91 |
+
+The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate, so their slack is an estimate, as is all SRAM power. `make fast-check-floorplan-bad` shows the floorplan check failing on a `ctrl_clk` spare flop moved onto `clk` and on a reference floorplan with one macro mirrored.
 
 ## Releases
 
@@ -109,6 +145,17 @@ Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cyc
 | 1.1 | 09ab211 | run 57, rebuilt by run 61 | SIGNOFF PASS for both (runs 58 and 59), and with the release bars from a clean clone (run 61) |
 | 1.2 | ebfe768 | run 68, rebuilt by runs 73 and 90 | SIGNOFF PASS for both (runs 70 and 71), and with the release bars from a clean clone (run 73) |
 | 1.3 | 25219b4 | run 81, rebuilt by runs 85, 88 and 91 | SIGNOFF PASS for all three (runs 82, 83 and 86), and with the release bars from a clean clone (run 91) |
+| 1.4 | 9512656 | runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade), rebuilt by run 100 | SIGNOFF PASS for the speed grade (run 99), and for all four with the release bars from a clean clone (run 100) |
+
+Release 1.4 differs from 1.3 in the following. RTL, constraints, testbench and locked limits of the frozen design and the late change are unchanged, and so are their databases.
+
+- Speed grade: revision 2's function at 833 ps as a fourth level, with its locked limits, constraints by mode, settings file, make targets (`fast-layout`, `fast-equiv-layout`, `fast-own-checks`, `fast-check-floorplan`, `fast-views`), sign-off configuration, specification section 13 and review rows S1 to S3.
+- Synthesis of the speed grade at high effort, and an optional setup repair in LVT at placement, used by the grade alone.
+- Spare cells: a level can put every cluster's flop on one clock and give the clusters nearest the `ctrl_clk` registers a second flop on `ctrl_clk`, which the speed grade does.
+- Floorplan check: buffers and inverters are known by their pins, which mends the chain trace on routed layouts (a clock inverter that repair had put on chain 3 stopped it after 738 flops); `make check-chains-routed` traces the chains of each level's routed DEF in `make signoff`, with a bad input; new rules for macros and outline against a reference floorplan and for the spare flops' clocks, with bad inputs.
+- Revision 2: the stage holds every untouched net's wires through its route and stops if any of them changed (run 96), and the bench has the release case for the same-cycle rule.
+- Constraints: the crossing bound is set by the mode file, 941 ps for the released modes as before.
+- `make signoff` builds and signs off four levels and traces the chains on each; CI synthesizes the speed grade and runs the early sign-off of its netlist.
 
 Release 1.3 differs from 1.2 in the following. RTL, constraints, testbench, outline, pins, pin order, macros, power grid and locked limits of the frozen design are unchanged.
 
@@ -141,21 +188,20 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: the three databases pass every check of the sign-off command with the release bars (run 91), the project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table) pass on each, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. `signoff/pending` holds one row of the project's own, the SI hold buffer bound below, which the sign-off command leaves to the project (run 93 gave SIGNOFF PASS with the release bars on the frozen design with the row in place).
+Closed: the four databases pass every check of the sign-off command with the release bars (run 100). The project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table, the chain trace of the routed DEF) pass on each level, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. `signoff/pending` holds one row of the project's own, the SI hold buffer bound of the frozen design below, which the sign-off command leaves to the project. Closed in this release: the chain trace on routed layouts, revision 2's untouched wires, the test of its same-cycle rule, the `[[inserted]]` reason of the configurations, and a `ctrl_clk` spare flop for the register port's logic (in the speed grade).
 
 Open, each written down where it belongs:
 
-- Hold buffers on scan SI pins (`signoff/pending`, row `hold-census-si`): 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs.
-- Hold at FF has +1.0 ps of margin on the frozen design (worst path from `scan_in[1]` into a sequence generator register's SI), against +5.7 ps in release 1.2.
-- The clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4); the SRAM pins' hold buffers rose from 7 to 57.
-- Revision 2's stage holds the untouched nets' wires through its detailed route and stops if any of them changed (run record *Run 96: revision 2 with the untouched wires held*). Its new logic has +35.0 ps of setup by the flow where release 1.3 had +56.9 ps, and the new database has passed only the sign-off's frozen, drc and routing checks so far.
-- Revision 2's same-cycle rule (a set wins over a clear) is not observable at the ports in one read, so a mutant that lets the clear win passes the bench (`eco/README.rst`).
-- All spare flops are on `clk`: no `ctrl_clk` register lies nearer to a cluster than a `clk` register, so a later fix in the register port's `ctrl_clk` logic has no spare flop of its clock.
-- The floorplan check's chain trace is run on the clock tree stage's DEF. On the routed DEF it loses one chain after 738 flops, while scan shift of the routed netlist passes all nine (`runs/77_release_1_3.rst`, section 6).
+- Hold buffers on scan SI pins of the frozen design (`signoff/pending`, row `hold-census-si`): 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs. The frozen design is unchanged in release 1.4.
+- Hold at FF has +1.0 ps of margin on the frozen design (worst path from `scan_in[1]` into a sequence generator register's SI), against +5.7 ps in release 1.2. The speed grade has +5.2 ps.
+- The clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4); the SRAM pins' hold buffers rose from 7 to 57 in release 1.3, and are 120 in the speed grade.
+- Revision 2's new logic has +35.0 ps of setup by the flow with the untouched wires held, where release 1.3's route had +56.9 ps (run 96). The sign-off's DRC deck samples windows of the layout, which hold about 28% of the path points of the new wires.
+- The released levels' spare flops are all on `clk`, so a later fix in the register port's `ctrl_clk` logic has no spare flop of its clock there; the speed grade has two.
 - The rtl check leaves 3,700 of 55,614 compare points, all arithmetic, to its random runs (`runs/51_release_1_1.rst`, section 1); the equivalence checker proves them as part of the whole netlist.
 - Four hand faults of the late change can change no record for any input, so no bench catches them (`eco/VERIFICATION.rst`).
 - The hand-off views hold one SPEF for all three corners, since the kit gives one set of extraction rules.
-- SRAM power is the specification's estimate, and the SRAMs are black boxes to DRC and LVS.
+- SRAM timing rests on typical-only views, SRAM power is the specification's estimate, and the SRAMs are black boxes to DRC and LVS.
+- The speed grade's layout is not built in CI, which synthesizes it and runs the early sign-off of its netlist; its floorplan check's bad inputs run by `make fast-check-floorplan-bad` outside CI, as the routed chain trace's and revision 2's wire comparison's do.
 
 ## Repository
 
@@ -167,7 +213,7 @@ Open, each written down where it belongs:
 | `tb/` | Self-checking testbench |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Generated bench cases and the floorplan check's bad inputs |
-| `flow/` | Constraints by mode, floorplan, power grid, spare cells, scan, placement, clock tree, routing, late change and revision 2 scripts |
+| `flow/` | Constraints by mode, settings by level, floorplan, power grid, spare cells, scan, placement, clock tree, routing, late change, revision 2 and speed grade scripts |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, unit interfaces, verification plan and design review |
 | `runs/` | Run table and records |
@@ -181,6 +227,6 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the reference model's tests, the sign-off lock, design, bench, mutant and coverage checks, the flow through the clock tree stage, the constraint checks before routing and on bad constraints, the equivalence of the clock tree stage's netlist with the RTL, the early sign-off of the placed layout, the floorplan, spare cell and scan chain check with its two bad inputs (a bad floorplan and a layout missing a spare cluster), revision 2's bench runs and synthesis with the early sign-off of its netlist, and the hold buffer census on bad inputs. The late change has no early run in CI, since its include is written from the routed frozen layout, which CI does not build. `make` rebuilds every result from the committed files. `make signoff` builds the frozen layout, the late change and revision 2 and runs the whole sign-off command and the project's own checks on each, one after the other; `make signoff SIGNOFF_ARGS=--release` applies the release bars. `make views`, `make eco-views` and `make metal-views` write the hand-off views of each database (`doc/integration.rst`). `make doc-images` writes the pictures of this page from the frozen layout's placed and routed databases and its last global route, with ImageMagick's `convert`. `make pad-currents` gives the current of each supply pad from the last whole sign-off run's drop solution, and `make hold-census` the hold buffer census of the frozen layout from the same run.
+It runs the reference model's tests, the sign-off lock, design, bench, mutant and coverage checks, the flow through the clock tree stage, the constraint checks before routing and on bad constraints, the equivalence of the clock tree stage's netlist with the RTL, the early sign-off of the placed layout, the floorplan, spare cell and scan chain check with its two bad inputs (a bad floorplan and a layout missing a spare cluster), revision 2's bench runs and synthesis with the early sign-off of its netlist, the speed grade's synthesis with the early sign-off of its netlist, and the hold buffer census on bad inputs. The late change has no early run in CI, since its include is written from the routed frozen layout, which CI does not build. `make` rebuilds every result from the committed files. `make signoff` builds the frozen layout, the late change, revision 2 and the speed grade and runs the whole sign-off command, the project's own checks and the chain trace of the routed DEF on each, one after the other; `make signoff SIGNOFF_ARGS=--release` applies the release bars. `make views`, `make eco-views`, `make metal-views` and `make fast-views` write the hand-off views of each database (`doc/integration.rst`). `make fast-doc-images` draws the speed grade's pictures. `make doc-images` writes the pictures of this page from the frozen layout's placed and routed databases and its last global route, with ImageMagick's `convert`. `make pad-currents` gives the current of each supply pad from the last whole sign-off run's drop solution, and `make hold-census` the hold buffer census of the frozen layout from the same run.
 
-The design is signed off only when `signoff run` ends with SIGNOFF PASS on `signoff/rochlitz_ncm.toml`, `signoff/rochlitz_ncm_eco.toml` and `signoff/rochlitz_ncm_metal.toml`. The sign-off command is a tool the project needs, not a part of it.
+The design is signed off only when `signoff run` ends with SIGNOFF PASS on `signoff/rochlitz_ncm.toml`, `signoff/rochlitz_ncm_eco.toml`, `signoff/rochlitz_ncm_metal.toml` and `signoff/rochlitz_ncm_fast.toml`. The sign-off command is a tool the project needs, not a part of it, and `tools/README.rst` names the tools that run each step.
