@@ -147,7 +147,7 @@ The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate,
 | 1.3 | 25219b4 | run 81, rebuilt by runs 85, 88 and 91 | SIGNOFF PASS for all three (runs 82, 83 and 86), and with the release bars from a clean clone (run 91) |
 | 1.4 | 9512656 | runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade), rebuilt by run 100 | SIGNOFF PASS for the speed grade (run 99), and for all four with the release bars from a clean clone (run 100) |
 
-Release 1.4 differs from 1.3 in the following. RTL, constraints, testbench and locked limits of the frozen design and the late change are unchanged, and so are their databases.
+Release 1.4 differs from 1.3 in the following. RTL, testbench and locked limits of the frozen design and the late change are unchanged, their constraints are unchanged in effect, and so are their databases.
 
 - Speed grade: revision 2's function at 833 ps as a fourth level, with its locked limits, constraints by mode, settings file, make targets (`fast-layout`, `fast-equiv-layout`, `fast-own-checks`, `fast-check-floorplan`, `fast-views`), sign-off configuration, specification section 13 and review rows S1 to S3.
 - Synthesis of the speed grade at high effort, and an optional setup repair in LVT at placement, used by the grade alone.
