@@ -1138,6 +1138,13 @@ def check_spares(checks, placed, chained, masters, macros, settings, chained_flo
 
 
 # ---------------------------------------------------------------- main
+def platform_lefs(settings):
+    """The platform's cell LEFs of the settings' flavors and the macros' LEFs."""
+    lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    return ([os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in settings["vt_flavors"]]
+            + [os.path.join(lef_dir, "%s.lef" % master) for master in settings["macro_masters"]])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a layout to the floorplan and scan rules.")
     parser.add_argument("--settings", required=True, nargs="+",
@@ -1157,12 +1164,7 @@ def main():
     settings = {}
     for path in options.settings:
         settings.update(read_settings(path))
-    lef_files = options.lef
-    if not lef_files:
-        lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-        lef_files = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor)
-                     for flavor in settings["vt_flavors"]]
-        lef_files += [os.path.join(lef_dir, "%s.lef" % master) for master in settings["macro_masters"]]
+    lef_files = options.lef or platform_lefs(settings)
     missing = [path for path in lef_files if not os.path.exists(path)]
     if missing:
         print("FAIL  setup          missing LEF %s" % missing[0])

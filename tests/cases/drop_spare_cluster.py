@@ -78,12 +78,7 @@ def main():
     options = parser.parse_args()
 
     settings = floorplan.read_settings(options.settings)
-    lef_files = options.lef
-    if not lef_files:
-        lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-        lef_files = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor)
-                     for flavor in settings["vt_flavors"]]
-        lef_files += [os.path.join(lef_dir, "%s.lef" % master) for master in settings["macro_masters"]]
+    lef_files = options.lef or floorplan.platform_lefs(settings)
     masters = floorplan.read_lef_sizes(lef_files)
     layout = floorplan.Def(options.placed)
 
