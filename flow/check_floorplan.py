@@ -1145,6 +1145,13 @@ def platform_lefs(settings):
             + [os.path.join(lef_dir, "%s.lef" % master) for master in settings["macro_masters"]])
 
 
+def read_layout(settings_path, def_path, lef_files=None):
+    """Settings, LEF sizes and layout of a bad-input script's DEF."""
+    settings = read_settings(settings_path)
+    masters = read_lef_sizes(lef_files or platform_lefs(settings))
+    return settings, masters, Def(def_path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a layout to the floorplan and scan rules.")
     parser.add_argument("--settings", required=True, nargs="+",

@@ -77,10 +77,7 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's")
     options = parser.parse_args()
 
-    settings = floorplan.read_settings(options.settings)
-    lef_files = options.lef or floorplan.platform_lefs(settings)
-    masters = floorplan.read_lef_sizes(lef_files)
-    layout = floorplan.Def(options.placed)
+    settings, masters, layout = floorplan.read_layout(options.settings, options.placed, options.lef)
 
     losses, centers = losses_by_cluster(layout, masters, settings)
     number = max(losses, key=lambda entry: (len(losses[entry]), max(losses[entry] or [(0.0,)])[0]))

@@ -51,10 +51,7 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's")
     options = parser.parse_args()
 
-    settings = floorplan.read_settings(options.settings)
-    lef_files = options.lef or floorplan.platform_lefs(settings)
-    masters = floorplan.read_lef_sizes(lef_files)
-    layout = floorplan.Def(options.layout)
+    _, masters, layout = floorplan.read_layout(options.settings, options.layout, options.lef)
     pins_of = floorplan.pin_nets(layout)
 
     flops = [flop_at(layout, masters, pins_of, chain, position)
