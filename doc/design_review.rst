@@ -148,25 +148,25 @@ The second review found sound the chains by leaf, which keep their flops and ord
 Review of release 1.4
 =====================
 
-The speed grade (specification, section 13) was reviewed before its implementation by one reviewer who had no part in it, working from the requirements, the grade's plan and its derived limits, by reading. The reviewer found sound the port budgets at 833 ps (453 ps inside for west inputs, 363 ps for report outputs, 413 ps for RSSI), the uncertainties, OCV and corners, the cycle targets, the 0.833 ns crossing bound against the qualified crossings, the SRAM paths with the 40 ps lead, IR drop with the scaled SRAM estimates, the SLVT room, and the frozen design's routed DEF as the reference for outline, pins and pin order. The IDs S1 to S3 below belong to this section's table. The findings are listed below with the fix that section 13 carries.
+The speed grade (specification, section 13) was reviewed before its implementation by one reviewer who had no part in it, working from the requirements, the grade's plan and its derived limits, by reading. The reviewer found sound the port budgets at 833 ps (453 ps inside for west inputs, 363 ps for report outputs, 413 ps for RSSI), the uncertainties, OCV and corners, the cycle targets, the 0.833 ns crossing bound against the qualified crossings, the SRAM paths with the 40 ps lead, IR drop with the scaled SRAM estimates, the SLVT room, and the frozen design's routed DEF as the reference for outline, pins and pin order. The findings are listed below with the fix that section 13 carries.
 
 =====  ========  ==============================================================  ==============================================================  ================================
 ID     Severity  Failing case                                                    Fix                                                             Covered by
 =====  ========  ==============================================================  ==============================================================  ================================
-S1     serious   Raising the grade's planned cells to 184,000 as a ceiling       The grade keeps 100,000, the released design's setting          Size check of the grade's
+G1     serious   Raising the grade's planned cells to 184,000 as a ceiling       The grade keeps 100,000, the released design's setting          Size check of the grade's
                  moves the size check's bar from 150,000 to 276,000                                                                              sign-off; synthesized cells in
                  synthesized cells, while about 150,000 cells would already                                                                      the run record (94,055, run 99)
                  fill some 77% of the fixed core                                                                                                 
-S2     moderate  Putting every cluster's flop within 20 um of a ``ctrl_clk``     Every cluster keeps its ``clk`` flop, and the two clusters      Floorplan check (spare-mix,
+G2     moderate  Putting every cluster's flop within 20 um of a ``ctrl_clk``     Every cluster keeps its ``clk`` flop, and the two clusters      Floorplan check (spare-mix,
                  register on ``ctrl_clk`` converts the first row of clusters     nearest the front end take one more ``SDFHx1`` on a             spare-clock with the reach of
                  under the north pins, and leaves the front end's ``clk``        ``ctrl_clk`` leaf and the ``ctrl_clk`` chain                    each clock, spare-scan) and its
                  registers 26 to 36 um from a ``clk`` spare flop                                                                                 bad input; scan shift through
                                                                                                                                                  all nine chains
-S3     moderate  Skew wherever the skewed leaf's own hold allows it moves the    Each skew step keeps the port registers within 30 ps of the     Own port register check at
+G3     moderate  Skew wherever the skewed leaf's own hold allows it moves the    Each skew step keeps the port registers within 30 ps of the     Own port register check at
                  mean arrival, the reference of every port budget: 10 ps on the  mean at every corner and hold at every port, and no skew is     every corner; sign-off port and
                  lanes' and reduction's leaves moves it about 5 ps, so a port    put between the lane products and the adder trees               hold checks of the grade
                  register 25.8 ps early ends 30.8 ps early and every ``clk``
                  output loses 5 ps of hold at FF
 =====  ========  ==============================================================  ==============================================================  ================================
 
-The grade closed without a skew step (run 97), so S3's conditions were met by the untouched tree: the port registers lie 8.6, 6.9 and 5.8 ps from the mean at SS, TT and FF.
+The grade closed without a skew step (run 97), so G3's conditions were met by the untouched tree: the port registers lie 8.6, 6.9 and 5.8 ps from the mean at SS, TT and FF.

@@ -149,7 +149,7 @@ The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate,
 
 Release 1.4 differs from 1.3 in the following. RTL, testbench and locked limits of the frozen design and the late change are unchanged, their constraints are unchanged in effect, and so are their databases.
 
-- Speed grade: revision 2's function at 833 ps as a fourth level, with its locked limits, constraints by mode, settings file, make targets (`fast-layout`, `fast-equiv-layout`, `fast-own-checks`, `fast-check-floorplan`, `fast-views`), sign-off configuration, specification section 13 and review rows S1 to S3.
+- Speed grade: revision 2's function at 833 ps as a fourth level, with its locked limits, constraints by mode, settings file, make targets (`fast-layout`, `fast-equiv-layout`, `fast-own-checks`, `fast-check-floorplan`, `fast-views`), sign-off configuration, specification section 13 and review rows G1 to G3.
 - Synthesis of the speed grade at high effort, and an optional setup repair in LVT at placement, used by the grade alone.
 - Spare cells: a level can put every cluster's flop on one clock and give the clusters nearest the `ctrl_clk` registers a second flop on `ctrl_clk`, which the speed grade does.
 - Floorplan check: buffers and inverters are known by their pins, which mends the chain trace on routed layouts (a clock inverter that repair had put on chain 3 stopped it after 738 flops); `make check-chains-routed` traces the chains of each level's routed DEF in `make signoff`, with a bad input; new rules for macros and outline against a reference floorplan and for the spare flops' clocks, with bad inputs.
