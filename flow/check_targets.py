@@ -230,7 +230,7 @@ def check_clocks(table, path):
         elif kind == "port":
             port[key] = (int(found.group(3)), float(found.group(4)), found.group(5))
         else:
-            slew[found.group(2)] = (float(found.group(4)), found.group(5))
+            slew[found.group(2)] = (float(found.group(4)), int(found.group(3)), found.group(5))
 
     for clock in CLOCKS:
         for corner in CORNERS:
@@ -247,11 +247,17 @@ def check_clocks(table, path):
                 continue
             table.judge("%s port registers at %s" % (clock, corner), "<= %.0f ps from mean" % PORT_ARRIVAL_MAX_PS,
                         "%.1f ps (%d registers, %s)" % (offset, registers, pin), offset <= PORT_ARRIVAL_MAX_PS)
+        # The flow's own figure takes RC estimated from placement, on the
+        # routed database, and counts the SRAM clock pins among the sinks.
+        # Sign-off judges the limit on extracted RC at the flops alone and
+        # reads lower on the same pins.
+        label = "%s slew at tt (own, RC estimated from placement)" % clock
         if clock not in slew:
-            table.error("%s slew at tt" % clock, "%s: no slew line" % path)
+            table.error(label, "%s: no slew line" % path)
             continue
-        table.add("%s slew at tt" % clock, "%.0f ps, judged by sign-off" % CLOCK_SLEW_TT_PS,
-                  "%.1f ps at %s" % slew[clock], "INFO")
+        worst, sinks, pin = slew[clock]
+        table.add(label, "%.0f ps, judged by sign-off on extracted RC" % CLOCK_SLEW_TT_PS,
+                  "%.1f ps at %s, worst of %d flop and SRAM clock pins" % (worst, pin, sinks), "INFO")
 
 
 def check_bench(table, logs, limits):
