@@ -27,7 +27,7 @@ The table gives each target of the specification with the measured figure on the
 | Outline | die 273.78 x 136.89 um | die 273.78 x 136.89 um (37,478 um2), core 269.46 x 132.57 um | run 91 (goals) |
 | SLVT share | <= 28% of cells | 7.8% | run 91 (own checks) |
 | Port registers from the mean clock arrival | <= 30 ps | 27.3 ps at SS, 16.6 ps at FF (own checks); 25.8 ps at SS (sign-off) | run 91 |
-| Clock slew at TT | <= 60 ps | 36.8 ps | run 91 |
+| Clock slew at TT | <= 60 ps | 36.8 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The flow's own figure reads 53.0 ps on the same DEF, on RC estimated from placement and with the 14 SRAM clock pins among its sinks | run 91; own figure on run 81's DEF |
 | Signal slew and load | 320 ps; the check's load limit | worst 231.5 ps at SS; 12.3 fF at FF (limit 23.0) | run 91 |
 | Routing | no open, marker or short | 0 of 109,275 nets open, 0 markers, 0 shorts | run 91 |
 | DRC (flow deck) and LVS | no marker; no short or open | 258 rules, no marker; 0 shorts, 0 opens | run 91 |
@@ -121,7 +121,7 @@ The table gives each target of the grade with the run that gave it. Run 97 is th
 | Planned size | 100,000 cells, at most 1.5 times synthesized | 93,481 cells by the size check (94,055 synthesized), 102,428 placed | run 99 |
 | SLVT share | <= 28% of cells | 8.2% | run 97 (own checks) |
 | Port registers from the mean clock arrival | <= 30 ps at every corner | 8.6, 6.9 and 5.8 ps at SS, TT and FF (own checks); 18.4 ps at SS (sign-off) | runs 97 and 99 |
-| Clock slew at TT | <= 60 ps | 34.6 ps | run 99 |
+| Clock slew at TT | <= 60 ps | 34.6 ps by sign-off's clocks check (17,977 flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 49.9 ps is the flow's figure on RC estimated from placement, with the 14 SRAM clock pins among its sinks | run 99; run 97 (own checks) |
 | Signal slew and load | 320 ps; the check's load limit | worst 291.8 ps at SS; 32.8 fF at SS (limit 46.1) | run 99 |
 | Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 110,668 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 99 |
 | Static IR drop | <= 3% per rail | VDD 2.13%, VSS 2.11% | run 99 |
