@@ -189,7 +189,7 @@ foreach pass $passes {
         -core_area [list $core_margin $core_margin \
                         [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
     source $platform_dir/openRoad/make_tracks.tcl
-    source $flow_dir/macros.tcl
+    source $flow_dir/$macro_script
     tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
         -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 }
@@ -242,14 +242,13 @@ foreach {keyword place density} $fences {
                               [expr {$core_y1 - round($fence_area / $width / $row_height) * $row_height}] \
                               [on_site [expr {$middle + $width / 2.0}]] $core_y1]]
     } else {
-        # The scheduler's fence reaches up to the north energy SRAM, so that
-        # all of its east side above the DMRS SRAM opens onto the middle
-        # band.  Half the center wide, its corner let 631 nets to the
-        # accumulator out through 17 um, and global route overflowed there
-        # in runs 28 to 30.
-        set height [expr {floor(($core_y1 - $energy_height - $core_y0) / $row_height) * $row_height}]
+        # The scheduler's fence is as tall as the arrangement allows beside
+        # the middle band.  Half the center wide, its corner let 631 nets
+        # to the accumulator out through 17 um, and global route overflowed
+        # there in runs 28 to 30.
+        set height [expr {floor(($sched_fence_top - $core_y0) / $row_height) * $row_height}]
         set width [expr {($fence_area + $list_width * $list_height) / $height}]
-        set boxes [list [list [on_site [expr {$accumulator_x0 - $width}]] $core_y0 $accumulator_x0 \
+        set boxes [list [list [on_site [expr {$sched_fence_x1 - $width}]] $core_y0 $sched_fence_x1 \
                               [expr {$core_y0 + $height}]]]
     }
     set fence [odb::dbRegion_create $block ${keyword}_fence]

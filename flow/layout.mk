@@ -14,7 +14,7 @@ LEVEL_SETTINGS   := $(if $(LAYOUT_LEVEL),flow/settings_$(LAYOUT_LEVEL).tcl)
 export LAYOUT_LEVEL
 
 LAYOUT_COMMON    := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl
-FLOORPLAN_FILES  := $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_FILES  := $(LAYOUT_COMMON) flow/floorplan.tcl $(wildcard flow/macro*.tcl) flow/pins.tcl flow/pdn.tcl
 PLACE_FILES      := $(LAYOUT_COMMON) flow/place.tcl flow/scan_swap.tcl flow/spares.tcl flow/db_queries.tcl
 PICTURE_FILES    := flow/settings.tcl $(LEVEL_SETTINGS) flow/picture.tcl
 STAGE_COMMON     := flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/repair.tcl flow/report.tcl
