@@ -186,31 +186,35 @@ dict for {inst pins} $macro_clock_pins {
 # estimate leaves out: while an SRAM's clock pin is less than
 # macro_clock_lead - macro_clock_tolerance ahead of its leaf at FF, its
 # buffer is fed from the next net up.
-for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    set next_record {}
-    foreach entry $macro_clock_record {
-        lassign $entry inst clock_pin feed feed_arrival best leaf_arrival
-        set arrival [arrival_ps [get_pins $clock_pin]]
-        set lead [expr {$leaf_arrival - $arrival}]
-        set driver [driver_of $feed]
-        if {$lead < $macro_clock_lead - $macro_clock_tolerance && $driver ne {}
-            && [string match BUF* [[$driver getMaster] getName]]} {
-            set buffer [driver_of [[$block findITerm $clock_pin] getNet]]
-            set parent [[$driver findITerm A] getNet]
-            [$buffer findITerm A] connect $parent
-            set feed $parent
-            set feed_arrival [net_arrival $parent]
-            incr moved
+proc lead_rounds {} {
+    global macro_clock_record macro_clock_lead macro_clock_tolerance block
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        set next_record {}
+        foreach entry $macro_clock_record {
+            lassign $entry inst clock_pin feed feed_arrival best leaf_arrival
+            set arrival [arrival_ps [get_pins $clock_pin]]
+            set lead [expr {$leaf_arrival - $arrival}]
+            set driver [driver_of $feed]
+            if {$lead < $macro_clock_lead - $macro_clock_tolerance && $driver ne {}
+                && [string match BUF* [[$driver getMaster] getName]]} {
+                set buffer [driver_of [[$block findITerm $clock_pin] getNet]]
+                set parent [[$driver findITerm A] getNet]
+                [$buffer findITerm A] connect $parent
+                set feed $parent
+                set feed_arrival [net_arrival $parent]
+                incr moved
+            }
+            lappend next_record [list $inst $clock_pin $feed $feed_arrival $best $leaf_arrival $arrival]
         }
-        lappend next_record [list $inst $clock_pin $feed $feed_arrival $best $leaf_arrival $arrival]
-    }
-    set macro_clock_record $next_record
-    if {!$moved} {
-        break
+        set macro_clock_record $next_record
+        if {!$moved} {
+            break
+        }
     }
 }
+lead_rounds
 
 # ---------------------------------------------------------------- SRAM clock arrivals
 estimate_parasitics -placement
@@ -291,6 +295,9 @@ for {set round 1} {$round <= 2} {incr round} {
         while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
             set net [[$driver findITerm A] getNet]
             set predicted [expr {$late - ($current - [net_arrival $net])}]
+            if {$gate_branch_early ne {} && $predicted < -$gate_branch_early} {
+                continue
+            }
             if {abs($predicted) < abs($best_late)} {
                 set best $net
                 set best_late $predicted
@@ -308,6 +315,49 @@ estimate_parasitics -placement
 set lates [dict values [branch_arrivals]]
 puts [format "clock gates: %d moves, branches now %.1f to %.1f ps from the free registers" $gate_moves \
     [lindex [lsort -real $lates] 0] [lindex [lsort -real $lates] end]]
+
+# ---------------------------------------------------------------- SRAM feeds again
+# A gate move loads the net above it and moves the leaves' arrivals, which
+# shortened the SRAM clock lead in release 1.3.  Where a level asks for
+# it, each SRAM's feed is chosen again from its leaf's new arrival.
+if {$macro_clock_reselect} {
+    estimate_parasitics -placement
+    set next_record {}
+    foreach entry $macro_clock_record {
+        lassign $entry inst clock_pin feed feed_arrival best
+        set arrivals {}
+        foreach load [$best getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+                lappend arrivals [arrival_ps [get_pins [iterm_name $load]]]
+            }
+        }
+        set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set target [expr {$leaf_arrival - $macro_clock_lead - $macro_clock_delay}]
+        set feed {}
+        set net $best
+        while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            set feed $net
+            set feed_arrival [net_arrival $net]
+            if {$feed_arrival <= $target} {
+                break
+            }
+        }
+        set buffer [driver_of [[$block findITerm $clock_pin] getNet]]
+        [$buffer findITerm A] connect $feed
+        lappend next_record [list $inst $clock_pin $feed $feed_arrival $best $leaf_arrival]
+    }
+    set macro_clock_record $next_record
+    lead_rounds
+    estimate_parasitics -placement
+    foreach entry $macro_clock_record {
+        lassign $entry inst clock_pin feed feed_arrival best leaf_arrival
+        set arrival [arrival_ps [get_pins $clock_pin]]
+        puts [format "macro clock again %s from %s (%.1f ps), leaf %s at %.1f ps: clock pin at %.1f ps, %.1f ps ahead" \
+            [$inst getName] [$feed getName] $feed_arrival [$best getName] $leaf_arrival $arrival \
+            [expr {$leaf_arrival - $arrival}]]
+    }
+}
 
 # ---------------------------------------------------------------- scan chains
 # With the leaves known, the chains are stitched leaf by leaf.

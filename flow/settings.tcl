@@ -46,6 +46,11 @@ set fences {
 }
 
 # ---------------------------------------------------------------- macros
+# The arrangement's script places the macros and derives the regions,
+# here in columns flush with the north and south edges.
+set macro_script         macros.tcl
+set macro_stack_depth    1
+
 # A channel between macros keeps a row piece of 14 um beside the halos,
 # so that it is tapped and can take hold buffers.
 set macro_channel        17.28
@@ -166,6 +171,10 @@ set macro_clock_tolerance 10
 # A clock gate's registers may take the clock this many ps after the
 # free registers' mean at FF before the gate is fed from higher up.
 set gate_branch_tolerance 8
+# Bound on how early a moved gate's branch may then arrive, in ps, empty
+# for none, and whether the SRAM feeds are chosen again after the moves.
+set gate_branch_early    {}
+set macro_clock_reselect 0
 set scan_enable_buffer   BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- timing repair
