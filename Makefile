@@ -201,3 +201,4 @@ include eco/eco.mk
 include flow/eco_layout.mk
 include flow/metal_layout.mk
 include flow/fast_layout.mk
+include flow/compact_layout.mk
