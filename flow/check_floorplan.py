@@ -26,6 +26,8 @@ EDGE_OF_PREFIX = [
 TOLERANCE_UM = 0.005
 # macros on the north edge stand on the M4 track grid, up to a track low
 FLUSH_TOLERANCE_UM = 0.048
+# a stacked macro meets its base to within the same track, in x and y
+STACK_TOLERANCE_UM = 0.048
 
 
 # ---------------------------------------------------------------- settings
@@ -307,6 +309,98 @@ def pin_side(component):
     return "west" if component["orient"] == "N" else "east"
 
 
+def flush_edge(box, core):
+    """The core edge, north or south, that a macro box is flush with, else None."""
+    if 0 <= core[3] - box[3] <= FLUSH_TOLERANCE_UM + TOLERANCE_UM:
+        return "north"
+    if 0 <= box[1] - core[1] <= FLUSH_TOLERANCE_UM + TOLERANCE_UM:
+        return "south"
+    return None
+
+
+def stacks_on(entry, base_entry, edge, middle_y):
+    """True if a macro abuts the base on the side away from the base's edge, in its column."""
+    (component, box), (base_component, base_box) = entry, base_entry
+    if component["orient"] != base_component["orient"]:
+        return False
+    if abs(box[0] - base_box[0]) > STACK_TOLERANCE_UM or abs(box[2] - base_box[2]) > STACK_TOLERANCE_UM:
+        return False
+    if edge == "north":
+        gap = base_box[1] - box[3]
+        same_half = box[1] >= middle_y - TOLERANCE_UM
+    else:
+        gap = box[1] - base_box[3]
+        same_half = box[3] <= middle_y + TOLERANCE_UM
+    return same_half and -TOLERANCE_UM <= gap <= STACK_TOLERANCE_UM + TOLERANCE_UM
+
+
+def macro_supports(macros, core, middle_y):
+    """Edge, base macro (None on the edge itself) and depth of every macro that stands on an edge."""
+    placed = {name: entry for name, entry in macros.items() if entry is not None}
+    supports = {}
+    for name, (_, box) in placed.items():
+        edge = flush_edge(box, core)
+        if edge:
+            supports[name] = (edge, None, 1)
+    for depth in range(2, len(placed) + 1):
+        added = False
+        for name in sorted(set(placed) - set(supports)):
+            for base in sorted(supports):
+                edge, _, base_depth = supports[base]
+                if base_depth == depth - 1 and stacks_on(placed[name], placed[base], edge, middle_y):
+                    supports[name] = (edge, base, depth)
+                    added = True
+                    break
+        if not added:
+            break
+    return supports
+
+
+def nearest_in_column(name, macros):
+    """The closest macro above or below one macro that overlaps it in x, with the gap, else None."""
+    box = macros[name][1]
+    nearest = None
+    for other, entry in macros.items():
+        if other == name or entry is None:
+            continue
+        other_box = entry[1]
+        if min(box[2], other_box[2]) - max(box[0], other_box[0]) <= TOLERANCE_UM:
+            continue
+        gap = max(other_box[1] - box[3], box[1] - other_box[3])
+        if nearest is None or gap < nearest[1]:
+            nearest = (other, gap)
+    return nearest
+
+
+def facing_pairs(macros):
+    """Macros whose pin sides face each other with no macro between, as (east pins, west pins, gap, band)."""
+    placed = [(name, entry[0], entry[1]) for name, entry in sorted(macros.items())
+              if entry is not None and entry[0]["orient"] in ("N", "FN")]
+    pairs = []
+    for name, component, box in placed:
+        if pin_side(component) != "east":
+            continue
+        for other, other_component, other_box in placed:
+            if pin_side(other_component) != "west" or other_box[0] < box[2] - TOLERANCE_UM:
+                continue
+            low, high = max(box[1], other_box[1]), min(box[3], other_box[3])
+            if high - low <= TOLERANCE_UM:
+                continue
+
+            # the channel is open over what no macro between them covers
+            open_spans = [(low, high)]
+            for third, _, third_box in placed:
+                if third in (name, other) or third_box[2] <= box[2] + TOLERANCE_UM \
+                        or third_box[0] >= other_box[0] - TOLERANCE_UM:
+                    continue
+                open_spans = [piece for start, end in open_spans
+                              for piece in ((start, min(end, third_box[1])), (max(start, third_box[3]), end))
+                              if piece[1] - piece[0] > TOLERANCE_UM]
+            if open_spans:
+                pairs.append((name, other, other_box[0] - box[2], (open_spans[0][0], open_spans[-1][1])))
+    return pairs
+
+
 def check_macro_reference(checks, layout, reference, masters):
     """Macro masters, places and orientations equal to those of a reference floorplan."""
     def placed_macros(source):
@@ -325,8 +419,23 @@ def check_macro_reference(checks, layout, reference, masters):
                                                          (", not " + differ[0]) if differ else ""))
 
 
-def check_macros(checks, layout, masters, macros):
+def stacking_text(name, entry, support, macros):
+    """A macro, its box and what it stands on."""
+    component, box = entry
+    text = "%s %s at (%.3f %.3f) (%.3f %.3f)" % (clean(name), component["orient"], *box)
+    if support is None:
+        nearest = nearest_in_column(name, macros)
+        return text + " stands on no edge or stack%s" % (
+            (", nearest in its column %s %.3f um off" % (clean(nearest[0]), nearest[1])) if nearest else "")
+    edge, base, depth = support
+    if base is None:
+        return text + " stands on the %s core edge" % edge
+    return text + " stands on %s, %d deep from the %s edge" % (clean(base), depth, edge)
+
+
+def check_macros(checks, layout, masters, macros, stack_depth=1):
     core = layout.core()
+    supports = macro_supports(macros, core, (layout.die[1] + layout.die[3]) / 2) if stack_depth > 1 else {}
     for name, entry in sorted(macros.items()):
         if entry is None:
             checks.result("orientation", False, "%s is not placed" % name)
@@ -334,12 +443,24 @@ def check_macros(checks, layout, masters, macros):
         component, box = entry
         checks.result("orientation", component["orient"] in ("N", "FN"),
                       "%s is %s (R0 is N, MY is FN)" % (name, component["orient"]))
-        flush = (0 <= core[3] - box[3] <= FLUSH_TOLERANCE_UM + TOLERANCE_UM
-                 or 0 <= box[1] - core[1] <= FLUSH_TOLERANCE_UM + TOLERANCE_UM)
         inside = (box[0] >= core[0] - TOLERANCE_UM and box[2] <= core[2] + TOLERANCE_UM
                   and box[1] >= core[1] - TOLERANCE_UM and box[3] <= core[3] + TOLERANCE_UM)
-        checks.result("flush", flush and inside, "%s spans y %.3f to %.3f, core %.3f to %.3f"
-                      % (name, box[1], box[3], core[1], core[3]))
+        if stack_depth > 1:
+            support = supports.get(name)
+            stacked = support is not None and support[2] <= stack_depth
+            if support is None:
+                state = "neither flush nor stacked"
+            elif support[1] is None:
+                state = "flush with the %s edge" % support[0]
+            else:
+                state = "stacked on %s" % clean(support[1])
+            checks.result("flush", stacked and inside, "%s spans y %.3f to %.3f, core %.3f to %.3f, %s"
+                          % (name, box[1], box[3], core[1], core[3], state))
+            checks.result("stacking", stacked, stacking_text(name, entry, support, macros)
+                          + ("" if support is None or stacked else ", at most %d deep" % stack_depth))
+        else:
+            checks.result("flush", flush_edge(box, core) is not None and inside,
+                          "%s spans y %.3f to %.3f, core %.3f to %.3f" % (name, box[1], box[3], core[1], core[3]))
 
         if component["orient"] not in ("N", "FN"):
             continue
@@ -364,6 +485,13 @@ def check_macros(checks, layout, masters, macros):
         strip_area = (strip[2] - strip[0]) * (strip[3] - strip[1])
         checks.result("channel", row_area >= 0.5 * strip_area,
                       "%s has rows on %.0f %% of its pin-side channel" % (name, 100.0 * row_area / strip_area))
+
+    # Pin sides that face each other share one channel, which must hold
+    # the hold buffer strips of both macros.
+    for name, other, gap, band in facing_pairs(macros):
+        checks.result("channel", gap >= 2 * CHANNEL_MIN_UM - TOLERANCE_UM,
+                      "%s and %s share a pin channel of %.2f um over y %.2f to %.2f, %.1f needed"
+                      % (clean(name), clean(other), gap, band[0], band[1], 2 * CHANNEL_MIN_UM))
 
     entries = [(name, entry[1]) for name, entry in macros.items() if entry is not None]
     for index, (name, box) in enumerate(entries):
@@ -1192,7 +1320,7 @@ def main():
     check_utilization(checks, floorplan, masters, settings, reference)
     check_outline(checks, placed, settings)
     macros = macro_boxes(placed, masters)
-    check_macros(checks, placed, masters, macros)
+    check_macros(checks, placed, masters, macros, int(settings.get("macro_stack_depth", 1)))
     if reference is not None:
         check_macro_reference(checks, floorplan, reference, masters)
     check_pins(checks, placed, macros)
