@@ -594,6 +594,43 @@ def check_pins(checks, layout, macros):
                           "%s pins centered at x %.2f, edge middle %.2f" % (edge, middle, (x0 + x1) / 2))
 
 
+def edge_sequences(layout):
+    """Signal pin names of each edge, west and east from south to north, north and south from west to east."""
+    places = {}
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or pin["placed"] is None:
+            continue
+        edge = pin_edge(layout, pin["placed"])
+        along = pin["placed"][1] if edge in ("west", "east") else pin["placed"][0]
+        places.setdefault(edge, []).append((along, clean(name)))
+    return {edge: [name for _, name in sorted(entries)] for edge, entries in places.items()}
+
+
+def check_pin_order(checks, layout, reference):
+    ours = edge_sequences(layout)
+    theirs = edge_sequences(reference)
+    unplaced = sorted(clean(name) for name, pin in layout.pins.items()
+                      if pin["use"] not in ("POWER", "GROUND") and pin["placed"] is None)
+    if unplaced:
+        checks.result("pin-order", False, "%d signal pins not placed, such as %s" % (len(unplaced), unplaced[0]))
+    source = os.path.basename(reference.path)
+    for edge in ("north", "east", "south", "west"):
+        if edge not in ours and edge not in theirs:
+            continue
+        names = ours.get(edge, [])
+        wanted = theirs.get(edge, [])
+        start = "the south" if edge in ("west", "east") else "the west"
+        index = next((index for index, (name, other) in enumerate(zip(names, wanted)) if name != other),
+                     min(len(names), len(wanted)))
+        if names == wanted:
+            checks.result("pin-order", True, "%s edge: %d signal pins from %s in the order of %s"
+                          % (edge, len(names), start, source))
+        else:
+            checks.result("pin-order", False, "%s edge: pin %d from %s is %s where %s has %s (%d and %d pins)"
+                          % (edge, index + 1, start, names[index] if index < len(names) else "none", source,
+                             wanted[index] if index < len(wanted) else "none", len(names), len(wanted)))
+
+
 def check_net_layers(checks, layout):
     high = sorted(name for name, layers in layout.net_layers.items() if layers - set(SIGNAL_LAYERS))
     checks.result("layer", not high, "%d signal nets routed above %s%s"
@@ -1289,6 +1326,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--chained", help="DEF after the clock tree stage, which stitches the scan chains; "
                         "default the placed DEF")
+    parser.add_argument("--reference-pins", help="DEF whose order of signal pins along each edge the layout keeps")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's")
     parser.add_argument("--expect-fail", nargs="+", metavar="CHECK",
                         help="pass only if each of these checks fails")
@@ -1324,6 +1362,9 @@ def main():
     if reference is not None:
         check_macro_reference(checks, floorplan, reference, masters)
     check_pins(checks, placed, macros)
+    if options.reference_pins:
+        same = reference is not None and os.path.abspath(options.reference_pins) == os.path.abspath(reference.path)
+        check_pin_order(checks, placed, reference if same else Def(options.reference_pins))
     check_net_layers(checks, placed)
     chained_flops = check_scan(checks, chained, masters, settings)
     check_density(checks, placed, masters, settings)
