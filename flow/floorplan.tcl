@@ -305,6 +305,85 @@ foreach {keyword place density} $fences {
         $x0 $y0 $x1 $y1 [expr {$area / [free_area $boxes]}]]
 }
 puts $record ""
+
+# ---------------------------------------------------------------- middle band
+# The band between the residual field's north and south macros is the
+# field's only east-west passage below M5, so its M2, M4 and M6 tracks,
+# less the global-route reserve and the straps, are counted against the
+# nets that join a unit west of the center to one in the center or east.
+set band_low $core_y0
+set band_high $core_y1
+set residual_box [lindex [dict get $region_boxes residual] 0]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {$x < [lindex $residual_box 0] || $x > [lindex $residual_box 2]} {
+        continue
+    }
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$y0 + $y1 > $core_y0 + $core_y1} {
+        set band_high [expr {min($band_high, $y0)}]
+    } else {
+        set band_low [expr {max($band_low, $y1)}]
+    }
+}
+set band [expr {$band_high - $band_low}]
+set western [lrange $region_order 0 [expr {[lsearch $region_order center] - 1}]]
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set west_side 0
+    set east_side 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set region center
+        if {[dict exists $cell_unit $inst]} {
+            set region [unit_region [dict get $cell_unit $inst]]
+        }
+        if {$region in $western} {
+            set west_side 1
+        } else {
+            set east_side 1
+        }
+    }
+    incr crossing [expr {$west_side && $east_side}]
+}
+set usable 0.0
+set band_tracks {}
+foreach layer {M2 M4 M6} {
+    set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY]
+    set pitch [expr {([lindex $grid 1] - [lindex $grid 0]) / double($dbu)}]
+    set share 1.0
+    foreach {route_layer adjustment} $route_adjustment {
+        if {$route_layer eq $layer} {
+            set share [expr {$share - $adjustment}]
+        }
+    }
+    foreach {strap_layer width spacing strap_pitch offset} $grid_straps {
+        if {$strap_layer eq $layer} {
+            set share [expr {$share - 2.0 * $width / $strap_pitch}]
+        }
+    }
+    set tracks [expr {int($band / $pitch)}]
+    lappend band_tracks "$layer $tracks"
+    set usable [expr {$usable + $tracks * $share}]
+    if {$layer eq "M6"} {
+        set over_macros [expr {(int($core_h / $pitch) - $tracks) * $share}]
+    }
+}
+puts $record [format "middle band         y %.3f to %.3f um, %.3f um high" $band_low $band_high $band]
+puts $record [format "band tracks         %s, %.0f after reserve and straps" [join $band_tracks ", "] $usable]
+puts $record [format "nets across         %d from west of the center to the center and east, %.0f %% of those tracks" \
+    $crossing [expr {100.0 * $crossing / $usable}]]
+puts $record [format "with M6 over macros %.0f tracks more, %.0f %%" $over_macros \
+    [expr {100.0 * $crossing / ($usable + $over_macros)}]]
+puts $record ""
 puts $record "settings to pin the outline:"
 puts $record [format "set core_width           %.3f" $core_width]
 puts $record [format "set core_height          %.3f" $core_height]
