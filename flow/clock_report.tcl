@@ -19,12 +19,15 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- sinks
 # Rising-edge flip-flops of each clock.  Macros and clock gates are not
-# sinks of the tree.
+# sinks of the tree.  The SRAMs are known by their masters, since the
+# timer's is_macro property reads 0 for them: up to release 1.4 their 14
+# clock pins were counted with the registers.
 proc sinks_of {clock} {
+    global macro_masters
     set pins {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} {
+        if {[get_property $cell ref_name] in $macro_masters} {
             continue
         }
         if {[string match ICG* [get_property $cell ref_name]]} {
