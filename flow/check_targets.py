@@ -170,9 +170,12 @@ def outline_lines(path):
     return [line.split(None, 1)[1].strip() for line in open(path) if line.split()[:1] in (["core"], ["die"])]
 
 
-def check_floorplan(table, path, reference=None):
+def check_floorplan(table, path, target, reference=None):
     figures = {}
+    netlist = "no netlist line"
     for line in open(path):
+        if line.startswith("netlist "):
+            netlist = line.split(None, 1)[1].strip()
         found = re.match(r"^(cell area|macro area|tap and endcap area)\s+([0-9.]+)\s+um2\s*$", line)
         if found:
             figures[found.group(1)] = float(found.group(2))
@@ -195,14 +198,14 @@ def check_floorplan(table, path, reference=None):
     # A level in the frozen design's outline starts at whatever its own
     # netlist fills, and keeps that outline instead.
     if reference:
-        table.add("utilization at the floorplan", "in the frozen outline", "%.2f %%" % computed, "INFO")
+        table.add("utilization at the floorplan", "in the frozen outline", "%.2f %% of %s" % (computed, netlist), "INFO")
         ours = outline_lines(path)
         theirs = outline_lines(reference)
         table.judge("core and die of the frozen design", " / ".join(theirs) or "no core or die line",
                     " / ".join(ours) or "no core or die line", len(ours) == 2 and ours == theirs)
         return
-    table.judge("utilization at the floorplan", "%.1f +- %.1f %%" % (FLOORPLAN_UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT),
-                "%.2f %%" % computed, abs(computed - FLOORPLAN_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
+    table.judge("utilization at the floorplan", "%.1f +- %.1f %%" % (target, UTILIZATION_TOLERANCE_PCT),
+                "%.2f %% of %s" % (computed, netlist), abs(computed - target) <= UTILIZATION_TOLERANCE_PCT)
 
 
 def check_clocks(table, path):
@@ -248,8 +251,7 @@ def check_clocks(table, path):
             table.judge("%s port registers at %s" % (clock, corner), "<= %.0f ps from mean" % PORT_ARRIVAL_MAX_PS,
                         "%.1f ps (%d registers, %s)" % (offset, registers, pin), offset <= PORT_ARRIVAL_MAX_PS)
         # The flow's own figure takes RC estimated from placement, on the
-        # routed database, and counts the SRAM clock pins among the sinks.
-        # Sign-off judges the limit on extracted RC at the flops alone and
+        # routed database.  Sign-off judges the limit on extracted RC and
         # reads lower on the same pins.
         label = "%s slew at tt (own, RC estimated from placement)" % clock
         if clock not in slew:
@@ -257,7 +259,7 @@ def check_clocks(table, path):
             continue
         worst, sinks, pin = slew[clock]
         table.add(label, "%.0f ps, judged by sign-off on extracted RC" % CLOCK_SLEW_TT_PS,
-                  "%.1f ps at %s, worst of %d flop and SRAM clock pins" % (worst, pin, sinks), "INFO")
+                  "%.1f ps at %s, worst of %d register clock pins" % (worst, pin, sinks), "INFO")
 
 
 def check_bench(table, logs, limits):
@@ -300,6 +302,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--outline-reference", help="floorplan record whose core and die the layout keeps")
+    parser.add_argument("--utilization", type=float, default=FLOORPLAN_UTILIZATION_PCT,
+                        help="starting utilization of the outline, in percent")
     parser.add_argument("--clock-report")
     parser.add_argument("--bench-logs", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
@@ -308,7 +312,7 @@ def main():
     table = Table()
     steps = [
         ("cells", lambda: check_cells(table, options, options.layout)),
-        ("floorplan", lambda: check_floorplan(table, options.outline, options.outline_reference)),
+        ("floorplan", lambda: check_floorplan(table, options.outline, options.utilization, options.outline_reference)),
         ("clocks", lambda: check_clocks(table, options.clock_report) if options.clock_report
          else table.add("clock trees", "--", "not built in the %s layout" % options.layout, "INFO")),
         ("bench", lambda: check_bench(table, options.bench_logs, options.limits)),

@@ -15,6 +15,7 @@ CHECK_CLOCK_DB ?= $(if $(filter final,$(CHECK_LAYOUT)),$(LAYOUT_DIR)/final.odb)
 CHECK_SDC      ?= flow/constraints/rochlitz_ncm_func.sdc
 CHECK_LIMITS   ?= signoff/rochlitz_ncm.limits.toml
 CHECK_OUTLINE_REFERENCE ?=
+CHECK_UTILIZATION ?= 54.0
 CHECK_WORK     := $(CHECK_DIR)/$(CHECK_LAYOUT)
 CHECK_BAD      := $(CHECK_DIR)/bad
 CHAIN_RECORD   := $(LAYOUT_DIR)/scan_chains.txt
@@ -118,7 +119,7 @@ $(CHECK_WORK)/clocks.txt: $(CHECK_WORK)/clocks.sha256
 CHECK_CLOCKS := $(if $(CHECK_CLOCK_DB),$(CHECK_WORK)/clocks.txt)
 CHECK_TARGETS_ARGS = --layout $(CHECK_LAYOUT) --lef $(CHECK_LEFS) --lib $(CHECK_CELL_LIBS) \
     --bench-logs $(foreach run,$(SIM_RUNS),$(FOUR_STATE_DIR)/$(run).log) --limits $(CHECK_LIMITS) \
-    $(if $(CHECK_OUTLINE_REFERENCE),--outline-reference $(CHECK_OUTLINE_REFERENCE))
+    --utilization $(CHECK_UTILIZATION) $(if $(CHECK_OUTLINE_REFERENCE),--outline-reference $(CHECK_OUTLINE_REFERENCE))
 
 check-targets: sim-four-state $(CHECK_CLOCKS)
 	mkdir -p $(CHECK_WORK)

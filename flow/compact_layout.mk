@@ -13,7 +13,7 @@ COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) DESIGN=$(COMPACT_DESIGN) \
                SYNTH_DIR=$(METAL_DIR)/synth EQUIV_DIR=$(COMPACT_DIR)/equiv SYNTH_SDC=$(COMPACT_SDC) \
                LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_SDC=$(COMPACT_SDC) LAYOUT_LEVEL=compact \
-               CHECK_SDC=$(COMPACT_SDC) CHECK_LIMITS=signoff/rochlitz_ncm_compact.limits.toml
+               CHECK_SDC=$(COMPACT_SDC) CHECK_LIMITS=signoff/rochlitz_ncm_compact.limits.toml CHECK_UTILIZATION=60.0
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-layout \
         compact-equiv-layout compact-own-checks compact-own-checks-bad compact-views compact-doc-images
