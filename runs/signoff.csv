@@ -55,11 +55,11 @@ rochlitz_ncm_metal,core_area_um2,35722.3
 rochlitz_ncm_metal,die_area_um2,37477.7
 rochlitz_ncm_metal,excepted_endpoints,316
 rochlitz_ncm_metal,exceptions,7
-rochlitz_ncm_metal,hold_slack_ns,0.000884
+rochlitz_ncm_metal,hold_slack_ns,0.001138
 rochlitz_ncm_metal,max_delays_ns,0.941
 rochlitz_ncm_metal,period_ns,0.941
-rochlitz_ncm_metal,power_mw,136.376
+rochlitz_ncm_metal,power_mw,136.378
 rochlitz_ncm_metal,setup_slack_ns,0.040062
 rochlitz_ncm_metal,synth_cells,91801
 rochlitz_ncm_metal,timed_endpoints,74264
-rochlitz_ncm_metal,wire_length_um,717418
+rochlitz_ncm_metal,wire_length_um,717421
