@@ -26,7 +26,7 @@ EDGE_OF_PREFIX = [
 TOLERANCE_UM = 0.005
 # macros on the north edge stand on the M4 track grid, up to a track low
 FLUSH_TOLERANCE_UM = 0.048
-# a stacked macro meets its base to within the same track, in x and y
+# a stacked macro keeps its column and the stack gap to within one track
 STACK_TOLERANCE_UM = 0.048
 
 
@@ -318,8 +318,8 @@ def flush_edge(box, core):
     return None
 
 
-def stacks_on(entry, base_entry, edge, middle_y):
-    """True if a macro abuts the base on the side away from the base's edge, in its column."""
+def stacks_on(entry, base_entry, edge, middle_y, stack_gap=0.0):
+    """True if a macro stands the stack gap from the base, on the side away from the base's edge, in its column."""
     (component, box), (base_component, base_box) = entry, base_entry
     if component["orient"] != base_component["orient"]:
         return False
@@ -331,10 +331,10 @@ def stacks_on(entry, base_entry, edge, middle_y):
     else:
         gap = box[1] - base_box[3]
         same_half = box[3] <= middle_y + TOLERANCE_UM
-    return same_half and -TOLERANCE_UM <= gap <= STACK_TOLERANCE_UM + TOLERANCE_UM
+    return same_half and abs(gap - stack_gap) <= STACK_TOLERANCE_UM + TOLERANCE_UM
 
 
-def macro_supports(macros, core, middle_y):
+def macro_supports(macros, core, middle_y, stack_gap=0.0):
     """Edge, base macro (None on the edge itself) and depth of every macro that stands on an edge."""
     placed = {name: entry for name, entry in macros.items() if entry is not None}
     supports = {}
@@ -347,7 +347,7 @@ def macro_supports(macros, core, middle_y):
         for name in sorted(set(placed) - set(supports)):
             for base in sorted(supports):
                 edge, _, base_depth = supports[base]
-                if base_depth == depth - 1 and stacks_on(placed[name], placed[base], edge, middle_y):
+                if base_depth == depth - 1 and stacks_on(placed[name], placed[base], edge, middle_y, stack_gap):
                     supports[name] = (edge, base, depth)
                     added = True
                     break
@@ -430,12 +430,14 @@ def stacking_text(name, entry, support, macros):
     edge, base, depth = support
     if base is None:
         return text + " stands on the %s core edge" % edge
-    return text + " stands on %s, %d deep from the %s edge" % (clean(base), depth, edge)
+    gap = max(macros[base][1][1] - box[3], box[1] - macros[base][1][3])
+    return text + " stands on %s %.3f um off, %d deep from the %s edge" % (clean(base), gap, depth, edge)
 
 
-def check_macros(checks, layout, masters, macros, stack_depth=1):
+def check_macros(checks, layout, masters, macros, stack_depth=1, stack_gap=0.0):
     core = layout.core()
-    supports = macro_supports(macros, core, (layout.die[1] + layout.die[3]) / 2) if stack_depth > 1 else {}
+    middle_y = (layout.die[1] + layout.die[3]) / 2
+    supports = macro_supports(macros, core, middle_y, stack_gap) if stack_depth > 1 else {}
     for name, entry in sorted(macros.items()):
         if entry is None:
             checks.result("orientation", False, "%s is not placed" % name)
@@ -1310,9 +1312,11 @@ def platform_lefs(settings):
             + [os.path.join(lef_dir, "%s.lef" % master) for master in settings["macro_masters"]])
 
 
-def read_layout(settings_path, def_path, lef_files=None):
-    """Settings, LEF sizes and layout of a bad-input script's DEF."""
-    settings = read_settings(settings_path)
+def read_layout(settings_paths, def_path, lef_files=None):
+    """Settings, a later file overriding an earlier, LEF sizes and layout of a bad-input script's DEF."""
+    settings = {}
+    for path in [settings_paths] if isinstance(settings_paths, str) else settings_paths:
+        settings.update(read_settings(path))
     masters = read_lef_sizes(lef_files or platform_lefs(settings))
     return settings, masters, Def(def_path)
 
@@ -1358,7 +1362,8 @@ def main():
     check_utilization(checks, floorplan, masters, settings, reference)
     check_outline(checks, placed, settings)
     macros = macro_boxes(placed, masters)
-    check_macros(checks, placed, masters, macros, int(settings.get("macro_stack_depth", 1)))
+    check_macros(checks, placed, masters, macros, int(settings.get("macro_stack_depth", 1)),
+                 float(settings.get("macro_stack_gap", 0.0)))
     if reference is not None:
         check_macro_reference(checks, floorplan, reference, masters)
     check_pins(checks, placed, macros)
