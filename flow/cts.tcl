@@ -319,12 +319,16 @@ puts [format "clock gates: %d moves, branches now %.1f to %.1f ps from the free 
 # ---------------------------------------------------------------- SRAM feeds again
 # A gate move loads the net above it and moves the leaves' arrivals, which
 # shortened the SRAM clock lead in release 1.3.  Where a level asks for
-# it, each SRAM's feed is chosen again from its leaf's new arrival.
+# it, each SRAM's feed is chosen again from its leaf's new arrival, with
+# the delay that its buffer and wire now show in place of the estimate:
+# with the estimate of macro_clock_delay the leads fell to 31 to 54 ps in
+# run 104, and the SRAM pins took twice the hold buffers.
 if {$macro_clock_reselect} {
     estimate_parasitics -placement
     set next_record {}
     foreach entry $macro_clock_record {
         lassign $entry inst clock_pin feed feed_arrival best
+        set buffer_delay [expr {[arrival_ps [get_pins $clock_pin]] - [net_arrival $feed]}]
         set arrivals {}
         foreach load [$best getITerms] {
             if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
@@ -332,7 +336,7 @@ if {$macro_clock_reselect} {
             }
         }
         set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set target [expr {$leaf_arrival - $macro_clock_lead - $macro_clock_delay}]
+        set target [expr {$leaf_arrival - $macro_clock_lead - $buffer_delay}]
         set feed {}
         set net $best
         while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
