@@ -574,3 +574,102 @@ Closure takes its steps in a fixed order, each judged at placement first: synthe
 ----------------
 
 The spare cells follow section 8.4, except that every cluster's flop is on ``clk``. The two clusters nearest the mean place of the ``ctrl_clk`` registers each hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf, stitched into the ``ctrl_clk`` chain with D tied low, so that a fix in the register port's ``ctrl_clk`` logic finds a spare flop too. The front end's ``clk`` registers (the request synchronizer and revision 2's flag) keep their ``clk`` spare flops within reach. The floorplan check asks for at least two ``ctrl_clk`` spare flops and measures the reach of each clock's spare flops from that clock's registers.
+
+14 Compact derivative
+=====================
+
+The compact derivative ``rochlitz_ncm_compact`` runs revision 2's function (section 12) at the released clock of 941 ps in a square slot of 183.60 um, about 10% less die area than the frozen outline. It is a new implementation on every layer, synthesized from revision 2's RTL with the released constraints of both modes. Data enters on the west edge and leaves on the east edge, and every interface keeps its edge and its pin order along that edge, so the top level keeps its bus order. Sections 1 to 12 hold unless this section says otherwise, and the released levels are unchanged.
+
+14.1 Outline
+------------
+
+The outline keeps the released 2.16 um margin around a core of 664 rows of 0.27 um and 3,320 sites of 0.054 um.
+
+==========================  ==================================  ==================================
+Item                        Frozen design                       Compact derivative
+==========================  ==================================  ==================================
+Die                         273.78 x 136.89 um, 37,478 um2      183.60 x 183.60 um, 33,709 um2
+Core                        269.46 x 132.57 um, 35,722 um2      179.28 x 179.28 um, 32,141 um2
+Starting utilization        53.98%                              60.04%
+==========================  ==================================  ==================================
+
+The starting utilization is that of revision 2's synthesized netlist (91,801 cells, 13,076.8 um2) with the 6,060.5 um2 of macros and 160.4 um2 of taps and end caps, over the core. The frozen design's five regions do not fit the new width. Scaled by area to the new height they would be about 11, 49, 63, 23 and 33 um wide (area-scaled widths), but the macros keep their size, so the space outside macros and halos falls from 28,442 to 24,927 um2 and the average density rises by about 14%. Four bank columns side by side would also need about 74 um. The floorplan is therefore laid out again from the data flow.
+
+14.2 Floorplan
+--------------
+
+Macros stack two deep against the north and south edges, 0.96 um apart (20 M4 tracks), and the band between the stacks is the middle band. Abutted stacks left the lowest read pin of the upper SRAM 0.06 um above the lower one, and its wire broke the M4 spacing to that macro. Macros whose logic lies between them face each other across one shared pin channel, which holds the hold-buffer strips of both. Orientations are R0 (pins west) or MY (pins east) as in section 8.1, and no macro is rotated. The macro places are derived by the floorplan script and are listed below (lower-left corner).
+
+==============================  ===========  ===========  ======  ================================================
+Macro                           x um         y um         Orient  Place
+==============================  ===========  ===========  ======  ================================================
+Banks 0 and 1                   24.138       147.840,     MY      West bank column, north stack, bank 0 on the
+                                             113.280              edge
+Banks 4 and 5                   24.138       2.160,       MY      West bank column, south stack, bank 4 on the
+                                             36.720               edge
+Banks 2 and 3                   49.950       147.840,     R0      East bank column, north stack, bank 2 on the
+                                             113.280              edge
+Banks 6 and 7                   49.950       2.160,       R0      East bank column, south stack, bank 6 on the
+                                             36.720               edge
+``u_sss_energy``, ``u_inoise``  130.680      139.440,     MY      Energy column, north stack, SSS on the edge
+                                             96.480
+``u_dmrs_energy``               130.680      2.160        MY      Energy column, south edge
+``u_filter_state``              164.720      97.440       R0      North-east corner, facing the energy column
+``u_report_queue``              173.070      2.160        R0      South-east corner, facing the DMRS SRAM
+``u_cell_list``                 107.298      2.160        R0      South edge of the center, in the scheduler fence
+==============================  ===========  ===========  ======  ================================================
+
+The three shared channels are 17.45 um between the bank columns, 17.32 um between the energy column and the filter state, and 25.67 um between the DMRS SRAM and the report queue. The bank columns move east by whole sites until no M3 or M5 track lies on a pin edge, as in section 8.1.
+
+The regions are derived by the floorplan script from the unit areas of revision 2's netlist, with every flop counted as the scan flop that replaces it, at one common density of at most 65% and no less width than the macros and channels of a region need. The late change is in the derivative's RTL, so the accumulator keeps no lower-density reserve and shares the east field.
+
+===========  =========  =============  ========  ===================================================
+Region       Width um   At placement   Density   Contents
+                        um2
+===========  =========  =============  ========  ===================================================
+West band    13.338     1,462.9        0.612     Capture, framing and the RSSI path
+Residual     51.300     4,245.7        0.611     Bank columns, lanes in the shared channel and the
+                                                 middle band, generators and replay store
+Center       63.882     6,954.8        0.611     Reduction, bins, channel estimates, scheduler fence
+                                                 with the cell list, register port fence
+East field   50.760     1,717.9        0.321     Energy column, accumulator and filter logic in the
+                                                 channel, filter state, report queue and output stage
+===========  =========  =============  ========  ===================================================
+
+The east field is at its least width, set by the two macro columns and their shared channel, so the common density of the other three regions is 0.611. The register port's fence (24.6 x 12.4 um at the north pins) and the scheduler's fence (28.9 x 94.2 um against the energy column) hold their units at 0.55.
+
+14.3 Middle band
+----------------
+
+The middle band of the residual field lies between y 70.32 and 113.28 um (42.96 um). Below M5 it is the field's only east-west passage, with 1,193 M2, 895 M4 and 671 M6 tracks, of which 2,315 are left after the global-route reserve of section 8.1 and the M6 straps. Revision 2's netlist has 3,455 nets that join a unit west of the center to one in the center or east (the frozen design: 3,440 on 3,519 band tracks). They need the M6 tracks over the macros as well, 1,903 more, which brings their load to 82% (the frozen design: 77%). The floorplan record gives these counts before placement, and global route is judged with no gcell over capacity.
+
+14.4 Pins
+---------
+
+Every port keeps its edge and its order along the edge, at the released pitch of 0.24 um on M4 (west and east) and M5 (north and south).
+
+========  =====  ====================  =============================================
+Edge      Pins   Span um               Place
+========  =====  ====================  =============================================
+West      82     y 82.09 to 101.53     Centered on the edge, within the middle band
+East      99     y 52.04 to 75.56      Centered on the free edge between the report
+                                       queue (y 30.16) and the filter state (y 97.44)
+North     79     x 82.43 to 101.15     Centered, on the register port fence
+South     23     x 89.15 to 94.43      Centered
+========  =====  ====================  =============================================
+
+14.5 Power grid
+---------------
+
+The grid has the layers, widths and pitches of section 8.2. The M7 offset is 5.24 um, so that a strap pair stands over each bank column and the energy column. The supply pads are 12 um squares on M9 on the released 40 um pitch, five by five from (15, 8) um in a checkerboard of VDD and VSS. The same power in 10% less area raises the power density by about 11%. Static IR drop stays bounded by 3% of each rail.
+
+14.6 Clock tree
+---------------
+
+The clock root stays at the south ``clk`` pin. The tree follows section 8.2 with two rules of the derivative's own level, which the released levels do not use. A clock gate whose branch is late is fed from higher up only where its branch then arrives at most 8 ps before the free registers' mean at FF. After the gate moves, each SRAM's feed is chosen again from its leaf's new arrival and the delay that its clock buffer then shows, so that the 40 ps SRAM lead of section 8.2 holds on the final tree.
+
+14.7 Spare cells
+----------------
+
+The spare cells follow section 13.3. The clusters stand on the released grid with more added where a cell would lie beyond reach, every cluster's flop on ``clk``, and the two clusters nearest the ``ctrl_clk`` registers hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf and chain 8.
+
