@@ -7,7 +7,7 @@ Rochlitz-NCM is delivered as a hard block for the top level. This document lists
 1 Views
 =======
 
-Four routed databases are delivered: the frozen design, the late change (section 6), which is the frozen database with the accumulator's new logic, revision 2 (section 7), which is the late change's database with spare cells reconnected in the metal layers, and the speed grade of revision 2 at 1.2 GHz (section 8). ``make views`` builds the hand-off views of the frozen database into ``build/views/``, ``make eco-views`` those of the late change into ``build/eco/views/``, ``make metal-views`` those of revision 2 into ``build/metal/views/``, and ``make fast-views`` those of the speed grade into ``build/fast/views/``. All four sets have the same names, pins and outline. The views are listed below.
+Five routed databases are delivered: the frozen design, the late change (section 6), which is the frozen database with the accumulator's new logic, revision 2 (section 7), which is the late change's database with spare cells reconnected in the metal layers, the speed grade of revision 2 at 1.2 GHz (section 8), and the compact derivative of revision 2 in a 183.60 um square (section 9). ``make views`` builds the hand-off views of the frozen database into ``build/views/``, ``make eco-views`` those of the late change into ``build/eco/views/``, ``make metal-views`` those of revision 2 into ``build/metal/views/``, ``make fast-views`` those of the speed grade into ``build/fast/views/``, and ``make compact-views`` those of the compact derivative into ``build/compact/views/``. All five sets have the same names and pins, and the first four the same outline. The views are listed below.
 
 ==================================  ============================================================
 View                                Content
@@ -71,3 +71,20 @@ Every database carries 80 clusters of spare cells in its base layers (specificat
 The speed grade ``rochlitz_ncm_fast`` runs revision 2's function with ``clk`` at 833 ps (specification, section 13). It is a layout of its own on every layer, but its outline, pins, pin order, macro places and orientations and power grid with its supply pads are those of the frozen database, so the top level can place either grade in the same spot with the same pin access and bumps. ``make fast-views`` builds its views into ``build/fast/views/`` under the names of section 1. Its timing models, netlist, parasitics and GDS differ from revision 2's and must be taken together. The functional constraints are ``rochlitz_ncm_func.sdc`` of that folder, with ``clk`` at 833 ps, the port budgets of section 3 in ps and the crossing bound at 833 ps. ``ctrl_clk``, the register port and scan shift are as in sections 2 to 4, and the shift constraints bound the crossings at 833 ps too.
 
 The grade carries 80 spare clusters as the other databases do, every cluster's flop on ``clk``, and two more spare flops on ``ctrl_clk`` leaves and the ``ctrl_clk`` chain in the clusters nearest the register port's front end, so chain 8 holds 87 flops instead of 85. The ``clk`` insertion delay of the grade differs from revision 2's, so a top level that balances its own registers against the block must use the grade's timing models.
+
+
+9 Compact derivative
+====================
+
+The compact derivative ``rochlitz_ncm_compact`` runs revision 2's function at the released clock in a square die of 183.60 x 183.60 um (specification, section 14), for a slot beside a derivative's FFT. Its outline, pin places, macro places and supply pads are its own, so the top level takes its LEF, GDS, netlist, parasitics and timing models together, and none of them mixes with another level's. Every port keeps its edge and its order along that edge, so the top level keeps its bus order and only the pin coordinates change. The pins are listed below by edge, and ``build/compact/views/rochlitz_ncm.pins`` gives each one's place.
+
+========  =====  ====================================================
+Edge      Pins   Span along the edge
+========  =====  ====================================================
+West      82     y 82.09 to 101.53 um, input bus and its handshake
+East      99     y 52.04 to 75.56 um, report and RSSI outputs
+North     79     x 82.43 to 101.15 um, register port
+South     23     x 89.15 to 94.43 um, clocks, resets and scan
+========  =====  ====================================================
+
+The supply pins are 25 pads of 12 um on M9, five by five on a 40 um pitch from (15, 8) um, VDD where column plus row is even and VSS where it is odd. The constraints of both modes, the clocks, the port budgets and the register port are those of sections 2 to 4. The derivative carries spare clusters as the other databases do, every standard cell within 20 um of one (45 um in narrow SRAM pin channels), with two ``ctrl_clk`` spare flops beside the register port, so chain 8 holds 87 flops.
