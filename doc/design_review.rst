@@ -170,3 +170,27 @@ G3     moderate  Skew wherever the skewed leaf's own hold allows it moves the   
 =====  ========  ==============================================================  ==============================================================  ================================
 
 The grade closed without a skew step (run 97), so G3's conditions were met by the untouched tree: the port registers lie 8.6, 6.9 and 5.8 ps from the mean at SS, TT and FF.
+
+Review of release 1.5
+=====================
+
+The compact derivative (specification, section 14) was reviewed before its implementation by one reviewer who had no part in it, working from the requirements, the derivative's plan and its limits, by reading. The reviewer found sound the outline (664 rows and 3,320 sites, a 179.28 um core and 10.1% less die area), the limits against the frozen design's, the macro area, the middle band's height and tracks, the pin pitch on every edge, IR drop scaled by power density, the clock reach from the south pin and the spare reach. Hold, port skew, the gate feed rule of rows L2 and L4 and the track method of row E2 were not part of that review. The findings are listed below with the fix that section 14 carries.
+
+=====  ========  ==============================================================  ==============================================================  ================================
+ID     Severity  Failing case                                                    Fix                                                             Covered by
+=====  ========  ==============================================================  ==============================================================  ================================
+D1     serious   With every macro's halo and its own 8 um pin strip, the         Macros whose logic lies between them face each other across     Floorplan record and the
+                 stacked macros take 11,436 um2 of the 32,141 um2 core, and      one shared pin channel (the bank columns, the energy column     floorplan check's region
+                 the scan-swapped netlist fills about 67% of the rest, over      and the filter state, the DMRS SRAM and the report queue).      densities (CI); global route
+                 the 65% of row R12                                              Regions are derived with every flop counted as a scan flop,     with no gcell over capacity
+                                                                                 at one density of at most 65%, with no reserve in the           (run 109)
+                                                                                 accumulator
+D2     minor     The first-estimate widths summed to 180.00 um, 0.72 um over     The derived widths sum to the 179.28 um core, and the scaled    Floorplan record (13.338,
+                 the core, and the area-scaled widths were called widths at      widths are called area-scaled, with the density rise stated     51.300, 63.882 and 50.760 um)
+                 the same densities                                                                                                              and the floorplan check
+D3     minor     Section 8.1 puts every macro flush with the north or south      Section 14.2 allows two macros stacked against each edge,       Floorplan check by level
+                 edge, so a check that applied it to every level would fail      with the middle band between the stacks, and the floorplan      (stacking, shared channels, pin
+                 the derivative's stacks                                         check takes the macro rules by level                            order) and its bad inputs
+=====  ========  ==============================================================  ==============================================================  ================================
+
+Rows L2 and L4 of release 1.3 are taken up in the derivative's own level and stay open in the released levels, whose trees are unchanged. The derivative bounds a gate move on the early side at 8 ps and chooses the SRAM feeds again after the moves (section 14.6). Its tree needed no gate move, so the bound was not exercised (run 109). The second choice of the SRAM feeds is recorded in runs 104 to 109.
