@@ -80,7 +80,8 @@ include flow/checks.mk
 include flow/views.mk
 
 all: lint synth equiv sim place equiv-cts layout views eco-layout eco-equiv-layout eco-views \
-     metal-layout metal-equiv-layout metal-views fast-layout fast-equiv-layout fast-views
+     metal-layout metal-equiv-layout metal-views fast-layout fast-equiv-layout fast-views \
+     compact-layout compact-equiv-layout compact-views
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -160,18 +161,20 @@ ci:
 # block (run 41), so its core count stays at six whatever THREADS is.
 SIGNOFF_CORES ?= 6
 
-# The frozen design, the late change, revision 2 and the speed grade,
-# each signed off in a run of its own, one after the other, since one
-# whole run takes most of the memory.
-SIGNOFF_ECO   ?= signoff/rochlitz_ncm_eco.toml
-SIGNOFF_METAL ?= signoff/rochlitz_ncm_metal.toml
-SIGNOFF_FAST  ?= signoff/rochlitz_ncm_fast.toml
+# The frozen design, the late change, revision 2, the speed grade and the
+# compact derivative, each signed off in a run of its own, one after the
+# other, since one whole run takes most of the memory.
+SIGNOFF_ECO     ?= signoff/rochlitz_ncm_eco.toml
+SIGNOFF_METAL   ?= signoff/rochlitz_ncm_metal.toml
+SIGNOFF_FAST    ?= signoff/rochlitz_ncm_fast.toml
+SIGNOFF_COMPACT ?= signoff/rochlitz_ncm_compact.toml
 
 # SIGNOFF_ARGS=--release applies the release bars, --record writes the
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: layout eco-layout eco-equiv-layout metal-layout metal-equiv-layout fast-layout fast-equiv-layout
+signoff: layout eco-layout eco-equiv-layout metal-layout metal-equiv-layout fast-layout fast-equiv-layout \
+         compact-layout compact-equiv-layout
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks check-chains-routed || status=1; \
@@ -184,6 +187,9 @@ signoff: layout eco-layout eco-equiv-layout metal-layout metal-equiv-layout fast
 	signoff run $(SIGNOFF_FAST) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks fast-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-chains-routed LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_LEVEL=fast || status=1; \
+	signoff run $(SIGNOFF_COMPACT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks compact-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-chains-routed LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_LEVEL=compact || status=1; \
 	exit $$status
 
 clean:
