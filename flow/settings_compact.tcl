@@ -53,6 +53,12 @@ set spare_flop_clock     clk
 set spare_ctrl_flops     2
 
 # ---------------------------------------------------------------- clock tree
+# At a skew bound of 20 or 25 ps the tree builder kept 45 ps back for
+# routing and built this tree three levels deeper, with 1,686 buffers for
+# 15.1 ps of skew and 0.6 mW more clock power than the frozen design's
+# (run 110).  At 30 ps it gives 15.3 ps with 1,137 buffers (run 111).
+set clock_max_skew       30
+
 # A gate is fed from higher up only where its branch then arrives at most
 # gate_branch_early ps before the free registers' mean at FF, and the SRAM
 # feeds are chosen again after the gate moves.
