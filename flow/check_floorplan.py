@@ -534,9 +534,11 @@ def check_pins(checks, layout, macros):
     north_bottom = y1
     south_top = y0
     middle_y = (y0 + y1) / 2
-    # A macro that spans the middle of the die is in neither edge row.
+    # The west pins lie in the band between the west half's north and
+    # south macros.  A macro that spans the middle of the die is in
+    # neither edge row.
     for entry in macros.values():
-        if entry is not None:
+        if entry is not None and (entry[1][0] + entry[1][2]) / 2 < (x0 + x1) / 2:
             box = entry[1]
             if box[1] > middle_y:
                 north_bottom = min(north_bottom, box[1])
@@ -873,9 +875,14 @@ def pin_channels(layout, macros, halo, strip, width):
                 continue
             turned = other_component["orient"] in ("N", "FN") and pin_side(other_component) != pin_side(component)
             reach = strip if turned else halo
-            facing.append((near, near + reach if west else near - reach, other_box, clean(other)))
-        cuts = sorted({box[1], box[3]} | {value for _, _, other_box, _ in facing for value in other_box[1::2]
-                                          if box[1] < value < box[3]})
+            # the halo closes the gap between two stacked macros as well
+            extent = (other_box[0], other_box[1] - halo, other_box[2], other_box[3] + halo)
+            facing.append((near, near + reach if west else near - reach, extent, clean(other)))
+        # a channel reaches the halo's width past its SRAM's ends, as the
+        # strips of the spare cell stage do
+        low_end, high_end = max(core[1], box[1] - halo), min(core[3], box[3] + halo)
+        cuts = sorted({low_end, high_end} | {value for _, _, other_box, _ in facing for value in other_box[1::2]
+                                             if low_end < value < high_end})
         for low, high in zip(cuts, cuts[1:]):
             beside = [entry for entry in facing if entry[2][1] < high and entry[2][3] > low]
             if beside:
