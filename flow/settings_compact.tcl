@@ -49,6 +49,20 @@ set grid_straps {
 set supply_pad_counts    {5 5}
 
 # ---------------------------------------------------------------- spare cells
+# The flop stands in the middle of its cluster, whose reach is measured
+# from its center: first in the row, it lay 1.8 um off, and a scheduler
+# register was 20.25 um from the nearest clk spare flop (run 112).
+set spare_cells {
+    inv   INVx1_ASAP7_75t_L    2
+    buf   BUFx2_ASAP7_75t_L    1
+    nand  NAND2x1_ASAP7_75t_L  2
+    flop  SDFHx1_ASAP7_75t_L   1
+    nor   NOR2x1_ASAP7_75t_L   2
+    aoi   AOI22x1_ASAP7_75t_L  1
+    oai   OAI22x1_ASAP7_75t_L  1
+    xor   XOR2x1_ASAP7_75t_L   1
+    tie   TIELOx1_ASAP7_75t_L  1
+}
 set spare_flop_clock     clk
 set spare_ctrl_flops     2
 
