@@ -193,4 +193,4 @@ D3     minor     Section 8.1 puts every macro flush with the north or south     
                  the derivative's stacks                                         check takes the macro rules by level                            order) and its bad inputs
 =====  ========  ==============================================================  ==============================================================  ================================
 
-Rows L2 and L4 of release 1.3 are taken up in the derivative's own level and stay open in the released levels, whose trees are unchanged. The derivative bounds a gate move on the early side at 8 ps and chooses the SRAM feeds again after the moves (section 14.6). Its tree needed no gate move, so the bound was not exercised (run 109). The second choice of the SRAM feeds is recorded in runs 104 to 109.
+Rows L2 and L4 of release 1.3 are taken up in the derivative's own level and stay open in the released levels, whose trees are unchanged. The derivative bounds a gate move on the early side at 8 ps and chooses the SRAM feeds again after the moves, with each SRAM buffer's delay as the tree then shows it (specification, section 14.6). On the derivative's placement the 16 gate moves were all predicted inside the bound, so it rejected none, and the SRAM pins took 19 hold buffers against 30 without the rules (runs 117 and 119).
