@@ -183,7 +183,7 @@ D1     serious   With every macro's halo and its own 8 um pin strip, the        
                  stacked macros take 11,436 um2 of the 32,141 um2 core, and      one shared pin channel (the bank columns, the energy column     floorplan check's region
                  the scan-swapped netlist fills about 67% of the rest, over      and the filter state, the DMRS SRAM and the report queue).      densities (CI); global route
                  the 65% of row R12                                              Regions are derived with every flop counted as a scan flop,     with no gcell over capacity
-                                                                                 at one density of at most 65%, with no reserve in the           (run 109)
+                                                                                 at one density of at most 65%, with no reserve in the           (run 117)
                                                                                  accumulator
 D2     minor     The first-estimate widths summed to 180.00 um, 0.72 um over     The derived widths sum to the 179.28 um core, and the scaled    Floorplan record (13.338,
                  the core, and the area-scaled widths were called widths at      widths are called area-scaled, with the density rise stated     51.300, 63.882 and 50.760 um)
