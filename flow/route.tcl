@@ -52,6 +52,16 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin $slew_margin
 repair_setup_and_hold -global_routing 1 [list -hold_margin $setup_hold_margin] $route_hold_margin
+
+# Case analysis holds scan_en constant in both modes, so the timer gives
+# its tree no slew, while the tree must switch for scan.  Where the level
+# asks for it, slew and load are repaired once more without that case.
+if {$scan_enable_slew_repair} {
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin
+    read_sdc $::env(SDC_FILE)
+}
 file delete -force $congestion
 tee -variable route_text [list global_route -end_incremental -congestion_report_file $congestion]
 set overflow [incremental_overflow $route_text]

@@ -187,6 +187,9 @@ set setup_hold_margin    -10
 # On global routes slew limits keep a fifth in hand for the wires that
 # detailed routing adds: run 18 broke the limit of 320 ps at SS on 77 pins.
 set slew_margin          20
+# Repair of the scan enable tree's slew on global routes, without the case
+# analysis that holds scan_en constant.
+set scan_enable_slew_repair 0
 set hold_buffers         {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set slvt_share_limit     28.0
 

@@ -78,3 +78,8 @@ set clock_max_skew       30
 # feeds are chosen again after the gate moves.
 set gate_branch_early    8
 set macro_clock_reselect 1
+
+# ---------------------------------------------------------------- timing repair
+# Setup repair left scan enable nets that sign-off read at 321 ps at SS
+# (run 118), which the timer had not seen under case analysis.
+set scan_enable_slew_repair 1
