@@ -15,6 +15,22 @@ rochlitz_ncm,setup_slack_ns,0.040062
 rochlitz_ncm,synth_cells,91943
 rochlitz_ncm,timed_endpoints,74258
 rochlitz_ncm,wire_length_um,709167
+rochlitz_ncm_compact,bench_capture_cycles,778
+rochlitz_ncm_compact,bench_loop_cycles,46
+rochlitz_ncm_compact,bench_rssi_latency,7
+rochlitz_ncm_compact,cell_area_um2,15253.5
+rochlitz_ncm_compact,core_area_um2,32141.3
+rochlitz_ncm_compact,die_area_um2,33709
+rochlitz_ncm_compact,excepted_endpoints,316
+rochlitz_ncm_compact,exceptions,7
+rochlitz_ncm_compact,hold_slack_ns,0.010978
+rochlitz_ncm_compact,max_delays_ns,0.941
+rochlitz_ncm_compact,period_ns,0.941
+rochlitz_ncm_compact,power_mw,135.515
+rochlitz_ncm_compact,setup_slack_ns,0.033546
+rochlitz_ncm_compact,synth_cells,91801
+rochlitz_ncm_compact,timed_endpoints,74244
+rochlitz_ncm_compact,wire_length_um,717812
 rochlitz_ncm_eco,bench_capture_cycles,778
 rochlitz_ncm_eco,bench_loop_cycles,46
 rochlitz_ncm_eco,bench_rssi_latency,7
