@@ -107,6 +107,27 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 99     Grade sign-off, PASS         cf1b25e   +25.7     0         +5.2       --        0      15,625      ``97_speed_grade.rst``
 100    Release, four PASS (ah)      9512656   +40.1     0         +1.0       0         0      15,351      ``97_speed_grade.rst``
 101    CI from a fresh clone (ai)   9512656   --        --        --         --        --     --          ``97_speed_grade.rst``
+102    Revision 2 record, PASS      e92ee9c   +40.1     0         +1.1       --        0      15,371      ``102_compact_derivative.rst``
+103    Compact, finish (aj)         (aj)      +21.6     0         +13.4      0         1      15,316      ``102_compact_derivative.rst``
+104    Compact, finish              5eeb691   +24.8     0         +12.4      0         0      15,356      ``102_compact_derivative.rst``
+105    Rebuild of five (ak)         5eeb691   --        --        --         --        --     --          ``102_compact_derivative.rst``
+106    Compact, rules off (al)      (al)      +26.6     0         +11.8      0         0      15,376      ``102_compact_derivative.rst``
+107    Compact sign-off (am)        5eeb691   --        --        --         --        --     --          ``102_compact_derivative.rst``
+108    Compact, SRAM feeds (al)     (al)      +27.1     0         +8.6       0         0      15,355      ``102_compact_derivative.rst``
+109    Compact, finish              15eb6af   +27.1     0         +8.6       0         0      15,355      ``102_compact_derivative.rst``
+110    Compact sign-off, PASS       b882c99   +38.0     0         +11.7      --        0      15,355      ``102_compact_derivative.rst``
+111    Compact tree trials (an)     (al)      +12.0     0         +7.0       --        --     15,152      ``102_compact_derivative.rst``
+112    Compact, finish              1c4d0b8   +29.4     0         +12.6      0         0      15,241      ``102_compact_derivative.rst``
+113    Compact sign-off (am)        1c4d0b8   --        --        --         --        --     --          ``102_compact_derivative.rst``
+114    Compact, spares (al)         (al)      +27.3     0         +11.1      0         0      15,589      ``102_compact_derivative.rst``
+115    Compact sign-off (am)        1c4d0b8   --        --        --         --        --     --          ``102_compact_derivative.rst``
+116    Compact, spare flop (al)     (al)      +26.6     0         +10.5      0         0      15,252      ``102_compact_derivative.rst``
+117    Compact, finish              e385e84   +26.6     0         +10.5      0         0      15,252      ``102_compact_derivative.rst``
+118    Compact sign-off, FAIL       e385e84   +33.6     0         +10.9      --        0      15,252      ``102_compact_derivative.rst``
+119    Compact, rules off (al)      (al)      +29.7     0         +12.1      0         0      --          ``102_compact_derivative.rst``
+120    Compact, repair again (aq)   (aq)      +26.6     0         +10.5      0         0      15,252      ``102_compact_derivative.rst``
+121    Compact, finish              1d7501d   +26.7     0         +12.3      0         0      15,254      ``102_compact_derivative.rst``
+122    Compact sign-off, PASS       1d7501d   +33.5     0         +11.0      --        0      15,254      ``102_compact_derivative.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -144,6 +165,12 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (ag) The sign-off's slack, electrical and clocks checks alone (``--only``), in 19 minutes.
 (ah) As (n), for four databases, in 124 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30), ``rochlitz_ncm_metal`` (30) and ``rochlitz_ncm_fast`` (30), each with the record 18 of 18. The DEFs equal runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade). The figures are the frozen design's; the grade's are those of run 99.
 (ai) 17 of 17 steps passed in 17 minutes, with an empty HOME, beside run 100.
+(aj) Working tree on commit 5eeb691 with the stacked macros abutted; the one router violation is the M4 spacing at ``u_sss_energy``'s ``rd_out[0]``.
+(ak) From a clean clone of commit 5eeb691 with an empty build folder: the frozen design's, late change's, revision 2's and speed grade's DEFs equal runs 81, 96 and 97 byte for byte (ac32d9330c5f, 62740a47e1ef, 04d2864fb599 and dd29afaed0c4), and the compact derivative's equals run 104's (39fb6e273ea0).
+(al) In a scratch folder with a copy of the flow and the change named in the record, from the placement of the committed layout before it.
+(am) Stopped by hand: the layout it judged was replaced before it ended.
+(an) Clock tree stages on run 109's placement with skew bounds of 25 and 30 ps, a sink slew of 55 ps, and both; the figures are the 30 ps one's, at the clock tree stage.
+(aq) Working tree on commit e385e84 with slew and load repaired once more after the setup and hold repair on global routes, scan_en still under case analysis; the DEF equalled run 117's.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
