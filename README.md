@@ -1,6 +1,6 @@
 # Rochlitz-NCM
 
-Rochlitz-NCM is the neighbor-cell SSB measurement engine of a handset modem. It stores the SSS and PBCH-DMRS resource elements of a capture for two receive antennas in eight residual banks, correlates every listed cell of the carrier against SSS and Gold references generated on the fly, strongest first, cancels each detected cell from the residual before the next one is correlated, and filters RSRP, RSRQ, RSSI and SINR per cell and beam into two-beat report records. It is one flat ASAP7 block, `rochlitz_ncm`, with 14 SRAM macros, clocked at 1.0625 GHz (941 ps), with a 250 MHz register port. Four routed databases are delivered: the frozen design, the late change (saturating beam energies), revision 2 (a report-stall flag and ID 0x4E434D02), which is made in the metal layers alone on spare cells of the late change's layout, and the speed grade, a layout of its own of revision 2's function at 1.2 GHz (833 ps) in the frozen design's outline, pins and power grid.
+Rochlitz-NCM is the neighbor-cell SSB measurement engine of a handset modem. It stores the SSS and PBCH-DMRS resource elements of a capture for two receive antennas in eight residual banks, correlates every listed cell of the carrier against SSS and Gold references generated on the fly, strongest first, cancels each detected cell from the residual before the next one is correlated, and filters RSRP, RSRQ, RSSI and SINR per cell and beam into two-beat report records. It is one flat ASAP7 block, `rochlitz_ncm`, with 14 SRAM macros, clocked at 1.0625 GHz (941 ps), with a 250 MHz register port. Five routed databases are delivered: the frozen design, the late change (saturating beam energies), revision 2 (a report-stall flag and ID 0x4E434D02), which is made in the metal layers alone on spare cells of the late change's layout, the speed grade, a layout of its own of revision 2's function at 1.2 GHz (833 ps) in the frozen design's outline, pins and power grid, and the compact derivative, a layout of its own of revision 2's function at 941 ps in a 183.60 um square.
 
 ![Routed layout, run 81](doc/images/routed.png)
 
@@ -137,6 +137,46 @@ The table gives each target of the grade with the run that gave it. Run 97 is th
 
 The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate, so their slack is an estimate, as is all SRAM power. `make fast-check-floorplan-bad` shows the floorplan check failing on a `ctrl_clk` spare flop moved onto `clk` and on a reference floorplan with one macro mirrored.
 
+## Compact derivative
+
+The compact derivative `rochlitz_ncm_compact` builds revision 2's function again on every layer at the released clock of 941 ps in a 183.60 um square, for a slot beside a derivative modem's FFT (specification, section 14; integration notes, section 9). Data still enters on the west edge and leaves on the east edge, and every interface keeps its edge and its pin order along that edge. The floorplan is laid out again from the data flow: macros stack two deep against the north and south edges, facing macros share one pin channel, and the regions are derived from the unit areas at one density of at most 65%. `make compact-layout` runs the released stage scripts with the level's settings file (`flow/settings_compact.tcl`) and macro arrangement (`flow/macros_stacked.tcl`) under `build/compact`, from revision 2's 941 ps netlist, and `signoff/rochlitz_ncm_compact.toml` includes only the derivative's locked limits. The records are in `runs/102_compact_derivative.rst`.
+
+![Compact derivative, routed, run 121](doc/images/compact_routed.png)
+
+The table gives each target of the derivative with the run that gave it. Run 121 is its routed database, and run 122 its whole sign-off with `--record`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +33.5 ps after routing (+26.7 ps by the flow) | run 122 on run 121 |
+| Hold at SS, TT and FF, both modes | >= 0 | +28.3 ps at SS, +17.9 ps at TT, +11.0 ps at FF | run 122 |
+| Port budgets, crossing bound | the released ones; 0.941 ns | met in both modes | run 122 |
+| 16-cell capture, loop, RSSI latency | < 800, <= 46, <= 7 cycles | 778, 46 and 7 cycles | run 122 |
+| Outline | die 183.60 x 183.60 um (33,708 to 33,709 um2) | die 183.60 x 183.60 um (33,709 um2), core 179.28 x 179.28 um | run 122 (goals) |
+| Utilization at the floorplan | about 60% | 60.04% of revision 2's netlist (`build/metal/synth/rochlitz_ncm.v`, 91,801 cells), 66.81% routed | run 121 (own checks); run 122 |
+| Region densities | <= 65% in every region | 0.611 in the west band, residual field and center, 0.321 in the east field, by the floorplan record; at placement 0.58, 0.57, 0.60 and 0.53 | run 121 (floorplan check) |
+| Global route | no gcell over capacity | 0 over capacity (55.3% horizontal, 49.3% vertical usage) | run 121 |
+| Macros, stacks, shared channels | two deep, facing macros across one channel | 14 of 14, channels of 17.45, 17.32 and 25.67 um | run 121 (floorplan check) |
+| Pin sides and order | each edge and its order as in the frozen design | 82 west, 99 east, 79 north, 23 south, in the frozen floorplan's order | run 121 (floorplan check); `make compact-views` |
+| Planned size | 100,000 cells, at most 1.5 times synthesized | 91,801 synthesized, 100,000 placed | run 122 |
+| SLVT share | <= 28% of cells | 6.8% | run 121 (own checks) |
+| Port registers from the mean clock arrival | <= 30 ps at every corner | 13.2, 11.2 and 10.8 ps at SS, TT and FF (own checks); 18.8 ps at SS (sign-off) | runs 121 and 122 |
+| Clock slew at TT | <= 60 ps | 39.7 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 64.6 ps is the flow's figure on RC estimated from placement | run 122; run 121 (own checks) |
+| Signal slew and load | 320 ps; the check's load limit | worst 243.0 ps at SS; 12.3 fF at FF (limit 23.0) | run 122 |
+| Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 108,713 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 122 |
+| Static IR drop | <= 3% per rail | VDD 2.26%, VSS 2.20%, fed at the 25 supply pads | run 122 |
+| Bench runs, RTL and netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 122 |
+| Routed netlist against revision 2's RTL | equal | proved by the equivalence checker | run 121 |
+| Line and branch coverage | >= 90% | 99.4% and 98.0% | run 122 |
+| Mutants caught | >= 85% all, >= 70% control | 100% (30 of 30), 90% (18 of 20) | run 122 |
+| Scan shift through all nine chains, four-state reset check | every bit; no control output X | 0 wrong bits, 69 spare flops included (chain 8 holds 87 flops); pass | run 121 (own checks) |
+| Hold buffers (census) | <= 3,000 | 2,242, of them 1,330 on scan SI pins and 19 on SRAM pins | run 121 with run 122's power |
+| Standard-cell area (census) | <= 16,870 um2 | 15,220.1 um2 | run 121 with run 122's power |
+| Spare cells | < 1% of cell area, reach 20 um per clock (45 um in narrow SRAM pin channels) | 67 clusters, 93.5 um2 (0.63%); `clk` registers within 19.01 um of a `clk` spare flop, `ctrl_clk` registers within 14.63 um; 42.4 um in narrow channels | run 121 (floorplan check) |
+| Power on the workload at TT | at most revision 2's 136.4 mW | 135.51 mW (revision 2: 136.38 mW), 105.15 mW of it the SRAM estimates; clock tree 6.12 mW (6.85 mW); leakage 1.99 mW (2.00 mW) | run 122; run 102 |
+| Wire length | beside revision 2's | 717,812 um (revision 2: 717,421 um) | run 122; run 102 |
+
+The SRAM paths are timed on the kit's typical-only SRAM views, so their slack is an estimate, as is all SRAM power. `make compact-check-floorplan-bad` shows the floorplan check failing on a bank moved off its stack and on two west pins swapped.
+
 ## Releases
 
 | Release | Commit | Databases judged | Verdicts |
@@ -146,6 +186,17 @@ The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate,
 | 1.2 | ebfe768 | run 68, rebuilt by runs 73 and 90 | SIGNOFF PASS for both (runs 70 and 71), and with the release bars from a clean clone (run 73) |
 | 1.3 | 25219b4 | run 81, rebuilt by runs 85, 88 and 91 | SIGNOFF PASS for all three (runs 82, 83 and 86), and with the release bars from a clean clone (run 91) |
 | 1.4 | 9512656 | runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade), rebuilt by run 100 | SIGNOFF PASS for the speed grade (run 99), and for all four with the release bars from a clean clone (run 100) |
+
+Release 1.5 differs from 1.4 in the following. RTL, testbench, constraints and locked limits of the released levels are unchanged, and so are their databases (run 105).
+
+- Compact derivative: revision 2's function at 941 ps in a 183.60 um square as a fifth level, with its locked limits, settings file, stacked macro arrangement, make targets (`compact-layout`, `compact-equiv-layout`, `compact-own-checks`, `compact-check-floorplan`, `compact-views`), sign-off configuration, specification section 14, integration notes section 9 and review rows D1 to D3.
+- Floorplan: the settings name the macro arrangement's script (columns for the released levels, two-deep stacks for the derivative), and the floorplan record counts the residual field's middle band tracks against the nets across it.
+- Clock tree: an optional bound on how early a moved gate's branch may arrive, and a second choice of the SRAM feeds after the gate moves with each SRAM buffer's measured delay (review rows L2 and L4); the derivative uses both, the released levels neither.
+- Route: an optional repair of the scan enable tree's slew with its case analysis taken off, which the derivative uses.
+- Floorplan check: stacking, shared pin channels and pin order along each edge against a reference DEF, by level, with bad inputs; pin channels through the gaps of stacks, and the west pin band from the west half's macros.
+- Own checks: the clock report leaves the SRAMs out of its sinks (they were counted before), the target table takes the outline's utilization by level and names the netlist it counts, and its clock slew row is named the flow's figure on estimated RC.
+- Records: revision 2's row of `runs/signoff.csv` comes from its shipping database (run 102); the speed grade's review rows are G1 to G3.
+- `make signoff` builds and signs off five levels; CI runs the derivative up to its clock trees, the early sign-off of its placed layout, and its floorplan check with the bad inputs.
 
 Release 1.4 differs from 1.3 in the following. RTL, testbench and locked limits of the frozen design and the late change are unchanged, their constraints are unchanged in effect, and so are their databases.
 
@@ -192,11 +243,11 @@ Closed: the four databases pass every check of the sign-off command with the rel
 
 Open, each written down where it belongs:
 
-- Hold buffers on scan SI pins of the frozen design (`signoff/pending`, row `hold-census-si`): 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs. The frozen design is unchanged in release 1.4.
+- Hold buffers on scan SI pins of the frozen design (`signoff/pending`, row `hold-census-si`): 1,430 in release 1.3 against a bound of 1,424 (release 1.2's 1,295 plus 10%), after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). All hold buffers (2,430, +8.4%) and the standard-cell area meet theirs. The frozen design is unchanged in releases 1.4 and 1.5.
 - Hold at FF has +1.0 ps of margin on the frozen design (worst path from `scan_in[1]` into a sequence generator register's SI), against +5.7 ps in release 1.2. The speed grade has +5.2 ps.
-- The clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4); the SRAM pins' hold buffers rose from 7 to 57 in release 1.3, and are 120 in the speed grade.
+- The released levels' clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4); the SRAM pins' hold buffers rose from 7 to 57 in release 1.3, and are 120 in the speed grade. The compact derivative uses both rules, and its SRAM pins take 19 (30 without them, run 119); the bound rejected no gate move on its placement, so its effect is not shown.
 - Revision 2's new logic has +35.0 ps of setup by the flow with the untouched wires held, where release 1.3's route had +56.9 ps (run 96). The sign-off's DRC deck samples windows of the layout, which hold about 28% of the path points of the new wires.
-- The released levels' spare flops are all on `clk`, so a later fix in the register port's `ctrl_clk` logic has no spare flop of its clock there; the speed grade has two.
+- The released levels' spare flops are all on `clk`, so a later fix in the register port's `ctrl_clk` logic has no spare flop of its clock there; the speed grade and the compact derivative have two each.
 - The rtl check leaves 3,700 of 55,614 compare points, all arithmetic, to its random runs (`runs/51_release_1_1.rst`, section 1); the equivalence checker proves them as part of the whole netlist.
 - Four hand faults of the late change can change no record for any input, so no bench catches them (`eco/VERIFICATION.rst`).
 - The hand-off views hold one SPEF for all three corners, since the kit gives one set of extraction rules.
@@ -227,6 +278,6 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the reference model's tests, the sign-off lock, design, bench, mutant and coverage checks, the flow through the clock tree stage, the constraint checks before routing and on bad constraints, the equivalence of the clock tree stage's netlist with the RTL, the early sign-off of the placed layout, the floorplan, spare cell and scan chain check with its two bad inputs (a bad floorplan and a layout missing a spare cluster), revision 2's bench runs and synthesis with the early sign-off of its netlist, the speed grade's synthesis with the early sign-off of its netlist, and the hold buffer census on bad inputs. The late change has no early run in CI, since its include is written from the routed frozen layout, which CI does not build. `make` rebuilds every result from the committed files. `make signoff` builds the frozen layout, the late change, revision 2 and the speed grade and runs the whole sign-off command, the project's own checks and the chain trace of the routed DEF on each, one after the other; `make signoff SIGNOFF_ARGS=--release` applies the release bars. `make views`, `make eco-views`, `make metal-views` and `make fast-views` write the hand-off views of each database (`doc/integration.rst`). `make fast-doc-images` draws the speed grade's pictures. `make doc-images` writes the pictures of this page from the frozen layout's placed and routed databases and its last global route, with ImageMagick's `convert`. `make pad-currents` gives the current of each supply pad from the last whole sign-off run's drop solution, and `make hold-census` the hold buffer census of the frozen layout from the same run.
+It runs the reference model's tests, the sign-off lock, design, bench, mutant and coverage checks, the flow through the clock tree stage, the constraint checks before routing and on bad constraints, the equivalence of the clock tree stage's netlist with the RTL, the early sign-off of the placed layout, the floorplan, spare cell and scan chain check with its two bad inputs (a bad floorplan and a layout missing a spare cluster), revision 2's bench runs and synthesis with the early sign-off of its netlist, the speed grade's synthesis with the early sign-off of its netlist, the compact derivative up to its clock trees with the early sign-off of its placed layout and its floorplan check on two bad inputs (a bank off its stack and two west pins swapped), and the hold buffer census on bad inputs. The late change has no early run in CI, since its include is written from the routed frozen layout, which CI does not build. `make` rebuilds every result from the committed files. `make signoff` builds the frozen layout, the late change, revision 2, the speed grade and the compact derivative and runs the whole sign-off command, the project's own checks and the chain trace of the routed DEF on each, one after the other; `make signoff SIGNOFF_ARGS=--release` applies the release bars. `make views`, `make eco-views`, `make metal-views`, `make fast-views` and `make compact-views` write the hand-off views of each database (`doc/integration.rst`). `make fast-doc-images` and `make compact-doc-images` draw the speed grade's and the compact derivative's pictures. `make doc-images` writes the pictures of this page from the frozen layout's placed and routed databases and its last global route, with ImageMagick's `convert`. `make pad-currents` gives the current of each supply pad from the last whole sign-off run's drop solution, and `make hold-census` the hold buffer census of the frozen layout from the same run.
 
-The design is signed off only when `signoff run` ends with SIGNOFF PASS on `signoff/rochlitz_ncm.toml`, `signoff/rochlitz_ncm_eco.toml`, `signoff/rochlitz_ncm_metal.toml` and `signoff/rochlitz_ncm_fast.toml`. The sign-off command is a tool the project needs, not a part of it, and `tools/README.rst` names the tools that run each step.
+The design is signed off only when `signoff run` ends with SIGNOFF PASS on `signoff/rochlitz_ncm.toml`, `signoff/rochlitz_ncm_eco.toml`, `signoff/rochlitz_ncm_metal.toml`, `signoff/rochlitz_ncm_fast.toml` and `signoff/rochlitz_ncm_compact.toml`. The sign-off command is a tool the project needs, not a part of it, and `tools/README.rst` names the tools that run each step.
