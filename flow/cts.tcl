@@ -90,6 +90,17 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Mean arrival at FF of the registers on a leaf net.
+proc leaf_arrival {net} {
+    set arrivals {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend arrivals [arrival_ps [get_pins [iterm_name $load]]]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # ---------------------------------------------------------------- macro clock pins back
 # Each SRAM takes a leaf buffer of its own beside its clock pins.  Its
 # inputs need 50 ps of hold at every corner, and their paths have over
@@ -137,13 +148,7 @@ dict for {inst pins} $macro_clock_pins {
     }
 
     # The leaf's registers' mean arrival sets the target.
-    set arrivals {}
-    foreach load [$best getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
-            lappend arrivals [arrival_ps [get_pins [iterm_name $load]]]
-        }
-    }
-    set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set leaf_arrival [leaf_arrival $best]
     set target [expr {$leaf_arrival - $macro_clock_lead - $macro_clock_delay}]
 
     # The nets from the leaf's feed up to the root, latest first: the
@@ -329,13 +334,7 @@ if {$macro_clock_reselect} {
     foreach entry $macro_clock_record {
         lassign $entry inst clock_pin feed feed_arrival best
         set buffer_delay [expr {[arrival_ps [get_pins $clock_pin]] - [net_arrival $feed]}]
-        set arrivals {}
-        foreach load [$best getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
-                lappend arrivals [arrival_ps [get_pins [iterm_name $load]]]
-            }
-        }
-        set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set leaf_arrival [leaf_arrival $best]
         set target [expr {$leaf_arrival - $macro_clock_lead - $buffer_delay}]
         set feed {}
         set net $best
