@@ -673,3 +673,8 @@ The clock root stays at the south ``clk`` pin. The tree follows section 8.2 with
 
 The spare cells follow section 13.3. The clusters stand on the released grid with more added where a cell would lie beyond reach, every cluster's flop on ``clk``, and the two clusters nearest the ``ctrl_clk`` registers hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf and chain 8. The flop stands in the middle of its cluster's row, so that the reach of the cluster, measured from its center, is also the reach of its flop.
 
+
+14.8 Timing repair
+------------------
+
+Closure follows section 8 and needed no setup repair at placement, whose slack at SS was -24.7 ps (2.6% of the period). After the setup and hold repair on global routes, slew and load are repaired once more with the case analysis of ``scan_en`` taken off. Both modes hold ``scan_en`` constant, so the timer gives the scan enable tree no slew, while the tree must switch for scan and sign-off judges its slew as if it did.
