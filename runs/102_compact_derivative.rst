@@ -150,3 +150,20 @@ The census of run 121 with run 122's power is in ``runs/census/release_1_5_compa
 =================
 
 The bound on gate moves rejected no move on the derivative's placements, so its effect is not shown here. The second choice of the SRAM feeds and the scan enable slew repair are the derivative's settings alone, and the released levels keep their trees and repairs. The leakage of section 3 and the clock power estimates of section 4 rest on scratch sessions and are not part of the flow. The derivative's CI steps stop at its clock tree stage, so its route and sign-off are not in CI.
+
+9 Release (runs 123 to 125)
+===========================
+
+Run 123 ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=8`` from a clean clone of commit 0249814 beside the locked files, with an empty HOME, in 136 minutes. It rebuilt every database, each DEF equal to the one judged before (frozen design ac32d9330c5f, late change 62740a47e1ef, revision 2 04d2864fb599, speed grade dd29afaed0c4, compact derivative c198c096e9e7), and ended:
+
+::
+
+    SIGNOFF PASS rochlitz_ncm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rochlitz_ncm_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record passed 18 of 18 items on each level. The own checks passed on every level (8 of 8 targets each), the chain trace of the routed DEF passed on the three released levels (104 rules each), the speed grade (111) and the derivative (128), and the floorplan checks of the speed grade (124 rules) and the derivative (143) passed.
+
+Run 124, CI from a fresh clone of the same commit with an empty HOME, passed 21 of 21 steps in 16 minutes 42 seconds beside run 123. Run 125 repeated it on commit 9ec2e10, which adds the clock tree script's clean-up and section 14.8 of the specification, and passed 21 of 21 steps.

@@ -128,6 +128,9 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 120    Compact, repair again (aq)   (aq)      +26.6     0         +10.5      0         0      15,252      ``102_compact_derivative.rst``
 121    Compact, finish              1d7501d   +26.7     0         +12.3      0         0      15,254      ``102_compact_derivative.rst``
 122    Compact sign-off, PASS       1d7501d   +33.5     0         +11.0      --        0      15,254      ``102_compact_derivative.rst``
+123    Release, five PASS (ar)      0249814   +40.1     0         +1.0       0         0      15,351      ``102_compact_derivative.rst``
+124    CI from a fresh clone (as)   0249814   --        --        --         --        --     --          ``102_compact_derivative.rst``
+125    CI from a fresh clone (as)   9ec2e10   --        --        --         --        --     --          ``102_compact_derivative.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -171,6 +174,8 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (am) Stopped by hand: the layout it judged was replaced before it ended.
 (an) Clock tree stages on run 109's placement with skew bounds of 25 and 30 ps, a sink slew of 55 ps, and both; the figures are the 30 ps one's, at the clock tree stage.
 (aq) Working tree on commit e385e84 with slew and load repaired once more after the setup and hold repair on global routes, scan_en still under case analysis; the DEF equalled run 117's.
+(ar) As (n), for five databases, in 136 minutes at eight sign-off cores: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30), ``rochlitz_ncm_metal`` (30), ``rochlitz_ncm_fast`` (30) and ``rochlitz_ncm_compact`` (29), each with the record 18 of 18. The DEFs equal runs 81, 96, 97 and 121. The figures are the frozen design's; the derivative's are those of run 122.
+(as) 21 of 21 steps passed in about 17 minutes, with an empty HOME.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 

@@ -8,7 +8,7 @@ The picture shows the routed frozen design of run 81, drawn from its byte-for-by
 
 ## Targets and results
 
-Release 1.4 is commit 9512656. It adds the speed grade `rochlitz_ncm_fast` (section below), holds the untouched wires through revision 2's route, gives revision 2's same-cycle rule a bench case that catches the clear-wins fault, and makes the floorplan check read the chains of a routed layout. The frozen design and the late change are release 1.3's, byte for byte (run 94, and the DEFs of run 100). Run 100 rebuilt all four databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, beside the locked files and with an empty HOME, in 124 minutes. It ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed), `rochlitz_ncm_eco` (30), `rochlitz_ncm_metal` (30) and `rochlitz_ncm_fast` (30), each with the record 18 of 18. The project's own checks and the chain trace of the routed DEF passed on each level, and the grade's floorplan check passed against the frozen floorplan. The speed grade's row of `runs/signoff.csv` comes from run 99, its whole sign-off with `--record`. Revision 2's row is release 1.3's (run 86), which the new database of run 96 meets within the record's 2%. The frozen design's and the late change's rows are from runs 82 and 83. Later commits add run records, documents and one bad input of the grade's own target check.
+Release 1.5 is commit 0249814. It adds the compact derivative `rochlitz_ncm_compact` (section below), re-records revision 2 from its shipping database, and names each clock slew figure by what it measures. The frozen design, the late change, revision 2 and the speed grade are release 1.4's, byte for byte (runs 105 and 123). Run 123 rebuilt all five databases from a clean clone of it with `make signoff SIGNOFF_ARGS=--release`, beside the locked files and with an empty HOME, in 136 minutes. It ended with SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed), `rochlitz_ncm_eco` (30), `rochlitz_ncm_metal` (30), `rochlitz_ncm_fast` (30) and `rochlitz_ncm_compact` (29). The project's own checks and the chain trace of the routed DEF passed on each level, and the floorplan checks of the speed grade and the derivative passed. The derivative's row of `runs/signoff.csv` comes from run 122 and revision 2's from run 102, both whole sign-offs with `--record` before the release run. The frozen design's and the late change's rows are from runs 82 and 83, and the speed grade's from run 99. Later commits add run records, documents, specification section 14.8, and one clock tree script clean-up that leaves the clock tree stage's DEF byte-identical. The tables below give the frozen design's targets; the late change, revision 2, the speed grade and the derivative have sections of their own.
 
 **All four databases are signed off.** CI from a fresh clone of 9512656 with an empty HOME passes 17 of 17 steps in 17 minutes (run 101). The frozen design's hold buffers on scan SI pins stay 6 over release 1.3's bound (below, and under Closed and open).
 
@@ -186,6 +186,7 @@ The SRAM paths are timed on the kit's typical-only SRAM views, so their slack is
 | 1.2 | ebfe768 | run 68, rebuilt by runs 73 and 90 | SIGNOFF PASS for both (runs 70 and 71), and with the release bars from a clean clone (run 73) |
 | 1.3 | 25219b4 | run 81, rebuilt by runs 85, 88 and 91 | SIGNOFF PASS for all three (runs 82, 83 and 86), and with the release bars from a clean clone (run 91) |
 | 1.4 | 9512656 | runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade), rebuilt by run 100 | SIGNOFF PASS for the speed grade (run 99), and for all four with the release bars from a clean clone (run 100) |
+| 1.5 | 0249814 | runs 81, 96, 97 and 121 (compact derivative), rebuilt by run 123 | SIGNOFF PASS for revision 2 (run 102) and the compact derivative (run 122), and for all five with the release bars from a clean clone (run 123) |
 
 Release 1.5 differs from 1.4 in the following. RTL, testbench, constraints and locked limits of the released levels are unchanged, and so are their databases (run 105).
 
@@ -239,7 +240,7 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: the four databases pass every check of the sign-off command with the release bars (run 100). The project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table, the chain trace of the routed DEF) pass on each level, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. `signoff/pending` holds one row of the project's own, the SI hold buffer bound of the frozen design below, which the sign-off command leaves to the project. Closed in this release: the chain trace on routed layouts, revision 2's untouched wires, the test of its same-cycle rule, the `[[inserted]]` reason of the configurations, and a `ctrl_clk` spare flop for the register port's logic (in the speed grade).
+Closed: the five databases pass every check of the sign-off command with the release bars (run 123). The project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table, the chain trace of the routed DEF) pass on each level, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. `signoff/pending` holds one row of the project's own, the SI hold buffer bound of the frozen design below, which the sign-off command leaves to the project. Closed in this release: the compact derivative, revision 2's record from its shipping database, the clock slew figures named by what they measure (with the SRAM clock pins taken out of the own clock report), and the review IDs G1 to G3.
 
 Open, each written down where it belongs:
 
