@@ -1,5 +1,5 @@
 # ======================================================================
-# macro_common.tcl  Macro lookup, region widths and placement helpers
+# macro_common.tcl  Macro lookup, region widths and placement procedures
 # ======================================================================
 
 # ---------------------------------------------------------------- macro lookup
