@@ -90,6 +90,26 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The nets from a leaf's feed up to the root, latest first: the first one
+# that arrives by the target feeds an SRAM's clock buffer.  Returns the
+# net and its arrival.
+proc feed_net {leaf target inst} {
+    set feed {}
+    set net $leaf
+    while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        set feed $net
+        set feed_arrival [net_arrival $net]
+        if {$feed_arrival <= $target} {
+            break
+        }
+    }
+    if {$feed eq {}} {
+        error "no tree net feeds the leaf [$leaf getName] for [$inst getName]"
+    }
+    return [list $feed $feed_arrival]
+}
+
 # Mean arrival at FF of the registers on a leaf net.
 proc leaf_arrival {net} {
     set arrivals {}
@@ -151,25 +171,7 @@ dict for {inst pins} $macro_clock_pins {
     set leaf_arrival [leaf_arrival $best]
     set target [expr {$leaf_arrival - $macro_clock_lead - $macro_clock_delay}]
 
-    # The nets from the leaf's feed up to the root, latest first: the
-    # first one that arrives by the target feeds the buffer.
-    set feed {}
-    set net $best
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-        set feed $net
-        set feed_arrival [net_arrival $net]
-        if {$feed_arrival <= $target} {
-            break
-        }
-    }
-    if {$feed eq {}} {
-        error "no tree net feeds the leaf [$best getName] for [$inst getName]"
-    }
+    lassign [feed_net $best $target $inst] feed feed_arrival
 
     set names {}
     foreach entry $pins {
@@ -336,16 +338,7 @@ if {$macro_clock_reselect} {
         set buffer_delay [expr {[arrival_ps [get_pins $clock_pin]] - [net_arrival $feed]}]
         set leaf_arrival [leaf_arrival $best]
         set target [expr {$leaf_arrival - $macro_clock_lead - $buffer_delay}]
-        set feed {}
-        set net $best
-        while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm A] getNet]
-            set feed $net
-            set feed_arrival [net_arrival $net]
-            if {$feed_arrival <= $target} {
-                break
-            }
-        }
+        lassign [feed_net $best $target $inst] feed feed_arrival
         set buffer [driver_of [[$block findITerm $clock_pin] getNet]]
         [$buffer findITerm A] connect $feed
         lappend next_record [list $inst $clock_pin $feed $feed_arrival $best $leaf_arrival]
