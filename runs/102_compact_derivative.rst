@@ -166,4 +166,4 @@ Run 123 ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=8`` from a clean
 
 The record passed 18 of 18 items on each level. The own checks passed on every level (8 of 8 targets each), the chain trace of the routed DEF passed on the three released levels (104 rules each), the speed grade (111) and the derivative (128), and the floorplan checks of the speed grade (124 rules) and the derivative (143) passed.
 
-Run 124, CI from a fresh clone of the same commit with an empty HOME, passed 21 of 21 steps in 16 minutes 42 seconds beside run 123. Run 125 repeated it on commit 9ec2e10, which adds the clock tree script's clean-up and section 14.8 of the specification, and passed 21 of 21 steps. Two later clean-ups of the clock tree script (one procedure for a leaf's mean arrival, one for an SRAM buffer's feed net) left the clock tree stage's DEF byte-identical on the frozen design's and the derivative's placements (636366c25545 and f6592a4d0fbf); the whole flow was not rebuilt on them. Run 126 is CI on commit e83105f.
+Run 124, CI from a fresh clone of the same commit with an empty HOME, passed 21 of 21 steps in 16 minutes 42 seconds beside run 123. Run 125 repeated it on commit 9ec2e10, which adds the clock tree script's clean-up and section 14.8 of the specification, and passed 21 of 21 steps. Two later clean-ups of the clock tree script (one procedure for a leaf's mean arrival, one for an SRAM buffer's feed net) left the clock tree stage's DEF byte-identical on the frozen design's and the derivative's placements (636366c25545 and f6592a4d0fbf); the whole flow was not rebuilt on them. Run 126, CI on commit e83105f from a fresh clone with an empty HOME, passed 21 of 21 steps in 17 minutes.
