@@ -12,9 +12,9 @@
  );
  
      // round(65536 / C), entry 0 unused
-@@ -70,6 +73,7 @@
-     assign accept    = fin_valid & ~busy;
-     assign emit      = busy & (step == 4'd11) & queue_room;
+@@ -75,6 +78,7 @@
+     assign accept    = fin_valid & ~busy & ~(cl_clear & (cl_clear_entry == fin_entry));
+     assign emit      = busy & (step == 4'd11) & queue_room & ~committed;
      assign last_beat = busy & (step == 4'd12);
 +    assign report_stall = busy & (step == 4'd11) & ~queue_room;
  
@@ -73,7 +73,7 @@
              ADDR_FRAMING:   read_value = {16'd0, count_framing};
 --- a/rtl/rochlitz_ncm.sv
 +++ b/rtl/rochlitz_ncm.sv
-@@ -152,6 +152,7 @@
+@@ -154,6 +154,7 @@
      logic         beat_valid;
      logic [63:0]  beat_data;
      logic         queue_room;
@@ -81,7 +81,7 @@
  
      // passes
      logic         read_valid;
-@@ -359,7 +360,8 @@
+@@ -363,7 +364,8 @@
          .stat_last_capture (stat_last_capture),
          .proc_done         (proc_done),
          .cnt_dropped       (cnt_dropped),
@@ -91,7 +91,7 @@
      );
  
      // ==================================================================
-@@ -430,7 +432,8 @@
+@@ -436,7 +438,8 @@
          .ord_fvalid     (ord_fvalid),
          .beat_valid     (beat_valid),
          .beat_data      (beat_data),

@@ -14,6 +14,8 @@ module ncm_energy (
     input  logic [1:0]   proc_shift,
     input  logic         proc_eop,
     input  logic [31:0]  proc_rssi,
+    input  logic         empty_start,
+    input  logic [7:0]   empty_key,
 
     // results
     input  logic         res_valid,
@@ -77,7 +79,8 @@ module ncm_energy (
                 pending[key] <= 1'b0;
             end else if (drop_eop & ({drop_carrier, drop_beam, drop_shift} == 8'(key))) begin
                 pending[key] <= 1'b1;
-            end else if (proc_start & ({proc_carrier, proc_beam, proc_shift} == 8'(key))) begin
+            end else if ((proc_start & ({proc_carrier, proc_beam, proc_shift} == 8'(key)))
+                         | (empty_start & (empty_key == 8'(key)))) begin
                 pending[key] <= 1'b0;
             end
         end
@@ -90,7 +93,8 @@ module ncm_energy (
     // One result is in the read-modify-write at a time, which takes four
     // cycles against one result a pass. A result that can end a period
     // waits while the filter has not taken the last one, any other result
-    // goes on.
+    // goes on. A result of the entry committed in this cycle is refused,
+    // and the scheduler drops it.
     logic        accept;
     logic        step_read;
     logic        step_wait;
@@ -100,7 +104,7 @@ module ncm_energy (
 
     assign res_ready = ~step_read & ~step_wait & ~step_data
                      & ~(fin_valid & (capture_eop | capture_pending));
-    assign accept    = res_valid & res_ready;
+    assign accept    = res_valid & res_ready & ~(cl_clear & (cl_clear_entry == res_entry));
     assign address   = {res_entry, capture_beam};
 
     logic        result_clock;
@@ -137,8 +141,24 @@ module ncm_energy (
         old_valid      <= valid_flags[address];
     end
 
-    // The flag takes its new value at intake, so a commit that clears
-    // the entry before the write-back still leaves it invalid.
+    // A commit during the read-modify-write clears the flag, and the
+    // result gives no period end.
+    logic result_live;
+    logic result_stale;
+
+    assign result_stale = cl_clear & (cl_clear_entry == result_entry);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            result_live <= 1'b0;
+        end else if (accept) begin
+            result_live <= 1'b1;
+        end else if (result_stale) begin
+            result_live <= 1'b0;
+        end
+    end
+
+    // valid flags, set at intake
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 256; slot++) begin
             if (rst) begin
@@ -285,7 +305,7 @@ module ncm_energy (
     logic period_clock;
 
     // the old sums end a period only when they hold a capture
-    assign period_end = step_data & (result_eop | (result_restart & old_valid));
+    assign period_end = step_data & result_live & ~result_stale & (result_eop | (result_restart & old_valid));
 
     ncm_clock_gate u_update_gate (
         .clk     (clk),
@@ -329,12 +349,13 @@ module ncm_energy (
         end
     end
 
+    // a commit drops a period end that the filter has not taken
     always_ff @(posedge clk) begin
         if (rst) begin
             fin_valid <= 1'b0;
         end else if (period_end) begin
             fin_valid <= 1'b1;
-        end else if (fin_ready) begin
+        end else if (fin_ready | (cl_clear & (cl_clear_entry == fin_entry))) begin
             fin_valid <= 1'b0;
         end
     end

@@ -60,15 +60,20 @@ module ncm_filter (
     //   5 to 10   measurement, difference and update of the four values
     //   11        wait for queue_room, then beat 0 and the state write
     //   12        beat 1
+    // A commit to the entry before its state write ends the update with
+    // no record, and the accumulator drops a period end it offers then.
     logic       busy;
     logic [3:0] step;
     logic       accept;
     logic       emit;
     logic       last_beat;
+    logic       committed;
+    logic [4:0] entry;
 
     assign fin_ready = ~busy;
-    assign accept    = fin_valid & ~busy;
-    assign emit      = busy & (step == 4'd11) & queue_room;
+    assign committed = busy & (step != 4'd12) & cl_clear & (cl_clear_entry == entry);
+    assign accept    = fin_valid & ~busy & ~(cl_clear & (cl_clear_entry == fin_entry));
+    assign emit      = busy & (step == 4'd11) & queue_room & ~committed;
     assign last_beat = busy & (step == 4'd12);
 
     always_ff @(posedge clk) begin
@@ -76,7 +81,7 @@ module ncm_filter (
             busy <= 1'b0;
         end else if (accept) begin
             busy <= 1'b1;
-        end else if (last_beat) begin
+        end else if (last_beat | committed) begin
             busy <= 1'b0;
         end
     end
@@ -94,7 +99,6 @@ module ncm_filter (
     // ==================================================================
 
     logic        intake_clock;
-    logic [4:0]  entry;
     logic [9:0]  pci;
     logic [2:0]  carrier;
     logic [2:0]  beam;
@@ -103,6 +107,7 @@ module ncm_filter (
     logic [31:0] sum_r;
     logic [31:0] sum_n;
     logic        old_valid;
+    logic [3:0]  intake_k;
     logic [255:0] valid_flags;
 
     ncm_clock_gate u_intake_gate (
@@ -122,17 +127,18 @@ module ncm_filter (
         sum_r     <= fin_r;
         sum_n     <= fin_n;
         old_valid <= valid_flags[{fin_entry, fin_beam}];
+        intake_k  <= filter_k;
     end
 
-    // The flag is set at intake, so a commit that clears the entry
-    // before the state write still leaves it invalid.
+    // The flag is set with the state write, so an order read finds the
+    // old flag with the old word or the new flag with the new word.
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 256; slot++) begin
             if (rst) begin
                 valid_flags[slot] <= 1'b0;
             end else if (cl_clear & (cl_clear_entry == 5'(slot >> 3))) begin
                 valid_flags[slot] <= 1'b0;
-            end else if (accept & ({fin_entry, fin_beam} == 8'(slot))) begin
+            end else if (emit & ({entry, beam} == 8'(slot))) begin
                 valid_flags[slot] <= 1'b1;
             end
         end
@@ -302,7 +308,7 @@ module ncm_filter (
     assign select_m = 2'(step - 4'd5);
     assign select_d = 2'(step - 4'd6);
     assign select_a = 2'(step - 4'd7);
-    assign weight   = old_valid ? filter_k : 4'd0;
+    assign weight   = old_valid ? intake_k : 4'd0;
 
     always_comb begin
         minuend    = {1'b0, (select_m == 2'd1) ? log_rssi : log_rsrp};

@@ -48,6 +48,8 @@ module ncm_sched (
     // energy accumulator
     output logic         proc_start,
     output logic         proc_done,
+    output logic         empty_start,
+    output logic [7:0]   empty_key,
     output logic [2:0]   proc_carrier,
     output logic [2:0]   proc_beam,
     output logic [1:0]   proc_shift,
@@ -107,6 +109,7 @@ module ncm_sched (
     logic        run_end;
     logic        proc_half;
     logic        ready_to_run;
+    logic        empty_release;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -130,6 +133,10 @@ module ncm_sched (
             end
             if (run_begin) begin
                 half_state[next_half] <= HALF_BUSY;
+                next_half             <= !next_half;
+            end
+            if (empty_release) begin
+                half_state[next_half] <= HALF_FREE;
                 next_half             <= !next_half;
             end
             if (run_end) begin
@@ -314,7 +321,16 @@ module ncm_sched (
     logic        issue_now;
 
     assign scan_req   = sort_state == SORT_READ;
-    assign sort_abort = cap_abort && sort_state != SORT_IDLE && sort_half == fill_half;
+    logic [1:0] sort_startable;
+
+    // A start on the half of a running sort means that sort belongs to a
+    // capture already discarded, so it ends like an abort and the new
+    // capture's pending sort reads the set again from entry 0.
+    assign sort_abort = sort_state != SORT_IDLE
+                      && ((cap_abort && sort_half == fill_half) || (cap_start && sort_half == cap_half));
+
+    // a half aborted in this cycle is not started
+    assign sort_startable = sort_pending & ~(cap_abort ? (2'b01 << fill_half) : 2'b00);
     assign scan_match = scan_flag && scan_data[12:10] == half_carrier[sort_half];
     assign insert_now = sort_state == SORT_INSERT && !sort_abort && !sort_cancel;
 
@@ -364,11 +380,11 @@ module ncm_sched (
             case (sort_state)
                 SORT_IDLE: begin
                     sort_cancel <= 1'b0;
-                    if (sort_pending != 2'b00) begin
-                        sort_half  <= !sort_pending[0];
+                    if (sort_startable != 2'b00) begin
+                        sort_half  <= !sort_startable[0];
                         scan_entry <= '0;
                         sort_state <= SORT_READ;
-                        sort_pending[!sort_pending[0]] <= 1'b0;
+                        sort_pending[!sort_startable[0]] <= 1'b0;
                     end
                 end
                 SORT_READ: begin
@@ -533,7 +549,6 @@ module ncm_sched (
 
     typedef enum logic [2:0] {
         RUN_IDLE    = 3'd0,
-        RUN_EMPTY   = 3'd1,
         RUN_PREFILL = 3'd2,
         RUN_SETUP   = 3'd3,
         RUN_PASS    = 3'd4
@@ -566,8 +581,14 @@ module ncm_sched (
     assign in_pass      = run_state == RUN_PASS;
     assign ready_to_run = run_state == RUN_IDLE && half_state[next_half] == HALF_READY
                         && sorted[next_half] && pending == 2'd0
-                        && (cell_count[next_half] == 6'd0 || (ref_ready && ref_half == next_half));
+                        && cell_count[next_half] != 6'd0 && ref_ready && ref_half == next_half;
     assign run_begin    = ready_to_run;
+
+    // A capture without cells frees its half once it is next in line,
+    // also while the other half is processed. It waits out a closing pass
+    // that ends in the same cycle, so the done count sees one event a cycle.
+    assign empty_release = half_state[next_half] == HALF_READY && sorted[next_half]
+                         && cell_count[next_half] == 6'd0 && !run_end;
 
     // the first reference of the next capture is made ahead, during its fill
     // when the engine is idle
@@ -575,9 +596,10 @@ module ncm_sched (
     assign prefill_wanted = run_state == RUN_IDLE && !ready_to_run && sorted[prefill_half]
                           && cell_count[prefill_half] != 6'd0
                           && (half_state[prefill_half] == HALF_FILL || half_state[prefill_half] == HALF_READY)
+                          && !(cap_abort && fill_half == prefill_half)
                           && !(ref_ready && ref_half == prefill_half);
     assign last_pass  = pass_number == cells + 6'd1;
-    assign run_end    = (in_pass && pass_cycle == 6'd41 && last_pass) || run_state == RUN_EMPTY;
+    assign run_end    = in_pass && pass_cycle == 6'd41 && last_pass;
     assign prefill_go = run_state == RUN_PREFILL && !shift_valid && setup_wait == 3'd3;
     assign setup_go   = run_state == RUN_SETUP && setup_wait == 3'd3;
 
@@ -600,7 +622,7 @@ module ncm_sched (
             proc_done   <= 1'b0;
         end else begin
             proc_start <= run_begin;
-            proc_done  <= run_end;
+            proc_done  <= run_end | empty_release;
             if ((cap_start && cap_half == ref_half) || (cap_abort && fill_half == ref_half)) begin
                 ref_ready <= 1'b0;
             end
@@ -609,17 +631,10 @@ module ncm_sched (
                     setup_wait <= '0;
                     if (ready_to_run) begin
                         proc_half <= next_half;
-                        if (cell_count[next_half] == 6'd0) begin
-                            run_state <= RUN_EMPTY;
-                        end else begin
-                            run_state <= RUN_SETUP;
-                        end
+                        run_state <= RUN_SETUP;
                     end else if (prefill_wanted) begin
                         run_state <= RUN_PREFILL;
                     end
-                end
-                RUN_EMPTY: begin
-                    run_state <= RUN_IDLE;
                 end
                 // the first reference alone, without lane reads
                 RUN_PREFILL: begin
@@ -713,6 +728,21 @@ module ncm_sched (
     assign second_pci = list_second[proc_half][9:0];
     assign other_pci  = list_head[!proc_half][9:0];
 
+    // a capture without cells takes its pending period end at release
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            empty_start <= 1'b0;
+        end else begin
+            empty_start <= empty_release;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (empty_release) begin
+            empty_key <= {half_carrier[next_half], half_beam[next_half], half_shift[next_half]};
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (ready_to_run) begin
             cells        <= cell_count[next_half];
@@ -755,7 +785,8 @@ module ncm_sched (
         end else if (in_pass && pass_cycle == 6'd36 && pass_number == cells) begin
             ref_target  <= sorted[!proc_half]
                          && cell_count[!proc_half] != 6'd0
-                         && (half_state[!proc_half] == HALF_FILL || half_state[!proc_half] == HALF_READY);
+                         && (half_state[!proc_half] == HALF_FILL || half_state[!proc_half] == HALF_READY)
+                         && !(cap_abort && fill_half == !proc_half);
             target_half <= !proc_half;
         end else if ((cap_start && cap_half == target_half) || (cap_abort && fill_half == target_half)) begin
             ref_target <= 1'b0;
@@ -799,51 +830,51 @@ module ncm_sched (
         end
     end
 
-    // two result slots: the output register and one behind it
+    // Two result slots, the output register and one behind it. A commit
+    // drops a waiting result of its entry, and the accumulator refuses one
+    // in the cycle of the commit, so the front slot leaves either way.
     logic        spare_valid;
     logic [4:0]  spare_entry;
     logic [9:0]  spare_pci;
     logic [27:0] spare_sss;
     logic [28:0] spare_dmrs;
     logic [28:0] spare_in;
-    logic        pop;
+    logic        front_stale;
+    logic        spare_live;
+    logic        leave;
+    logic [1:0]  queued;
 
-    assign pop     = res_valid & res_ready;
-    assign pending = 2'(res_valid) + 2'(spare_valid);
+    assign front_stale = cl_clear && res_entry == cl_clear_entry;
+    assign spare_live  = spare_valid && !(cl_clear && spare_entry == cl_clear_entry);
+    assign leave       = res_valid && (res_ready || front_stale);
+    assign queued      = 2'(res_valid && !leave) + 2'(spare_live) + 2'(push_result);
+    assign pending     = 2'(res_valid) + 2'(spare_valid);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             res_valid   <= 1'b0;
             spare_valid <= 1'b0;
         end else begin
-            if (push_result && res_valid && !pop) begin
-                spare_valid <= 1'b1;
-            end else if (pop) begin
-                spare_valid <= push_result && spare_valid;
-            end
-            if (push_result || (pop && spare_valid)) begin
-                res_valid <= 1'b1;
-            end else if (pop) begin
-                res_valid <= 1'b0;
-            end
+            res_valid   <= queued != 2'd0;
+            spare_valid <= queued >= 2'd2;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pop && spare_valid) begin
+        if (leave && spare_live) begin
             res_entry <= spare_entry;
             res_pci   <= spare_pci;
             res_sss   <= spare_sss;
             res_dmrs  <= spare_dmrs;
             res_in    <= spare_in;
-        end else if (push_result && (!res_valid || pop)) begin
+        end else if (push_result && (!res_valid || leave)) begin
             res_entry <= previous_cell[14:10];
             res_pci   <= previous_cell[9:0];
             res_sss   <= held_sss;
             res_dmrs  <= held_dmrs;
             res_in    <= e_in;
         end
-        if (push_result && (spare_valid || (res_valid && !pop))) begin
+        if (push_result && res_valid && (!leave || spare_live)) begin
             spare_entry <= previous_cell[14:10];
             spare_pci   <= previous_cell[9:0];
             spare_sss   <= held_sss;
@@ -854,7 +885,7 @@ module ncm_sched (
 
     // a result never meets a full queue, and a half is claimed only while free;
     // off until the reset is known, since the state is unknown before it
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_result && spare_valid && !pop));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_result && spare_live && !leave));
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cap_start && !half_free[cap_half]));
 
     // ==================================================================
@@ -889,8 +920,8 @@ module ncm_sched (
             end else if (first_read && pass_number != 6'd1 && loop_cycles > stat_max_loop) begin
                 stat_max_loop <= loop_cycles;
             end
-            if (run_end && in_pass) begin
-                stat_last_capture <= capture_cycles + 16'd1;
+            if (run_end) begin
+                stat_last_capture <= (capture_cycles == 16'hFFFF) ? 16'hFFFF : capture_cycles + 16'd1;
             end
         end
     end

@@ -102,6 +102,8 @@ module rochlitz_ncm (
     logic [1:0]   proc_shift;
     logic         proc_eop;
     logic [31:0]  proc_rssi;
+    logic         empty_start;
+    logic [7:0]   empty_key;
     logic         res_valid;
     logic         res_ready;
     logic [4:0]   res_entry;
@@ -305,6 +307,8 @@ module rochlitz_ncm (
         .ord_fvalid        (ord_fvalid),
         .proc_start        (proc_start),
         .proc_done         (proc_done),
+        .empty_start       (empty_start),
+        .empty_key         (empty_key),
         .proc_carrier      (proc_carrier),
         .proc_beam         (proc_beam),
         .proc_shift        (proc_shift),
@@ -376,6 +380,8 @@ module rochlitz_ncm (
         .proc_shift     (proc_shift),
         .proc_eop       (proc_eop),
         .proc_rssi      (proc_rssi),
+        .empty_start    (empty_start),
+        .empty_key      (empty_key),
         .res_valid      (res_valid),
         .res_ready      (res_ready),
         .res_entry      (res_entry),
