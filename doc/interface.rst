@@ -46,7 +46,7 @@ The edge counts are 82 pins west, 99 east, 79 north and 23 south. In the RTL ``s
 2.1 Handshake
 -------------
 
-A beat transfers at a rising edge of ``clk`` at which both ``re_valid`` and ``re_ready`` are 1. ``re_ready`` comes from a register. It falls while at least two RE slots are still free in the staging lines, so no beat offered after it falls is lost. It is 0 while the core is in reset and in the first cycle after the reset ends. ``re_ready`` never depends on processing or on ``rpt_ready``.
+A beat transfers at a rising edge of ``clk`` at which both ``re_valid`` and ``re_ready`` are 1. ``re_valid`` may fall again before its beat transfers. ``re_ready`` comes from a register. It falls while at least two RE slots are still free in the staging lines, so no beat offered after it falls is lost. It is 0 while the core is in reset and in the first cycle after the reset ends. ``re_ready`` does not depend on ``rpt_ready``. It can fall for at most 14 consecutive cycles while the lanes write a pass back, which happens only while the other half is processed (specification, section 2.2).
 
 2.2 Capture framing
 -------------------
@@ -80,7 +80,7 @@ Tag bits      Name      Meaning
 
 An RE beat's ``re_data`` holds antenna 0 I in bits 15:0, antenna 0 Q in 31:16, antenna 1 I in 47:32 and antenna 1 Q in 63:48, each 16-bit two's complement. The value -32768 is clamped to -32767 on entry.
 
-After a header the block expects symbol 1, subcarrier 0, then every subcarrier in order to 239, then symbols 2 and 3 alike. An RE beat is in frame when SYMBOL and SC equal the expected values, KEEP equals the expected keep flag (specification, section 2.1), LAST_SYM is 1 exactly at subcarrier 239 and LAST_CAP is 1 exactly at symbol 3, subcarrier 239. A beat that is out of frame, or a header before LAST_CAP, is a framing error. The capture is then discarded and FRAMING_ERRORS counts it. A header that arrives early starts a new capture. Beats that are not headers are dropped without a count while no capture is open, which is the state after reset and after a framing error.
+After a header the block expects symbol 1, subcarrier 0, then every subcarrier in order to 239, then symbols 2 and 3 alike. An RE beat is in frame when SYMBOL and SC equal the expected values, KEEP equals the expected keep flag (specification, section 2.1), LAST_SYM is 1 exactly at subcarrier 239 and LAST_CAP is 1 exactly at symbol 3, subcarrier 239. A beat that is out of frame, or a header before LAST_CAP, is a framing error. The capture is then discarded and FRAMING_ERRORS counts it. A header that arrives early starts a new capture. No capture is open after reset, after a framing error and after a capture's last RE. Beats that are not headers are dropped without a count while no capture is open.
 
 3 RSSI stream (east)
 ====================
@@ -145,14 +145,14 @@ A full report queue stalls only the filter and the passes of a period-ending cap
 5.1 Handshake
 -------------
 
-The port uses a four-phase handshake on ``ctrl_clk``. The controller drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``, and it holds them until ``reg_ack`` is 1. The block raises ``reg_ack`` when the access is done and holds ``reg_rdata`` while ``reg_ack`` is 1. The controller then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is 0.
+The port uses a four-phase handshake on ``ctrl_clk``. The controller drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req`` in the same ``ctrl_clk`` cycle or later, and it holds them until ``reg_ack`` is 1. The block raises ``reg_ack`` when the access is done and holds ``reg_rdata`` while ``reg_ack`` is 1. The controller then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is 0.
 
 An access takes about 8 ``ctrl_clk`` cycles, since the request and the acknowledge each cross a two-flop synchronizer. The controller must not change ``reg_we``, ``reg_addr`` or ``reg_wdata`` while ``reg_req`` is 1.
 
 5.2 Register map
 ----------------
 
-Registers are 32 bits at word addresses. Unmapped addresses read 0 and ignore writes, and are acknowledged like any other. All registers except the cell list are reset by the core reset. The registers are listed below.
+Registers are 32 bits at word addresses. Unmapped addresses read 0 and ignore writes, and are acknowledged like any other. Bits that the table does not list read 0 and ignore writes (CONTROL bits 31:4, STATUS bits 31:3, CELL_HI bits 31:14 and bits 31:16 of the counters). All registers except the cell list are reset by the core reset. The registers are listed below.
 
 =============  =====================  ======  =============  ==========================================
 Address        Name                   Access  Reset          Content
@@ -161,16 +161,18 @@ Address        Name                   Access  Reset          Content
 0x004          CONTROL                RW      0x00000004     Bits 3:0 FILTER_K, the filter weight 2^-K
 0x008          DETECT_THRESHOLD       RW      0x00000000     Cancel a cell whose energy reaches this
 0x00C          STATUS                 RO/W1C  0x00000001     Bit 0 CORE_RESET (W1C), bits 2:1 HALF_BUSY (RO)
-0x010          CAPTURES_DONE          RO/WC   0x00000000     Bits 15:0, captures processed, wraps
+0x010          CAPTURES_DONE          RO/WC   0x00000000     Bits 15:0, captures whose processing ended, wraps
 0x014          CAPTURES_DROPPED       RO/WC   0x00000000     Bits 15:0, captures with no free half, saturates
 0x018          FRAMING_ERRORS         RO/WC   0x00000000     Bits 15:0, captures discarded for framing, saturates
-0x01C          MAX_LOOP_CYCLES        RO/WC   0x00000000     Bits 15:0, longest first-read to first-read interval
-0x020          LAST_CAPTURE_CYCLES    RO      0x00000000     Bits 15:0, length of the last processed capture
+0x01C          MAX_LOOP_CYCLES        RO/WC   0x00000000     Bits 15:0, longest first-read to first-read
+                                                             interval, saturates at 0xFFFF
+0x020          LAST_CAPTURE_CYCLES    RO      0x00000000     Bits 15:0, length of the last processed capture,
+                                                             saturates at 0xFFFF
 0x400 + 8e     CELL_LO[e]             RW      --             Bits 31:0 of cell-list entry e, e = 0 to 31
 0x404 + 8e     CELL_HI[e]             RW      --             Bits 45:32 of entry e in bits 13:0
 =============  =====================  ======  =============  ==========================================
 
-RO/WC registers clear on any write. W1C bits clear where a 1 is written. CORE_RESET is 1 after every core reset, so software can tell that the cell list must be written again. HALF_BUSY bit 1 is half A and bit 2 is half B, each 1 while the half is being filled, waits or is processed.
+RO/WC registers clear on any write. W1C bits clear where a 1 is written. CORE_RESET is 1 after every core reset, so software can tell that the cell list must be written again. HALF_BUSY bit 1 is half A and bit 2 is half B, each 1 while the half is being filled, waits or is processed. CAPTURES_DONE counts every capture whose processing ended, with or without cells. HALF_BUSY and the counters follow their events (a header, the beat that ends or breaks a capture, the end of a closing pass or the release of a capture without cells) within 40 ``clk`` cycles.
 
 MAX_LOOP_CYCLES is the largest interval, in ``clk`` cycles, between the first residual read of one pass and the first residual read of the next pass of the same capture. LAST_CAPTURE_CYCLES counts from the first residual read of a capture's first pass to the end of its closing pass, the cycle in which the half is released.
 
@@ -189,7 +191,7 @@ Bits          Name      Meaning
 45:19         --        Stored and read back, no function
 ============  ========  ================================================
 
-A write to CELL_LO[e] only loads a holding register, shared by all entries. A write to CELL_HI[e] commits the 46-bit entry (CELL_HI data bits 13:0 above the held 32 bits) to entry e in one SRAM write. A read of CELL_LO[e] or CELL_HI[e] returns the stored bits, with VALID replaced by the entry's valid flag. The valid flags are cleared by a core reset, and the SRAM content is then undefined until the entry is written again.
+A write to CELL_LO[e] only loads a holding register, shared by all entries. The holding register is not reset, so after a core reset CELL_LO is written before CELL_HI. A write to CELL_HI[e] commits the 46-bit entry (CELL_HI data bits 13:0 above the held 32 bits) to entry e in one SRAM write. A read of CELL_LO[e] or CELL_HI[e] returns the stored bits, with VALID replaced by the entry's valid flag. The valid flags are cleared by a core reset, and the SRAM content is then undefined until the entry is written again.
 
 6 Where requests meet
 =====================
@@ -197,7 +199,7 @@ A write to CELL_LO[e] only loads a holding register, shared by all entries. A wr
 6.1 Cell-list write during a capture
 ------------------------------------
 
-A capture takes its cell set and order during its fill. A commit to entry e marks e stale in every capture that holds it, filling or in processing. A stale cell is still correlated and cancelled with the parameters read at the start of the fill, but its energies are not accumulated and it gives no record in that capture. The commit also clears the energy and filter valid flags of {e, beams 0 to 7}, so the next measurement of entry e starts a new period and a new filter. A commit that lands before the capture reads entry e takes effect in that capture. Whether a commit made during the first 40 cycles after a header lands before or after the read is free.
+A capture takes its cell set and order in the cell-set read that follows its header (specification, section 4.1). A commit to entry e marks e stale in every capture that holds it, filling or in processing. A stale cell is still correlated and cancelled with the parameters read for the capture, but its energies are not accumulated and it gives no record in that capture. The commit also clears the energy and filter valid flags of {e, beams 0 to 7}, so the next measurement of entry e starts a new period and a new filter. A commit that lands before the read of entry e takes effect in the capture. Whether a commit made during the read lands before or after the read of its entry is free.
 
 6.2 Register access during a core reset
 ---------------------------------------
@@ -212,12 +214,12 @@ With ``rpt_ready`` low the report path fills after 32 to 34 records. When it can
 6.4 No free half
 ----------------
 
-A header that arrives while both halves are busy still opens a capture for RSSI and framing. The capture is discarded at its end and counted in CAPTURES_DROPPED. If its header had EOP, the period end is kept pending for its carrier, beam and shift (specification, section 5.4).
+A header that arrives while both halves are busy still opens a capture for RSSI and framing. The capture is discarded at its end and counted in CAPTURES_DROPPED. Such a capture with a framing error is counted in FRAMING_ERRORS only, not in CAPTURES_DROPPED. If its header had EOP, the period end is kept pending for its carrier, beam and shift (specification, section 5.4).
 
 6.5 Two passes of ordering and filtering
 ----------------------------------------
 
-The order of a capture is read from the filter state during its fill. If the capture in processing updates the same {cell, beam} after the read, the order uses the older value. This happens only when two consecutive captures have the same beam, and which value is used is free.
+The order of a capture is read from the filter state with its cell set (section 6.1). If the capture in processing updates the same {cell, beam} after the read, the order uses the older value. This happens only when two consecutive captures have the same beam, and which value is used is free. The read sees either the old filter valid flag with the old state or the new flag with the new state.
 
 7 Resets
 ========
@@ -232,11 +234,12 @@ Reset           Effect
                 energy and filter valid flags are cleared. The registers take their reset
                 values, with STATUS.CORE_RESET at 1. The control side is not reset.
 ``ctrl_rst_n``  The register port returns to idle: ``reg_ack`` falls and an access in flight is
-                abandoned. After the reset ends the port forwards no request until its
-                acknowledge synchronizer has read 0 for three cycles. The core is not reset.
+                abandoned. Whether an abandoned write has landed is free. After the reset ends
+                the port forwards no request until its acknowledge synchronizer has read 0 for
+                three cycles. The core is not reset.
 ==============  ================================================================================
 
-No port accepts a transfer in a cycle in which the logic behind it is in reset. The reset pins pass a two-flop synchronizer and one more register. ``re_ready``, ``rpt_valid`` and ``rssi_valid`` are therefore 0 from the third ``clk`` edge after ``rst_n`` falls until at least the fourth ``clk`` edge after it rises, and the first beat after a core reset can transfer at the fifth edge. ``reg_ack`` behaves alike on ``ctrl_clk`` after ``ctrl_rst_n``. A reset pulse must span at least one rising edge of its clock.
+No port accepts a transfer in a cycle in which the logic behind it is in reset. The reset pins pass a two-flop synchronizer and one more register. ``re_ready``, ``rpt_valid`` and ``rssi_valid`` are therefore 0 from the third ``clk`` edge after ``rst_n`` falls until at least the fourth ``clk`` edge after it rises, and the first beat after a core reset can transfer at the fifth edge. ``reg_ack`` behaves alike on ``ctrl_clk`` after ``ctrl_rst_n``. Because that synchronizer is a plain two-flop one, a pulse whose fall meets the setup window of its only edge can be lost, and nothing is reset while the clock is stopped. A reset pulse must therefore span at least two rising edges of its own clock, and the clock must run while the reset is low.
 
 8 Saturation flag
 =================
