@@ -76,7 +76,7 @@ The kept index i counts kept REs in arrival order from 0 to 270. Indices 0 to 59
 
 Eight banks of 128 x 64 bits (``u_res_bank[0..7]``, one read and one write port) hold two halves, A in words 0 to 63 and B in words 64 to 127. RE i of a half lives in bank i mod 8 at word 64 x half + i div 8. A word holds one RE for both antennas, in the layout of ``re_data``. Slot 271 (bank 7, word 33 of the half) is never written, and is masked out of every sum and of the write-back.
 
-The capture gathers kept REs into 8-RE lines (line L holds i = 8L to 8L + 7) and writes a whole line, one word in each bank, in a cycle when no lane writes. Four staging lines are enough, because the lanes hold the write ports for at most 34 consecutive cycles while the capture fills at most 4.25 lines. ``re_ready`` falls while two RE slots are still free, as the interface document requires.
+The capture gathers kept REs into 8-RE lines (line L holds i = 8L to 8L + 7) and writes a whole line, one word in each bank, in a cycle when no lane writes. The lanes hold the write ports for the 34 consecutive cycles in which they write a pass back, and kept REs that arrive then (the SSS REs of symbol 2, while the other half is processed) can fill 4.25 lines, more than the four staging lines hold. ``re_ready`` falls while two RE slots are still free, so no beat is lost, and it rises again once the write-back has ended and a line is written, within the bound of the interface document (section 2.1).
 
 2.3 RSSI
 --------
@@ -105,7 +105,7 @@ Cycle   Stage
 2.4 Halves and hand-over
 ------------------------
 
-A header claims a free half, lowest first. The scheduler then reads the cell set and order during the fill (section 4.1). When the capture ends in frame with 271 kept REs and its last line is written, it is handed over to processing with its carrier, beam, shift, EOP flag and ``cap_rssi``. A capture with a framing error returns its half at once. A header that finds no free half opens a capture without a half, which is received for RSSI and framing and then discarded and counted. The half returns to free when the capture's closing pass ends, or at hand-over when the capture has no cell.
+A header claims a free half, lowest first. Whether a header takes a half that is released in the same cycle is free. The scheduler then reads the cell set and order (section 4.1). When the capture ends in frame with 271 kept REs and its last line is written, it is handed over to processing with its carrier, beam, shift, EOP flag and ``cap_rssi``. A capture with a framing error returns its half at once. A header that finds no free half opens a capture without a half, which is received for RSSI and framing and then discarded and counted. The half returns to free when the capture's closing pass ends. A capture without cells returns its half at its hand-over, also while the other half is in its passes, but not before its cell-set read has ended and the capture ahead of it has started its passes. CAPTURES_DONE counts it when it is released.
 
 3 References
 ============
@@ -139,9 +139,9 @@ The generator writes a cell's reference as 34 words of 16 bits, one per group of
 4.1 Cell set and order
 ----------------------
 
-The cell set of a capture is every valid cell-list entry whose CARR equals the capture's carrier, read at the start of the fill. A cell whose PCI mod 4 equals the capture's shift is measured. A cell of another shift is correlated and cancelled on the SSS REs only, because its SSS lies in the same REs while its DMRS does not. Its DMRS products are forced to 0, and it gives no energies and no record.
+The cell set of a capture is every valid cell-list entry whose CARR equals the capture's carrier. The scheduler reads the entries in index order after the header, together with the order keys, once the other half's read has ended. An entry outside the set (invalid or of another carrier) takes 4 cycles, and the cell that follows k cells of the set takes 9 + k cycles (one more when the filter holds its state SRAM). A set of 16 cells thus takes about 330 cycles and a set of 32 cells 784, so a long set is read past the hand-over. The read ends at most 1,100 cycles after the header. A framing error right after a capture's start, followed by a new capture on the same half, stops the read of the old capture, and the new capture's set is read from entry 0. A cell whose PCI mod 4 equals the capture's shift is measured. A cell of another shift is correlated and cancelled on the SSS REs only, because its SSS lies in the same REs while its DMRS does not. Its DMRS products are forced to 0, and it gives no energies and no record.
 
-Cells are processed in decreasing order of the key below, and by increasing entry index where keys are equal. The filtered RSRP is the upper 16 bits of the RSRP word of the entry's filter state at {entry, beam}, read during the fill.
+Cells are processed in decreasing order of the key below, and by increasing entry index where keys are equal. The filtered RSRP is the upper 16 bits of the RSRP word of the entry's filter state at {entry, beam}, read with the entry.
 
 ==========================  ===========================================
 Filter state of {e, beam}   Key (17 bits, unsigned)
@@ -224,7 +224,7 @@ Cycle      Stage
 46         First read address of pass k + 1
 =========  ==============================================================
 
-No stage may be added to this loop. A pass may start later only while the energy accumulator cannot take a result (section 6.3). A capture of n cells processed without such a stall takes between 46 n + 34 and 46 (n + 1) cycles from its first read to the end of its closing pass, which LAST_CAPTURE_CYCLES reports.
+No stage may be added to this loop. A pass may start later only while the energy accumulator cannot take a result (section 6.3). A capture is handed over at most 40 cycles after its last RE. Its first read comes at most 48 cycles after the latest of its hand-over, the end of the previous capture's closing pass and the end of its cell-set read, except while the accumulator cannot take a result. A capture of n cells processed without such a stall takes between 46 n + 34 and 46 (n + 1) cycles from its first read to the end of its closing pass, which LAST_CAPTURE_CYCLES reports.
 
 5 Energy accumulator
 ====================
@@ -253,6 +253,8 @@ Unlisted bits are written 0. An energy valid flag per {cell, beam} in flops mark
 
 For each measured, non-stale cell of a capture the accumulator adds e_sss, e_dmrs, e_in and cap_rssi to S, D, N and R, and adds 1 to C. The sums wrap modulo 2^32 in the frozen design. The update of cell k is made once its I+N is known, after pass k + 1.
 
+A cell-list commit to entry e also stops every result of e that is still in flight: in the scheduler's result slots, in the accumulator's read-modify-write and period-end register, and in the filter up to its state write. Such a result is neither accumulated nor reported, and the energy and filter valid flags stay cleared, so the next measurement starts a new period and a new filter. A commit that lands after the filter's state write leaves the record in place and clears the flags afterwards.
+
 5.3 Period end
 --------------
 
@@ -261,7 +263,7 @@ In a capture whose header has EOP, the update of each measured cell is also its 
 5.4 Pending period end
 ----------------------
 
-A capture that is discarded (framing error or no free half) loses its energies, and normalizing by C keeps the other captures of the period correct. If the discarded capture had EOP, a pending flag is set for its {carrier, beam, shift}. The next capture with that key to start processing takes the flag at its start, also when it has no cell. For each of its measured cells:
+A capture that is discarded (framing error or no free half) loses its energies, and normalizing by C keeps the other captures of the period correct. If the discarded capture had EOP, a pending flag is set for its {carrier, beam, shift}. The next capture with that key takes the flag when its processing starts, or, if it has no cell, when its half is released (section 2.4). That release never comes before the capture ahead of it has started its passes, so the flag keeps the order of the captures. For each of its measured cells:
 
 ======  ==========  ==================================================================
 EOP     Pending     Action
@@ -298,12 +300,12 @@ The values are relative. The controller adds the fixed offsets of its receiver g
 6.2 Layer-1 filter
 ------------------
 
-The filter state of {cell, beam} holds four 32-bit signed values F in ``u_filter_state`` (RSRP in bits 31:0, RSSI in 63:32, RSRQ in 95:64, SINR in 127:96), each M scaled by 2^16. With weight K = FILTER_K:
+The filter state of {cell, beam} holds four 32-bit signed values F in ``u_filter_state`` (RSRP in bits 31:0, RSSI in 63:32, RSRQ in 95:64, SINR in 127:96), each M scaled by 2^16. The weight K is the value of FILTER_K when the filter takes the period end, and it serves all four values of the update:
 
     F' = M << 16                          when the filter valid flag is 0, or K = 0
     F' = F + (((M << 16) - F) >>> K)      otherwise
 
-computed in 33-bit signed arithmetic with an arithmetic shift. The record carries F'[31:16] of each value. The filter valid flag is then set.
+computed in 33-bit signed arithmetic with an arithmetic shift. The record carries F'[31:16] of each value. The filter valid flag is set when F' is written to ``u_filter_state``, together with the record's first beat.
 
 6.3 Report queue and output
 ---------------------------
