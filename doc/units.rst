@@ -59,22 +59,26 @@ Signal               Width  From       Meaning
 4 Processing and energy accumulator
 ===================================
 
-The scheduler sends one result for every measured, non-stale cell, once its I+N is known. The handshake is valid and ready, and a result is held until it is taken.
+The scheduler sends one result for every measured, non-stale cell, once its I+N is known. The handshake is valid and ready, and a result is held until it is taken or a ``cl_clear`` of its entry drops it.
 
 ===================  =====  =========  ===========================================================
 Signal               Width  From       Meaning
 ===================  =====  =========  ===========================================================
 ``proc_start``       1      sched      Pulse: processing of a capture begins, before its first result
-``proc_done``        1      sched      Pulse: the capture's half is released after its closing pass, or at once without cells
+``proc_done``        1      sched      Pulse: the capture's half is released, after its closing pass or, without
+                                       cells, with ``empty_start``
+``empty_start``      1      sched      Pulse: a capture without cells is released, which takes its key's pending period end
+``empty_key``        8      sched      {carrier, beam, shift} of that capture, valid with ``empty_start``
 ``proc_carrier``     3      sched      Capture's carrier, valid with ``proc_start``
 ``proc_beam``        3      sched      Capture's beam, valid with ``proc_start``
 ``proc_shift``       2      sched      Capture's shift, valid with ``proc_start``
 ``proc_eop``         1      sched      Capture's EOP, valid with ``proc_start``
 ``proc_rssi``        32     sched      Capture's ``cap_rssi``, valid with ``proc_start``
 ``res_valid``        1      sched      A result is offered
-``res_ready``        1      energy     The result is taken at this edge (may be combinational)
+``res_ready``        1      energy     The result is taken at this edge (may be combinational), unless ``cl_clear``
+                                       names its entry
 ``res_entry``        5      sched      Cell-list entry
-``res_pci``          10     sched      PCI read at the start of the fill
+``res_pci``          10     sched      PCI read with the cell set
 ``res_sss``          28     sched      e_sss of the cell
 ``res_dmrs``         29     sched      e_dmrs of the cell
 ``res_in``           29     sched      e_in of the cell
@@ -98,7 +102,8 @@ Signal                 Width  From       Meaning
 ``cl_rd_entry``        5      regs       Entry, held with the request
 ``cl_rd_ack``          1      sched      Pulse: ``cl_rd_data`` is valid
 ``cl_rd_data``         46     sched      Stored bits with VALID replaced by the flag
-``cl_clear``           1      sched      Pulse with a commit: clear energy and filter flags of the entry
+``cl_clear``           1      sched      Pulse with a commit: clear energy and filter flags of the entry and drop
+                                         its results in flight
 ``cl_clear_entry``     5      sched      Entry, valid with ``cl_clear``
 ``det_threshold``      32     regs       DETECT_THRESHOLD
 ``max_loop_clear``     1      regs       Pulse: a write to MAX_LOOP_CYCLES
@@ -131,7 +136,7 @@ Signal             Width  From       Meaning
 =================  =====  =========  ===========================================================
 Signal             Width  From       Meaning
 =================  =====  =========  ===========================================================
-``fin_valid``      1      energy     A period end is offered
+``fin_valid``      1      energy     A period end is offered, withdrawn by a ``cl_clear`` of its entry
 ``fin_ready``      1      filter     The period end is taken
 ``fin_entry``      5      energy     Entry
 ``fin_pci``        10     energy     PCI
@@ -143,7 +148,7 @@ Signal             Width  From       Meaning
 ``fin_d``          32     energy     D
 ``fin_n``          32     energy     N
 ``fin_r``          32     energy     R
-``filter_k``       4      regs       CONTROL.FILTER_K
+``filter_k``       4      regs       CONTROL.FILTER_K, taken with each period end
 ``beat_valid``     1      filter     A record beat for the queue
 ``beat_data``      64     filter     The beat
 ``queue_room``     1      report     The queue can take a whole record (two beats)
