@@ -29,7 +29,7 @@ The kit gives one set of extraction rules, so the parasitics are the same at eve
 
 ``clk`` (941 ps) and ``ctrl_clk`` (4.0 ns) are independent. The top level must not relate them. Both enter on the south edge. The block's own tree starts at the ``clk`` pin, and the timing model carries its insertion delay.
 
-``rst_n`` and ``ctrl_rst_n`` may be asserted and released asynchronously to the clocks. Each is synchronized inside the block. A reset of one domain alone is allowed at any time (interface, section 7). After a core reset the cell list must be written again, and STATUS.CORE_RESET tells software that it was reset.
+``rst_n`` and ``ctrl_rst_n`` may be asserted and released asynchronously to the clocks. Each is synchronized inside the block by a plain two-flop synchronizer, so a reset pulse must span at least two rising edges of its own clock, and that clock must run while the reset is low. A reset of one domain alone is allowed at any time (interface, section 7). After a core reset the cell list must be written again, and STATUS.CORE_RESET tells software that it was reset.
 
 3 Interfaces
 ============
@@ -43,7 +43,19 @@ The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 
 4 Test
 ======
 
-``scan_en`` selects shift. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and hold 2,226 flops each, except chain 7 with 2,227, and chain 8 is clocked by ``ctrl_clk`` and holds 85. The late change leaves the chains as they are. Every scan flop has only an inverted output, so each stage inverts the shifted data, and the expected output of a chain follows from its length. Shift is timed at 100 MHz on both clocks.
+``scan_en`` selects shift. Nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk``, and chain 8 by ``ctrl_clk``. The spare flops are on the chains, so the chain lengths differ between the levels, as listed below. The late change and revision 2 leave the chains of the frozen design as they are.
+
+=================================  ==============================================  ============
+Level                              Chains 0 to 7 (``clk``)                         Chain 8
+=================================  ==============================================  ============
+Frozen design, late change,        2,236 flops each, chain 7 2,237                 85
+revision 2
+Speed grade                        2,236 flops each, chains 3 and 7 2,237          87
+Compact derivative                 2,234 flops on chains 0, 2 and 5, 2,235 on      87
+                                   chains 1, 3, 4, 6 and 7
+=================================  ==============================================  ============
+
+Every scan flop has only an inverted output, so each stage inverts the shifted data, and the expected output of a chain follows from its length. Shift is timed at 100 MHz on both clocks.
 
 5 Power
 =======
@@ -62,7 +74,7 @@ The changed database makes the energy sums saturate and reports a saturated peri
 
 Revision 2 adds STATUS bit 3 REPORT_STALL and reads ID 0x4E434D02 (interface, section 9). It was made from the late change's routed database in the metal layers alone (``make metal-layout``): 37 spare gates and one spare flop of ten clusters were reconnected, 75 nets were routed again on M1 to M7, and no cell was added, removed, moved or resized (run 81). Base layers, fill, pins, pin order, outline, clock tree, scan chains and the supply layers are those of the late change, so the top level takes the new GDS, netlist, parasitics and timing models and nothing else.
 
-Every database carries 80 clusters of spare cells in its base layers (specification, section 8.4), every standard cell within 20 um of one, or 45 um in six narrow SRAM pin channels. Revision 2 uses ten of them. A later metal-only fix starts from revision 2's database and takes spares of the 70 clusters still whole or the unused cells of the others. The spare flops are on scan chains and clock leaves of ``clk``, with D tied low, so a fix that uses one reconnects its D alone.
+The frozen design, the late change, revision 2 and the speed grade carry 80 clusters of spare cells in their base layers (specification, section 8.4), and the compact derivative 67 (section 9). Every standard cell lies within 20 um of a cluster, or 45 um in the narrow SRAM pin channels. Revision 2 uses ten of its 80 clusters. A later metal-only fix starts from revision 2's database and takes spares of the 70 clusters still whole or the unused cells of the others. The spare flops of the released databases are on scan chains and clock leaves of ``clk``, with D tied low, so a fix that uses one reconnects its D alone.
 
 
 8 Speed grade
@@ -70,7 +82,7 @@ Every database carries 80 clusters of spare cells in its base layers (specificat
 
 The speed grade ``rochlitz_ncm_fast`` runs revision 2's function with ``clk`` at 833 ps (specification, section 13). It is a layout of its own on every layer, but its outline, pins, pin order, macro places and orientations and power grid with its supply pads are those of the frozen database, so the top level can place either grade in the same spot with the same pin access and bumps. ``make fast-views`` builds its views into ``build/fast/views/`` under the names of section 1. Its timing models, netlist, parasitics and GDS differ from revision 2's and must be taken together. The functional constraints are ``rochlitz_ncm_func.sdc`` of that folder, with ``clk`` at 833 ps, the port budgets of section 3 in ps and the crossing bound at 833 ps. ``ctrl_clk``, the register port and scan shift are as in sections 2 to 4, and the shift constraints bound the crossings at 833 ps too.
 
-The grade carries 80 spare clusters as the other databases do, every cluster's flop on ``clk``, and two more spare flops on ``ctrl_clk`` leaves and the ``ctrl_clk`` chain in the clusters nearest the register port's front end, so chain 8 holds 87 flops instead of 85. The ``clk`` insertion delay of the grade differs from revision 2's, so a top level that balances its own registers against the block must use the grade's timing models.
+The grade carries 80 spare clusters as the released databases do, every cluster's flop on ``clk``, and two more spare flops on ``ctrl_clk`` leaves and the ``ctrl_clk`` chain in the clusters nearest the register port's front end (section 4). The ``clk`` insertion delay of the grade differs from revision 2's, so a top level that balances its own registers against the block must use the grade's timing models.
 
 
 9 Compact derivative
@@ -87,4 +99,4 @@ North     79     x 82.43 to 101.15 um, register port
 South     23     x 89.15 to 94.43 um, clocks, resets and scan
 ========  =====  ====================================================
 
-The supply pins are 25 pads of 12 um on M9, five by five on a 40 um pitch from (15, 8) um, VDD where column plus row is even and VSS where it is odd. The constraints of both modes, the clocks, the port budgets and the register port are those of sections 2 to 4. The derivative carries spare clusters as the other databases do, every standard cell within 20 um of one (45 um in narrow SRAM pin channels), with two ``ctrl_clk`` spare flops beside the register port, so chain 8 holds 87 flops.
+The supply pins are 25 pads of 12 um on M9, five by five on a 40 um pitch from (15, 8) um, VDD where column plus row is even and VSS where it is odd. The constraints of both modes, the clocks, the port budgets and the register port are those of sections 2 to 4. The derivative carries 67 spare clusters, every standard cell within 20 um of one (45 um in narrow SRAM pin channels), with two ``ctrl_clk`` spare flops beside the register port on chain 8 (section 4).
