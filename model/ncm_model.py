@@ -633,6 +633,14 @@ def processing_cycles(cells):
     return cells * PASS_CYCLES + 34, cells * PASS_CYCLES + PASS_CYCLES + 16
 
 
+# A capture without cells frees its half at hand-over, once its last line
+# is written, and that line may wait one pass of reads for the write ports
+HAND_OVER_CYCLES = WORDS + 16
+
+# LAST_CAPTURE_CYCLES and MAX_LOOP_CYCLES saturate here
+CYCLE_COUNT_TOP = 0xFFFF
+
+
 # ======================================================================
 # Block-level transaction model
 # ======================================================================
@@ -655,6 +663,7 @@ class Capture:
     hand_time: float = 0
     start: tuple = (0, 0)
     end: tuple = (0, 0)
+    finish: tuple = (0, 0)
     duration: tuple = (0, 0)
     stalled: bool = False
     resume: float = None
@@ -692,9 +701,10 @@ class NcmModel:
         self.captures_done = 0
         self.captures_dropped = 0
         self.framing_errors = 0
-        self.loop_cleared = True
+        self.loop_cycles = 0
+        self.last_cycles = 0
+        self.loop_write_time = None
         self.control_written = False
-        self.any_processed = False
         self.cell_valid = [False] * ENTRIES
         self.cell_bits = [None] * ENTRIES
         self.holding = 0
@@ -709,12 +719,20 @@ class NcmModel:
     # Timing tracker
     # ------------------------------------------------------------------
 
+    # end is the release of the half and finish the end of processing,
+    # which the next capture waits for. A capture without cells releases
+    # its half at hand-over but takes its pending flag in order.
     def _schedule(self):
         previous_end = (0, 0)
         for capture in self.inflight:
             start = (max(capture.hand_time, previous_end[0]),
                      max(capture.hand_time, previous_end[1]))
             capture.start = start
+            if not capture.cells:
+                capture.end = (capture.hand_time, capture.hand_time + HAND_OVER_CYCLES)
+                capture.finish = (start[0], start[1] + capture.duration[1])
+                previous_end = capture.finish
+                continue
             if capture.stalled and capture.resume is None:
                 capture.end = (INFINITE, INFINITE)
             elif capture.stalled:
@@ -723,12 +741,36 @@ class NcmModel:
             else:
                 capture.end = (start[0] + capture.duration[0],
                                start[1] + capture.duration[1])
+            capture.finish = capture.end
             previous_end = capture.end
+
+    @staticmethod
+    def _done_time(capture):
+        return max(capture.end[1], capture.finish[1])
 
     def _retire(self):
         self._schedule()
-        self.inflight = [c for c in self.inflight if c.end[1] + MARGIN > self.now
-                         or c.end[1] == INFINITE]
+        kept = []
+        for capture in self.inflight:
+            if self._done_time(capture) + MARGIN > self.now:
+                kept.append(capture)
+            else:
+                self._count_cycles(capture)
+        self.inflight = kept
+
+    # A stalled capture's first read comes before the stall, and the pass
+    # that it holds ends before its passes would have ended unstalled, so
+    # both counts have lower bounds from the release of rpt_ready
+    def _count_cycles(self, capture):
+        self.last_cycles = None
+        if not capture.cells or not capture.stalled:
+            return
+        latest_read = capture.start[1] + MARGIN
+        if capture.resume - latest_read >= CYCLE_COUNT_TOP:
+            self.last_cycles = CYCLE_COUNT_TOP
+        written = self.loop_write_time is not None and self.loop_write_time >= capture.hand_time
+        if capture.resume - latest_read - capture.duration[1] >= CYCLE_COUNT_TOP and not written:
+            self.loop_cycles = CYCLE_COUNT_TOP
 
     def _margin(self):
         return 0 if self.pace_cycles >= PACED_HEADER else MARGIN
@@ -769,7 +811,9 @@ class NcmModel:
         elif address == ADDR_FRAMING:
             self.framing_errors = 0
         elif address == ADDR_MAX_LOOP:
-            self.loop_cleared = True
+            busy = any(capture.cells for capture in self.inflight)
+            self.loop_cycles = None if busy else 0
+            self.loop_write_time = self.now
         elif ADDR_CELL_LIST <= address < ADDR_CELL_LIST + 8 * ENTRIES:
             entry = (address - ADDR_CELL_LIST) >> 3
             if address & 4:
@@ -819,9 +863,9 @@ class NcmModel:
         if address == ADDR_FRAMING:
             return self.framing_errors, quiet
         if address == ADDR_MAX_LOOP:
-            return 0, quiet if self.loop_cleared else 0
+            return self._cycle_count(self.loop_cycles, quiet)
         if address == ADDR_LAST_CAPTURE:
-            return 0, quiet if not self.any_processed else 0
+            return self._cycle_count(self.last_cycles, quiet)
         if ADDR_CELL_LIST <= address < ADDR_CELL_LIST + 8 * ENTRIES:
             entry = (address - ADDR_CELL_LIST) >> 3
             bits = self.cell_bits[entry]
@@ -832,6 +876,10 @@ class NcmModel:
             value = bits & MASK32 & ~(1 << 18) | int(self.cell_valid[entry]) << 18
             return value, MASK32
         return 0, MASK32
+
+    @staticmethod
+    def _cycle_count(value, quiet):
+        return (0, 0) if value is None else (value, quiet)
 
     def _quiet(self):
         return not self.inflight and self.open is None
@@ -866,10 +914,12 @@ class NcmModel:
         self._schedule()
         if self.open is not None:
             raise Ambiguous("drain with a capture open")
-        ends = [c.end[1] for c in self.inflight]
+        ends = [self._done_time(c) for c in self.inflight]
         if any(end == INFINITE for end in ends):
             raise Ambiguous("drain while processing is stalled")
         self.now = max([self.now] + ends) + MARGIN
+        for capture in self.inflight:
+            self._count_cycles(capture)
         self.inflight = []
 
     def core_reset(self, cycles):
@@ -1032,12 +1082,14 @@ class NcmModel:
     def _process(self, capture):
         key = (capture.carrier, capture.beam, capture.shift)
 
-        # A capture without cells still takes the pending flag, which is a
-        # proposal of this model
+        # A capture without cells takes the pending flag too, at its place
+        # in the capture order, and the guard of _set_pending keeps that
+        # place from mattering
         pending = self.pending.pop(key, False)
         self.captures_done = (self.captures_done + 1) & 0xFFFF
-        self.loop_cleared = False
-        self.any_processed = True
+        if self.loop_cycles != CYCLE_COUNT_TOP:
+            self.loop_cycles = None
+        self.last_cycles = None
         cap_rssi = capture_rssi(capture.symbol_words)
         capture.cap_rssi = cap_rssi
         if not capture.cells:

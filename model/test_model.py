@@ -335,6 +335,118 @@ def test_block_timing_guard():
 
 
 # ======================================================================
+# Empty and long captures
+# ======================================================================
+
+def long_then_empty():
+    """32 cells in their passes and a capture on a carrier without cells right behind."""
+    case = gen_cases.Case("probe", "probe")
+    channel = gen_cases.Channel(79)
+    cells = gen_cases.spread_cells(random.Random(82), 32, 0, 3000, 20)
+    case.cell_list(1, cells)
+    case.capture(channel, cells, 1, 0, 0, 0)
+    case.capture(channel, [], 6, 2, 1, 0)
+    return case, channel, cells
+
+
+def test_empty_capture_frees_its_half_at_hand_over():
+    case, channel, cells = long_then_empty()
+    state = case.model
+    passes, empty = state.inflight
+    assert empty.end == (empty.hand_time, empty.hand_time + model.HAND_OVER_CYCLES)
+    assert empty.finish[0] >= passes.end[0]
+    state.idle(model.HAND_OVER_CYCLES + model.MARGIN + 10)
+    assert state._half_state(passes, model.MARGIN) == 1
+    assert state._half_state(empty, model.MARGIN) == 0
+    case.capture(channel, cells, 1, 1, 0, 1)
+    assert state.captures_dropped == 0
+    assert state.inflight[-1].start[0] >= passes.end[0]
+
+
+def test_header_at_an_empty_hand_over_is_ambiguous():
+    case, channel, cells = long_then_empty()
+    with pytest.raises(model.Ambiguous):
+        case.capture(channel, cells, 1, 1, 0, 1)
+
+
+# The empty capture takes its pending flag at its start, behind the
+# capture in its passes, so a flag set before that start may or may not
+# be taken
+def test_pending_flag_before_an_empty_start_is_ambiguous():
+    case, channel, _ = long_then_empty()
+    case.idle(model.HAND_OVER_CYCLES + model.MARGIN + 10)
+    with pytest.raises(model.Ambiguous):
+        case.broken_capture(channel, [], 6, 2, 1, 1,
+                            lambda number, tag: None if number == 5 else tag)
+
+
+def test_empty_capture_takes_the_pending_flag():
+    case = gen_cases.Case("probe", "probe")
+    channel = gen_cases.Channel(83)
+    case.partial_capture(channel, [], 6, 2, 1, 1, 10)
+    case.capture(channel, [], 5, 0, 0, 0)
+    assert case.model.pending == {(6, 2, 1): True}
+    case.capture(channel, [], 6, 2, 1, 0)
+    assert case.model.pending == {}
+
+
+def held_past(cycles):
+    """28 waiting records, then 32 cells held for cycles past their unstalled end."""
+    case = gen_cases.Case("probe", "probe")
+    channel = gen_cases.Channel(84)
+    cells = gen_cases.spread_cells(random.Random(85), 32, 3, 3000, 20)
+    case.cell_list(2, cells[:28])
+    case.ready("0")
+    case.capture(channel, cells, 2, 0, 3, 1)
+    case.idle(gen_cases.settle(28))
+    case.cell_list(2, cells[28:], first=28)
+    case.capture(channel, cells, 2, 1, 3, 1)
+    held = case.model.inflight[-1]
+    assert held.stalled
+    case.idle(held.start[1] + held.duration[1] + cycles - case.model.now)
+    return case.model
+
+
+def test_cycle_counts_saturate_after_a_long_hold():
+    top = model.CYCLE_COUNT_TOP
+    state = held_past(top + model.MARGIN)
+    assert state.read(model.ADDR_LAST_CAPTURE)[1] == 0
+    state.ready("1")
+    state.drain()
+    assert state.read(model.ADDR_LAST_CAPTURE) == (top, 0xFFFF)
+    assert state.read(model.ADDR_MAX_LOOP) == (top, 0xFFFF)
+    state.write(model.ADDR_MAX_LOOP, 0)
+    assert state.read(model.ADDR_MAX_LOOP) == (0, 0xFFFF)
+    assert state.read(model.ADDR_LAST_CAPTURE) == (top, 0xFFFF)
+    state.core_reset(8)
+    assert state.read(model.ADDR_LAST_CAPTURE) == (0, 0xFFFF)
+
+
+def test_cycle_counts_near_the_top_are_not_stated():
+    top = model.CYCLE_COUNT_TOP
+    state = held_past(top)
+    state.ready("1")
+    state.drain()
+    assert state.read(model.ADDR_LAST_CAPTURE) == (top, 0xFFFF)
+    assert state.read(model.ADDR_MAX_LOOP)[1] == 0
+    state = held_past(top - 1600)
+    state.ready("1")
+    state.drain()
+    assert state.read(model.ADDR_LAST_CAPTURE)[1] == 0
+
+
+def test_max_loop_write_during_passes_is_not_stated():
+    case = one_cell_capture()
+    state = case.model
+    case.capture(gen_cases.Channel(86), [gen_cases.Cell(4 * 9 + 1, [2000])], 2, 5, 1, 1)
+    state.write(model.ADDR_MAX_LOOP, 0)
+    state.drain()
+    assert state.read(model.ADDR_MAX_LOOP)[1] == 0
+    state.write(model.ADDR_MAX_LOOP, 0)
+    assert state.read(model.ADDR_MAX_LOOP) == (0, 0xFFFF)
+
+
+# ======================================================================
 # Cases
 # ======================================================================
 
