@@ -62,6 +62,9 @@
       "+test=framing",
       "+test=backpressure",
       "+test=backpressure +seed=2",
+      "+test=early_abort",
+      "+test=empty_capture",
+      "+test=long_capture",
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=cell_list",

@@ -40,7 +40,7 @@ Command               Action
 2 Runs
 ======
 
-The bench runs are listed below. Each is one plusargs entry of the design description, and all of them together take under 40 seconds in Verilator.
+The bench runs are listed below. Each is one plusargs entry of the design description, and all of them together take under 40 seconds in the simulator's two-state build.
 
 ======================  ==============================================================================
 Run                     Content
@@ -54,6 +54,14 @@ Run                     Content
 ``test=framing``        Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture, dropped
                         RE while the cell set is read
 ``test=backpressure``   ``rpt_ready`` low across two periods, then random and 0-1-1 patterns
+``test=early_abort``    Framing error in the seventh RE of a capture whose header follows the last RE
+                        of another, then a capture of another carrier, whose 25 entries must each be
+                        processed once
+``test=empty_capture``  Capture without cells right behind a 32-cell capture, which frees its half
+                        at hand-over for a period-ending capture during the passes and takes a
+                        pending period end in capture order
+``test=long_capture``   Period-ending capture held by the full report path for over 65,535 cycles,
+                        then a capture of normal length
 ``test=core_reset``     Core reset in mid-capture and during a report, captures before the cell
                         list is written, access in the first cycle after the reset
 ``test=ctrl_reset``     One-cycle control reset during an acknowledge, read in the first cycle after
@@ -70,7 +78,7 @@ Run                     Content
 
 In a four-state simulation the clock gates take the behavioural model in ``tb/cells``, which follows the cell's Liberty function.
 
-After a drain, a case reads LAST_CAPTURE_CYCLES against the range of the specification, section 4.6, with n taken from the last capture that had cells. It also reads MAX_LOOP_CYCLES against 34 to 46 cycles, the 34 reads of a pass and the loop interval. Both reads are left out where a capture was handed over while ``rpt_ready`` was not held at 1, because its passes may then stall.
+After a drain, a case reads LAST_CAPTURE_CYCLES against the range of the specification, section 4.6, with n taken from the last capture that had cells. It also reads MAX_LOOP_CYCLES against 34 to 46 cycles, the 34 reads of a pass and the loop interval. Both reads are left out where a capture was handed over while ``rpt_ready`` was not held at 1, because its passes may then stall. The long-capture run instead reads both at 0xFFFF, after a stall long enough that each count certainly exceeds 65,535 cycles.
 
 3 Figures
 =========

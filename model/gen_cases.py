@@ -826,7 +826,129 @@ CASES = [case_workload, case_cancel, case_framing, case_backpressure, case_core_
 
 
 def build_cases():
-    return [make() for make in CASES]
+    return [make() for make in CASES + CAPTURE_CASES]
+
+
+# ======================================================================
+# Capture starts, empty captures and long captures
+# ======================================================================
+
+def case_early_abort():
+    case = Case("early_abort", "Framing error right after a capture's start, cell set of the next")
+    rng = random.Random(1515)
+    channel = Channel(15515)
+    short = spread_cells(rng, 7, 2, 3000, 12)
+    long = spread_cells(rng, 25, 1, 3000, 24)
+    short_entries = range(0, model.ENTRIES, 5)
+    long_entries = [entry for entry in range(model.ENTRIES) if entry not in short_entries]
+    for entry, cell in zip(short_entries, short):
+        case.cell(entry, model.cell_entry(cell.pci, 3, cell.rank))
+    for entry, cell in zip(long_entries, long):
+        case.cell(entry, model.cell_entry(cell.pci, 4, cell.rank))
+
+    # W claims the free half while X is handed over, and its seventh RE
+    # inverts KEEP while W's set is still being read
+    case.comment("X on carrier 3, W at once behind it with a bad seventh RE")
+    case.capture(channel, short, 3, 0, 2, 1)
+    case.broken_capture(channel, short, 3, 1, 2, 0,
+                        lambda number, tag: tag if number < 6 else tag ^ 16 if number == 6 else None)
+
+    case.comment("V on carrier 4, its header 10 cycles after the bad RE")
+    case.idle(9)
+    case.capture(channel, long, 4, 2, 1, 1)
+    case.drain()
+    case.loop_lengths()
+    case.rd(model.ADDR_DONE, 2)
+    case.rd(model.ADDR_FRAMING, 1)
+    case.rd(model.ADDR_DROPPED, 0)
+    return case
+
+
+def case_empty_capture():
+    case = Case("empty_capture", "Capture without cells frees its half at hand-over")
+    rng = random.Random(1616)
+    channel = Channel(16616)
+    cells = spread_cells(rng, 32, 0, 3000, 30, beams=8)
+    carrier = 1
+    empty = 6
+    case.cell_list(carrier, cells)
+
+    # Y takes the pending period end of D while X is in its passes. X adds
+    # to the sums of P, so a flag that reached X's cells would end P's
+    # periods with records.
+    case.comment("D with EOP on the empty carrier, cut short by the header of P")
+    case.partial_capture(channel, [], empty, 3, 2, 1, 20)
+    case.capture(channel, cells, carrier, 0, 0, 0)
+    case.idle(settle(len(cells)))
+
+    case.comment("X on the carrier and beam of P, Y on the empty carrier right behind it")
+    case.capture(channel, cells, carrier, 0, 0, 0)
+    case.capture(channel, [], empty, 3, 2, 0)
+    passes = case.model.inflight[0]
+
+    # The header comes once Y's hand-over has certainly ended, with the
+    # model's margin, and long before X's passes end
+    case.comment("Z while X is in its passes, ending the period of P, X and Z")
+    case.idle(model.HAND_OVER_CYCLES + model.MARGIN + 10)
+    case.capture(channel, cells, carrier, 0, 0, 1)
+    latest = case.model.inflight[-1]
+    assert latest.cells and latest.header_time + model.MARGIN < passes.end[0]
+    case.drain()
+    case.loop_lengths()
+    assert [record["count"] for record in case.model.records] == [3] * len(cells)
+    case.rd(model.ADDR_DONE, 4)
+    case.rd(model.ADDR_FRAMING, 1)
+    case.rd(model.ADDR_DROPPED, 0)
+    return case
+
+
+# A stray beat between the idle stretches of the hold keeps the RE stream
+# moving, so the testbench's watchdog sees progress
+STRAY_INTERVAL = 10000
+
+
+def case_long_capture():
+    case = Case("long_capture", "Capture held past 65,535 cycles by the report path")
+    rng = random.Random(1717)
+    channel = Channel(17717)
+    cells = spread_cells(rng, 32, 3, 3000, 30, beams=8)
+    carrier = 2
+    top = model.CYCLE_COUNT_TOP
+
+    case.comment("28 records wait with rpt_ready low")
+    case.cell_list(carrier, cells[:28])
+    case.ready("0")
+    case.capture(channel, cells, carrier, 0, 3, 1)
+    case.idle(settle(28))
+
+    # Both counts exceed 65,535 cycles even if the passes stop as late as
+    # they would have ended unstalled
+    case.comment("32 cells held by the full report path")
+    case.cell_list(carrier, cells[28:], first=28)
+    case.capture(channel, cells, carrier, 1, 3, 1)
+    held = case.model.inflight[-1]
+    assert held.stalled
+    release = held.start[1] + held.duration[1] + top + 2 * model.MARGIN
+    while case.model.now < release:
+        case.idle(min(STRAY_INTERVAL, release - case.model.now))
+        case.beat(model.re_tag(1, 0, 3), 0)
+    case.ready("1")
+    case.drain()
+    case.rd(model.ADDR_LAST_CAPTURE, top, top)
+    case.rd(model.ADDR_MAX_LOOP, top, top)
+
+    case.comment("cleared maximum, then a capture of normal length")
+    case.wr(model.ADDR_MAX_LOOP, 0)
+    case.rd(model.ADDR_MAX_LOOP, 0, top)
+    case.capture(channel, cells, carrier, 2, 3, 1)
+    case.drain()
+    case.loop_lengths()
+    case.rd(model.ADDR_DONE, 3)
+    case.rd(model.ADDR_DROPPED, 0)
+    return case
+
+
+CAPTURE_CASES = [case_early_abort, case_empty_capture, case_long_capture]
 
 
 def main():

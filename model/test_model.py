@@ -529,6 +529,50 @@ def test_components_next_to_minimum(cases):
         assert model.re_word(*[model.to_signed(value, 16)] * 4) in words, hex(value)
 
 
+def test_early_abort_follows_its_capture(cases):
+    lines = [line for line in cases["early_abort"].text().splitlines()
+             if not line.startswith(("#", "rpt ", "rssi "))]
+    headers = [number for number, line in enumerate(lines) if line.startswith("hdr ")]
+    assert len(headers) == 3
+    first, aborted, last = headers
+    assert aborted == first + 721
+    beats = lines[aborted + 1:aborted + 8]
+    tags = [int(line.split()[1], 16) for line in beats]
+    shift = model.parse_header(int(lines[aborted].split()[1], 16))[2]
+    expected = [model.re_tag(1, sc, shift) for sc in range(7)]
+    assert tags[:6] == expected[:6] and tags[6] == expected[6] ^ 0x10
+    assert lines[aborted + 8:last] == ["idle 9"]
+
+
+def test_empty_capture_case(cases):
+    case = cases["empty_capture"]
+    carriers = {model.parse_header(int(line.split()[1], 16))[0]
+                for line in case.text().splitlines() if line.startswith("hdr ")}
+    listed = {model.parse_entry(bits)["carrier"]
+              for bits in case.model.cell_bits if bits is not None}
+    assert len(carriers - listed) == 1
+    assert {record["count"] for record in case.model.records} == {3}
+
+
+def test_long_capture_holds_past_the_counters(cases):
+    lines = cases["long_capture"].text().splitlines()
+    top = model.CYCLE_COUNT_TOP
+    for address in (model.ADDR_LAST_CAPTURE, model.ADDR_MAX_LOOP):
+        assert f"rd {address:x} {top:x} {top:x}" in lines
+
+    # every stretch without a beat stays well inside the testbench's watchdog
+    quiet = longest = 0
+    for line in lines:
+        name, *fields = line.split()
+        if name == "idle":
+            quiet += int(fields[0], 16)
+            longest = max(longest, quiet)
+        elif name in ("re", "beat", "hdr"):
+            quiet = 0
+    assert longest < 20000
+    assert sum(int(line.split()[1], 16) for line in lines if line.startswith("idle ")) > top
+
+
 def test_full_list_uses_every_entry(cases):
     lines = cases["full_list"].text().splitlines()
     entries = set()
