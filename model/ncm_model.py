@@ -633,9 +633,19 @@ def processing_cycles(cells):
     return cells * PASS_CYCLES + 34, cells * PASS_CYCLES + PASS_CYCLES + 16
 
 
-# A capture without cells frees its half at hand-over, once its last line
-# is written, and that line may wait one pass of reads for the write ports
-HAND_OVER_CYCLES = WORDS + 16
+# Latest release of a capture without cells after its hand-over time,
+# which the model takes 4 cycles after the last RE, while the hand-over
+# itself may come up to 40 cycles after it
+HAND_OVER_CYCLES = 50
+
+# Cell-set read: cycles of an entry outside the set, of the first cell of
+# the set (one more for each cell before it), and the latest end after
+# the header. A capture's first read comes within FIRST_READ_CYCLES of
+# the end of its read.
+READ_OUTSIDE_CYCLES = 4
+READ_CELL_CYCLES = 9
+READ_LIMIT_CYCLES = 1100
+FIRST_READ_CYCLES = 48
 
 # LAST_CAPTURE_CYCLES and MAX_LOOP_CYCLES saturate here
 CYCLE_COUNT_TOP = 0xFFFF
@@ -663,7 +673,7 @@ class Capture:
     hand_time: float = 0
     start: tuple = (0, 0)
     end: tuple = (0, 0)
-    finish: tuple = (0, 0)
+    read_end: tuple = (0, 0)
     duration: tuple = (0, 0)
     stalled: bool = False
     resume: float = None
@@ -704,6 +714,7 @@ class NcmModel:
         self.loop_cycles = 0
         self.last_cycles = 0
         self.loop_write_time = None
+        self.read_end = 0
         self.control_written = False
         self.cell_valid = [False] * ENTRIES
         self.cell_bits = [None] * ENTRIES
@@ -719,20 +730,27 @@ class NcmModel:
     # Timing tracker
     # ------------------------------------------------------------------
 
-    # end is the release of the half and finish the end of processing,
-    # which the next capture waits for. A capture without cells releases
-    # its half at hand-over but takes its pending flag in order.
+    # end is the release of the half. A capture without cells releases it
+    # at hand-over, but not before its set read has ended and the capture
+    # ahead of it has started, and it takes its pending flag then.
     def _schedule(self):
+        previous_start = (0, 0)
         previous_end = (0, 0)
         for capture in self.inflight:
-            start = (max(capture.hand_time, previous_end[0]),
-                     max(capture.hand_time, previous_end[1]))
-            capture.start = start
+            read_end = capture.read_end
             if not capture.cells:
-                capture.end = (capture.hand_time, capture.hand_time + HAND_OVER_CYCLES)
-                capture.finish = (start[0], start[1] + capture.duration[1])
-                previous_end = capture.finish
+                release = (max(capture.hand_time, read_end[0], previous_start[0]),
+                           max(capture.hand_time + HAND_OVER_CYCLES, read_end[1],
+                               previous_start[1]))
+                capture.start = capture.end = release
+                previous_start = release
+                previous_end = (max(previous_end[0], release[0]),
+                                max(previous_end[1], release[1]))
                 continue
+            start = (max(capture.hand_time, previous_end[0], read_end[0]),
+                     max(capture.hand_time, previous_end[1], read_end[1] + FIRST_READ_CYCLES))
+            capture.start = start
+            previous_start = start
             if capture.stalled and capture.resume is None:
                 capture.end = (INFINITE, INFINITE)
             elif capture.stalled:
@@ -741,18 +759,13 @@ class NcmModel:
             else:
                 capture.end = (start[0] + capture.duration[0],
                                start[1] + capture.duration[1])
-            capture.finish = capture.end
             previous_end = capture.end
-
-    @staticmethod
-    def _done_time(capture):
-        return max(capture.end[1], capture.finish[1])
 
     def _retire(self):
         self._schedule()
         kept = []
         for capture in self.inflight:
-            if self._done_time(capture) + MARGIN > self.now:
+            if capture.end[1] + MARGIN > self.now:
                 kept.append(capture)
             else:
                 self._count_cycles(capture)
@@ -914,7 +927,7 @@ class NcmModel:
         self._schedule()
         if self.open is not None:
             raise Ambiguous("drain with a capture open")
-        ends = [self._done_time(c) for c in self.inflight]
+        ends = [c.end[1] for c in self.inflight]
         if any(end == INFINITE for end in ends):
             raise Ambiguous("drain while processing is stalled")
         self.now = max([self.now] + ends) + MARGIN
@@ -1078,6 +1091,16 @@ class NcmModel:
             pci = entry_fields["pci"]
             cells[entry] = (entry, pci, pci % 4 == capture.shift)
         capture.cells = [cells[entry] for entry in cell_order(keys)]
+
+        # The read waits for the other half's, and may end later than the
+        # sum of its steps while the filter holds its state SRAM
+        count = len(cells)
+        steps = (ENTRIES - count) * READ_OUTSIDE_CYCLES \
+            + sum(READ_CELL_CYCLES + before for before in range(count))
+        latest = min(max(self.now, self.read_end) + steps + count,
+                     self.now + READ_LIMIT_CYCLES)
+        capture.read_end = (self.now + steps, latest)
+        self.read_end = latest
 
     def _process(self, capture):
         key = (capture.carrier, capture.beam, capture.shift)

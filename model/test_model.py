@@ -353,8 +353,9 @@ def test_empty_capture_frees_its_half_at_hand_over():
     case, channel, cells = long_then_empty()
     state = case.model
     passes, empty = state.inflight
+    assert passes.start[1] < empty.hand_time and empty.read_end[1] < empty.hand_time
     assert empty.end == (empty.hand_time, empty.hand_time + model.HAND_OVER_CYCLES)
-    assert empty.finish[0] >= passes.end[0]
+    assert empty.start == empty.end
     state.idle(model.HAND_OVER_CYCLES + model.MARGIN + 10)
     assert state._half_state(passes, model.MARGIN) == 1
     assert state._half_state(empty, model.MARGIN) == 0
@@ -369,25 +370,30 @@ def test_header_at_an_empty_hand_over_is_ambiguous():
         case.capture(channel, cells, 1, 1, 0, 1)
 
 
-# The empty capture takes its pending flag at its start, behind the
-# capture in its passes, so a flag set before that start may or may not
-# be taken
-def test_pending_flag_before_an_empty_start_is_ambiguous():
-    case, channel, _ = long_then_empty()
-    case.idle(model.HAND_OVER_CYCLES + model.MARGIN + 10)
+# The empty capture takes its pending flag when its half is released, so
+# a flag set near that release may or may not be taken
+def test_pending_flag_at_an_empty_release_is_ambiguous():
+    case = gen_cases.Case("probe", "probe")
+    channel = gen_cases.Channel(87)
+    case.capture(channel, [], 6, 2, 1, 0)
     with pytest.raises(model.Ambiguous):
         case.broken_capture(channel, [], 6, 2, 1, 1,
-                            lambda number, tag: None if number == 5 else tag)
+                            lambda number, tag: None if number == 0 else tag)
 
 
-def test_empty_capture_takes_the_pending_flag():
-    case = gen_cases.Case("probe", "probe")
-    channel = gen_cases.Channel(83)
-    case.partial_capture(channel, [], 6, 2, 1, 1, 10)
-    case.capture(channel, [], 5, 0, 0, 0)
-    assert case.model.pending == {(6, 2, 1): True}
-    case.capture(channel, [], 6, 2, 1, 0)
-    assert case.model.pending == {}
+def test_empty_release_waits_for_its_read_and_the_start_ahead():
+    state = model.NcmModel()
+    ahead = model.Capture(1, 0, 0, 0, True, 0, cells=[(0, 8, True)], hand_time=800,
+                          read_end=(900, 1000), duration=model.processing_cycles(1))
+    empty = model.Capture(6, 2, 1, 0, True, 100, hand_time=900, read_end=(950, 1200),
+                          duration=model.processing_cycles(0))
+    state.inflight = [ahead, empty]
+    state._schedule()
+    assert ahead.start == (900, 1000 + model.FIRST_READ_CYCLES)
+    assert empty.end == (950, 1200)
+    empty.read_end = (0, 0)
+    state._schedule()
+    assert empty.end == (900, 1000 + model.FIRST_READ_CYCLES)
 
 
 def held_past(cycles):
