@@ -383,20 +383,54 @@ foreach row [$block getRows] {
 }
 
 # ---------------------------------------------------------------- ctrl_clk flops
-# The clusters nearest the mean place of the ctrl_clk registers each take
-# one more flop on ctrl_clk, in the free slot nearest to the cluster, and
-# in its region if it has one.
+# Of the clusters nearest the mean place of the ctrl_clk registers, the set
+# that leaves the farthest ctrl_clk register closest to one of them takes
+# one more flop on ctrl_clk each, in the free slot nearest to the cluster,
+# and in its region if it has one. The nearest clusters alone left the
+# register port's outlying synchronizer beyond reach.
 set ctrl_x 0.0
 set ctrl_y 0.0
-set ctrl_registers 0
+set ctrl_places {}
 foreach register $registers {
     lassign $register x y clock
     if {[clock_port [$clock getNet]] eq "ctrl_clk"} {
         set ctrl_x [expr {$ctrl_x + $x}]
         set ctrl_y [expr {$ctrl_y + $y}]
-        incr ctrl_registers
+        lappend ctrl_places [list $x $y]
     }
 }
+set ctrl_registers [llength $ctrl_places]
+
+# worst reach of the ctrl_clk registers to a set of clusters, in dbu
+proc ctrl_reach {places clusters} {
+    global dbu
+    set worst 0.0
+    foreach place $places {
+        lassign $place x y
+        set best Inf
+        foreach entry $clusters {
+            set distance [expr {abs([lindex $entry 2] * $dbu - $x) + abs([lindex $entry 3] * $dbu - $y)}]
+            set best [expr {min($best, $distance)}]
+        }
+        set worst [expr {max($worst, $best)}]
+    }
+    return $worst
+}
+
+# every choice of COUNT entries of LIST, in list order
+proc choices {list count} {
+    if {$count == 0} {
+        return [list {}]
+    }
+    set result {}
+    for {set i 0} {$i <= [llength $list] - $count} {incr i} {
+        foreach rest [choices [lrange $list [expr {$i + 1}] end] [expr {$count - 1}]] {
+            lappend result [concat [list [lindex $list $i]] $rest]
+        }
+    }
+    return $result
+}
+
 set ctrl_flops {}
 if {$spare_ctrl_flops > 0} {
     if {$ctrl_registers == 0} {
@@ -407,9 +441,19 @@ if {$spare_ctrl_flops > 0} {
     set by_distance [lsort -real -index 0 [lmap entry $spare_record {
         list [expr {abs([lindex $entry 2] * $dbu - $ctrl_x) + abs([lindex $entry 3] * $dbu - $ctrl_y)}] $entry
     }]]
+    set nearest [lrange $by_distance 0 [expr {$spare_ctrl_flops + 5}]]
+    set chosen {}
+    set chosen_reach Inf
+    foreach choice [choices $nearest $spare_ctrl_flops] {
+        set reach [ctrl_reach $ctrl_places [lmap candidate $choice {lindex $candidate 1}]]
+        if {$reach < $chosen_reach} {
+            set chosen $choice
+            set chosen_reach $reach
+        }
+    }
     set flop_master [[$block findInst spare_0_flop0] getMaster]
     set flop_width [$flop_master getWidth]
-    foreach candidate [lrange $by_distance 0 [expr {$spare_ctrl_flops - 1}]] {
+    foreach candidate $chosen {
         lassign [lindex $candidate 1] cluster origin cx cy
         set slot [nearest_slot [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}] $flop_width]
         if {$slot eq {}} {
@@ -467,8 +511,8 @@ foreach entry $spare_record {
 }
 if {[llength $ctrl_flops]} {
     puts $record ""
-    puts $record [format "ctrl_clk flops beside the clusters nearest (%.3f, %.3f), the mean of %d ctrl_clk registers" \
-        [expr {$ctrl_x / $dbu}] [expr {$ctrl_y / $dbu}] $ctrl_registers]
+    puts $record [format "ctrl_clk flops beside the clusters near (%.3f, %.3f), the mean of %d ctrl_clk registers, that reach them all within %.2f um" \
+        [expr {$ctrl_x / $dbu}] [expr {$ctrl_y / $dbu}] $ctrl_registers [expr {$chosen_reach / $dbu}]]
     puts $record "cluster  x um      y um      slot distance um"
     foreach entry $ctrl_flops {
         lassign $entry cluster x y distance
