@@ -626,6 +626,10 @@ class Ambiguous(Exception):
     """An expected output would depend on cycle timing."""
 
 
+# A case comment that fixes the outcome of a race, see NcmModel.place
+PLACE_PREFIX = "# place "
+
+
 def processing_cycles(cells):
     # Bounds from the first pass to the release of the half, plus hand-over
     if cells == 0:
@@ -680,6 +684,9 @@ class Capture:
     records: int = 0
     cap_rssi: int = 0
     results: list = field(default_factory=list)
+    replaced: dict = field(default_factory=dict)
+    weights: list = field(default_factory=list)
+    key_choices: dict = field(default_factory=dict)
 
 
 class NcmModel:
@@ -722,6 +729,9 @@ class NcmModel:
         self.energy = {}
         self.filter_state = {}
         self.pending = {}
+        self.placed_commits = {}
+        self.placed_weights = []
+        self.newer_keys = None
         self.seq = 0
         self.open = None
         self.inflight = []
@@ -810,6 +820,7 @@ class NcmModel:
             self._advance(REGISTER_CYCLES)
         self._retire()
         if address == ADDR_CONTROL:
+            self._weight_write(data & 0xF)
             self.control = data & 0xF
             self.control_written = True
         elif address == ADDR_THRESHOLD:
@@ -836,7 +847,10 @@ class NcmModel:
 
     def _commit(self, entry, bits, background):
         # A background commit lands up to one access time after it is issued
+        placed = self.placed_commits.pop(entry, None)
         for capture in self.inflight:
+            if placed is not None and capture is placed[1]:
+                continue
             if any(cell[0] == entry for cell in capture.cells):
                 if capture.end[1] + MARGIN > self.now:
                     raise Ambiguous(f"commit to entry {entry} during processing")
@@ -852,6 +866,66 @@ class NcmModel:
         for beam in range(BEAMS):
             self.energy.pop((entry, beam), None)
             self.filter_state.pop((entry, beam), None)
+
+    def _weight_write(self, value):
+        if self.placed_weights:
+            placed_value, _, capture = self.placed_weights.pop(0)
+            if capture is None or placed_value != value:
+                raise ValueError(f"CONTROL write of {value} does not match its placement")
+            return
+        for capture in self.inflight:
+            if capture.records and capture.end[1] + MARGIN > self.now:
+                raise Ambiguous("CONTROL write during period ends")
+
+    # ------------------------------------------------------------------
+    # Races fixed by the case
+    # ------------------------------------------------------------------
+
+    def place(self, kind, *fields):
+        """Takes one of the outcomes that a race allows, from a place line.
+
+        commit E first|last: the next commit to entry E lands in the
+        processing of the next capture that holds E, before or after that
+        capture's result of E has passed the filter's state write.
+        control K after N: the next CONTROL write, of FILTER_K = K, lands
+        after the first N period ends of the next capture with cells and
+        before the rest.
+        newer E...: the next order read that meets a period end of its
+        beam takes the updated key of the entries listed and the older key
+        of every other entry.
+        """
+        if kind == "commit":
+            entry, side = fields
+            if side not in ("first", "last"):
+                raise ValueError(f"commit placement {side}")
+            self.placed_commits[int(entry)] = [side, None]
+        elif kind == "control":
+            value, word, after = fields
+            if word != "after":
+                raise ValueError(f"control placement {word}")
+            self.placed_weights.append([int(value), int(after), None])
+        elif kind == "newer":
+            self.newer_keys = {int(entry) for entry in fields}
+        else:
+            raise ValueError(f"unknown placement {kind}")
+
+    def _apply_placements(self, capture):
+        for entry, placed in self.placed_commits.items():
+            if placed[1] is None and any(cell[0] == entry for cell in capture.cells):
+                placed[1] = capture
+                if placed[0] == "first":
+                    capture.stale.add(entry)
+        for placed in self.placed_weights:
+            if placed[2] is None:
+                placed[2] = capture
+                capture.weights.append((placed[1], placed[0]))
+
+    def _weight(self, capture):
+        k = self.control & 0xF
+        for after, value in capture.weights:
+            if capture.records >= after:
+                k = value
+        return k
 
     def read(self, address):
         """Returns (value, mask of the bits that are certain)."""
@@ -1072,10 +1146,13 @@ class NcmModel:
     # ------------------------------------------------------------------
 
     def _read_set(self, capture):
-        for other in self.inflight:
-            if other.carrier == capture.carrier and other.beam == capture.beam \
-                    and other.records and other.end[1] + self._margin() > self.now:
-                raise Ambiguous("order read while the same beam is processed")
+        updating = [other for other in self.inflight
+                    if other.carrier == capture.carrier and other.beam == capture.beam
+                    and other.records and other.end[1] + self._margin() > self.now]
+        newer = self.newer_keys
+        self.newer_keys = None
+        if updating and newer is None:
+            raise Ambiguous("order read while the same beam is processed")
         keys = []
         cells = {}
         for entry in range(ENTRIES):
@@ -1086,8 +1163,13 @@ class NcmModel:
             if entry_fields["carrier"] != capture.carrier:
                 continue
             state = self.filter_state.get((entry, capture.beam))
-            rsrp = to_signed(filter_output(state[0]), 16) if state else 0
-            keys.append((entry, order_key(state is not None, rsrp, entry_fields["rank"])))
+            older = self._older_state(entry, capture.beam, updating, state)
+            if older is not state:
+                capture.key_choices[entry] = (self._key(older, entry_fields),
+                                              self._key(state, entry_fields))
+                if entry not in newer:
+                    state = older
+            keys.append((entry, self._key(state, entry_fields)))
             pci = entry_fields["pci"]
             cells[entry] = (entry, pci, pci % 4 == capture.shift)
         capture.cells = [cells[entry] for entry in cell_order(keys)]
@@ -1101,6 +1183,18 @@ class NcmModel:
                      self.now + READ_LIMIT_CYCLES)
         capture.read_end = (self.now + steps, latest)
         self.read_end = latest
+
+    @staticmethod
+    def _key(state, entry_fields):
+        rsrp = to_signed(filter_output(state[0]), 16) if state else 0
+        return order_key(state is not None, rsrp, entry_fields["rank"])
+
+    @staticmethod
+    def _older_state(entry, beam, updating, state):
+        for other in updating:
+            if (entry, beam) in other.replaced:
+                return other.replaced[(entry, beam)]
+        return state
 
     def _process(self, capture):
         key = (capture.carrier, capture.beam, capture.shift)
@@ -1117,6 +1211,7 @@ class NcmModel:
         capture.cap_rssi = cap_rssi
         if not capture.cells:
             return
+        self._apply_placements(capture)
         results, _ = process_cells(capture.kept, capture.shift, capture.beam,
                                    capture.cells, self.threshold, self.stats)
         capture.results = results
@@ -1140,9 +1235,10 @@ class NcmModel:
         slot = (result.entry, capture.beam)
         values = measurements(sums)
         old = self.filter_state.get(slot)
-        k = self.control & 0xF
+        k = self._weight(capture)
         new = [filter_update(old[j] if old else 0, values[j], k, old is not None)
                for j in range(4)]
+        capture.replaced.setdefault(slot, old)
         self.filter_state[slot] = new
         outputs = [filter_output(state) for state in new]
         beats = pack_record(self.seq, result.entry, result.pci, capture.carrier,
@@ -1167,6 +1263,9 @@ class NcmModel:
         expected_words = []
         wrong_reads = []
         for line in lines:
+            if line.startswith(PLACE_PREFIX):
+                self.place(*line.split()[2:])
+                continue
             if not line.strip() or line.startswith("#"):
                 continue
             name, *fields = line.split()

@@ -579,6 +579,110 @@ def test_long_capture_holds_past_the_counters(cases):
     assert sum(int(line.split()[1], 16) for line in lines if line.startswith("idle ")) > top
 
 
+# ======================================================================
+# Races with the filter's period ends
+# ======================================================================
+
+def replay_with(case, old, new):
+    """Beats and records of a case replayed with one place line changed."""
+    lines = case.text().splitlines()
+    assert lines.count(model.PLACE_PREFIX + old) == 1, old
+    lines[lines.index(model.PLACE_PREFIX + old)] = model.PLACE_PREFIX + new
+    replayed = model.NcmModel()
+    replayed.replay(lines)
+    return replayed
+
+
+def test_placements_are_checked():
+    state = model.NcmModel()
+    for fields in (("commit", "3", "late"), ("control", "4", "before", "2"), ("weight", "1")):
+        with pytest.raises(ValueError):
+            state.place(*fields)
+    state.place("control", "4", "after", "1")
+    with pytest.raises(ValueError):
+        state.write(model.ADDR_CONTROL, 5)
+
+
+def test_races_need_a_placement(cases):
+    for name in ("order_race", "commit_race", "weight_race"):
+        lines = [line for line in cases[name].text().splitlines()
+                 if not line.startswith(model.PLACE_PREFIX)]
+        with pytest.raises(model.Ambiguous):
+            model.NcmModel().replay(lines)
+
+
+def test_order_race_takes_one_order(cases):
+    case = cases["order_race"]
+    text = case.text()
+    assert f"idle {gen_cases.ORDER_GAP:x}\n{model.PLACE_PREFIX}newer 0 1\nhdr " in text
+    for newer in ("", "0", "0 1 2", "0 1 2 3"):
+        replayed = replay_with(case, "newer 0 1", f"newer {newer}".strip())
+        assert replayed.report_beats == case.model.report_beats, newer
+
+    # a mix against X's order is allowed too, and gives another order
+    replayed = replay_with(case, "newer 0 1", "newer 1")
+    entries = [record["entry"] for record in replayed.records[-4:]]
+    assert entries == [1, 0, 2, 3]
+
+
+def test_commit_race_outcomes(cases):
+    stated = cases["commit_race"].model
+    later = gen_cases.case_commit_race(eop_side="last").model
+    assert (len(stated.records), len(later.records)) == (15, 18)
+
+    # commit first, the committed cells give no record in the second period
+    periods = [[record["entry"] for record in stated.records[first:first + count]]
+               for first, count in ((0, 6), (6, 3), (9, 6))]
+    committed = set(periods[0]) - set(periods[1])
+    assert len(committed) == len(gen_cases.COMMITS_EOP)
+
+    # period end first, the same cells give records filtered from the old state
+    first_period = {record["entry"]: record for record in later.records[:6]}
+    second_period = {record["entry"]: record for record in later.records[6:12]}
+    assert set(second_period) == set(first_period)
+    for entry in committed:
+        old = [value << 16 for value in first_period[entry]["filtered"]]
+        record = second_period[entry]
+        kept = [model.filter_output(model.filter_update(
+            model.to_signed(old[j], 32), record["measurements"][j], gen_cases.COMMIT_FILTER_K, True))
+            for j in range(4)]
+        assert record["filtered"] == kept
+
+    # either way the committed cells start a new period and a new filter
+    for state in (stated, later):
+        last = {record["entry"]: record for record in state.records[-6:]}
+        for entry in committed:
+            assert last[entry]["filtered"] == [value & 0xFFFF
+                                               for value in last[entry]["measurements"]]
+
+
+def test_commit_race_without_eop_has_one_outcome(cases):
+    stated = cases["commit_race"]
+    later = gen_cases.case_commit_race(no_eop_side="last")
+    assert later.model.report_beats == stated.model.report_beats
+    committed = []
+    for line in stated.text().splitlines():
+        if line.startswith(model.PLACE_PREFIX + "commit"):
+            committed.append(int(line.split()[3]))
+    no_eop = committed[len(gen_cases.COMMITS_EOP):]
+    last = {record["entry"]: record for record in stated.model.records[-6:]}
+    assert all(last[entry]["count"] == 1 for entry in no_eop)
+    assert any(record["count"] == 2 for record in last.values())
+
+
+def test_weight_race_keeps_one_weight(cases):
+    case = cases["weight_race"]
+    records = case.model.records[-6:]
+    for value, _, position in gen_cases.WEIGHT_WRITES:
+        replayed = replay_with(case, f"control {value} after {position}",
+                               f"control {value} after {position - 1}")
+        changed = [number for number, (first, second)
+                   in enumerate(zip(records, replayed.records[-6:])) if first != second]
+        assert changed == [position - 1]
+        moved = replayed.records[-6 + position - 1]["filtered"]
+        assert all(first != second for first, second in zip(moved, records[position - 1]["filtered"]))
+
+
 def test_full_list_uses_every_entry(cases):
     lines = cases["full_list"].text().splitlines()
     entries = set()
