@@ -62,6 +62,14 @@ Run                     Content
                         pending period end in capture order
 ``test=long_capture``   Period-ending capture held by the full report path for over 65,535 cycles,
                         then a capture of normal length
+``test=order_race``     Order read of a capture 175 cycles after the last RE of a period-ending
+                        capture of the same beam, which meets the update of its third cell, with
+                        older filter-state words left in the SRAM by a commit
+``test=commit_race``    Cell-list commits that land while their cells' results are in flight, at
+                        positions 1, 3 and 6 of a period-ending capture with FILTER_K 15 and at
+                        positions 1, 4 and 6 of a capture without EOP
+``test=weight_race``    CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4 that land during the
+                        updates of the first, fourth and sixth period ends of one capture
 ``test=core_reset``     Core reset in mid-capture and during a report, captures before the cell
                         list is written, access in the first cycle after the reset
 ``test=ctrl_reset``     One-cycle control reset during an acknowledge, read in the first cycle after
@@ -75,6 +83,26 @@ Run                     Content
                         capture ahead of a 31-cell set read, headers in mid-capture during the
                         set read
 ======================  ==============================================================================
+
+A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The three race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit and weight races align each capture to that clock by one extra idle cycle ahead of its header.
+
+==================  ==========================================================================
+Run                 Stated outcome and reason
+==================  ==========================================================================
+``order_race``      The read takes the new keys of the entries whose update was written before
+                    it and the older keys of the rest. The filtered RSRP of the new keys falls
+                    in rank order, so every such mix gives the order 0, 1, 2, 3, whichever side
+                    of the read the update of entry 2 falls. A valid flag read with the old
+                    SRAM word puts entry 2 first
+``commit_race``     Each commit is taken ahead of its cell's result (no record, a new period and
+                    a new filter), because it lands before the filter has taken the result and
+                    a commit must catch its entry's results up to the state write. Without EOP
+                    both orders give the same records, and the next period holds one capture
+``weight_race``     The update that a write meets takes the older FILTER_K in all four values,
+                    because the filter takes the weight once, before the first value, which the
+                    write lands after. Every field differs between the two weights, so a mix
+                    matches neither record
+==================  ==========================================================================
 
 In a four-state simulation the clock gates take the behavioural model in ``tb/cells``, which follows the cell's Liberty function.
 
