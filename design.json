@@ -65,9 +65,8 @@
       "+test=early_abort",
       "+test=empty_capture",
       "+test=long_capture",
-      "+test=order_race",
       "+test=commit_race",
-      "+test=weight_race",
+      "+test=filter_race",
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=cell_list",

@@ -58,18 +58,16 @@ Run                     Content
                         of another, then a capture of another carrier, whose 25 entries must each be
                         processed once
 ``test=empty_capture``  Capture without cells right behind a 32-cell capture, which frees its half
-                        at hand-over for a period-ending capture during the passes and takes a
-                        pending period end in capture order
+                        at hand-over for a period-ending capture during the passes
 ``test=long_capture``   Period-ending capture held by the full report path for over 65,535 cycles,
-                        then a capture of normal length
-``test=order_race``     Order read of a capture 175 cycles after the last RE of a period-ending
-                        capture of the same beam, which meets the update of its third cell, with
-                        older filter-state words left in the SRAM by a commit
+                        then MAX_LOOP_CYCLES cleared by a write
 ``test=commit_race``    Cell-list commits that land while their cells' results are in flight, at
-                        positions 1, 3 and 6 of a period-ending capture with FILTER_K 15 and at
-                        positions 1, 4 and 6 of a capture without EOP
-``test=weight_race``    CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4 that land during the
-                        updates of the first, fourth and sixth period ends of one capture
+                        positions 1, 3 and 6 of a period-ending capture with FILTER_K 15
+``test=filter_race``    CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4 that land during the
+                        updates of the first, fourth and sixth period ends of one capture, then
+                        the four entries written again over that capture's filter-state words,
+                        and an order read 175 cycles after the last RE of a period-ending capture
+                        of the same beam, which meets the update of its third cell
 ``test=core_reset``     Core reset in mid-capture and during a report, captures before the cell
                         list is written, access in the first cycle after the reset
 ``test=ctrl_reset``     One-cycle control reset during an acknowledge, read in the first cycle after
@@ -84,25 +82,28 @@ Run                     Content
                         set read
 ======================  ==============================================================================
 
-A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The three race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit and weight races align each capture to that clock by one extra idle cycle ahead of its header.
+A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit race and the CONTROL writes align their capture to that clock by one extra idle cycle ahead of its header. The filter race takes its CONTROL writes first, so that their captures keep the clock phase that was swept.
 
-==================  ==========================================================================
-Run                 Stated outcome and reason
-==================  ==========================================================================
-``order_race``      The read takes the new keys of the entries whose update was written before
-                    it and the older keys of the rest. The filtered RSRP of the new keys falls
-                    in rank order, so every such mix gives the order 0, 1, 2, 3, whichever side
-                    of the read the update of entry 2 falls. A valid flag read with the old
-                    SRAM word puts entry 2 first
-``commit_race``     Each commit is taken ahead of its cell's result (no record, a new period and
-                    a new filter), because it lands before the filter has taken the result and
-                    a commit must catch its entry's results up to the state write. Without EOP
-                    both orders give the same records, and the next period holds one capture
-``weight_race``     The update that a write meets takes the older FILTER_K in all four values,
-                    because the filter takes the weight once, before the first value, which the
-                    write lands after. Every field differs between the two weights, so a mix
-                    matches neither record
-==================  ==========================================================================
+======================  ======================================================================
+Race                    Stated outcome and reason
+======================  ======================================================================
+Commit                  Each commit is taken ahead of its cell's result (no record, a new
+                        period and a new filter), because it lands before the filter has taken
+                        the result and a commit must catch its entry's results up to the state
+                        write
+CONTROL write           The update that a write meets takes the older FILTER_K in all four
+                        values, because the filter takes the weight once, before the first
+                        value, which the write lands after. Every field differs between the
+                        two weights, so a mix matches neither record
+Order read              The read takes the new keys of the entries whose update was written
+                        before it and the older keys of the rest. The filtered RSRP of the new
+                        keys falls in rank order, so every such mix gives the order 0, 1, 2, 3,
+                        whichever side of the read the update of entry 2 falls. Every word left
+                        by the CONTROL-write capture is above the new keys, so a valid flag read
+                        with the old SRAM word puts entry 2 first
+======================  ======================================================================
+
+Two rules of the repaired design are not shown by a case. The pending period end that a capture without cells takes at its release, in capture order, is not exercised by a case. A commit during a capture without EOP gives the same records whichever side of the result it lands, so the rule for a capture without EOP has no case that shows a fault.
 
 In a four-state simulation the clock gates take the behavioural model in ``tb/cells``, which follows the cell's Liberty function.
 

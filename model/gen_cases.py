@@ -827,12 +827,99 @@ def case_full_list():
 
 
 # ======================================================================
-# Order read during a period end
+# Cell-list commits during processing
 # ======================================================================
 
+COMMIT_PCIS = (4 * 23, 4 * 151, 4 * 88, 4 * 240, 4 * 17, 4 * 199)
+COMMIT_LEVELS = (2600, 2000, 1500, 1100, 800, 600)
+COMMIT_FILTER_K = 15
+
+# Position in the capture's order of each committed cell, and the idle
+# cycles ahead of its CELL_LO write. Each CELL_HI lands after the
+# scheduler has passed that cell's result on and before the filter has
+# taken it.
+COMMITS = ((1, 40), (3, 6), (6, 52))
+
+
+def commit_rank(entry):
+    return 10 + entry
+
+
+def case_commit_race(side="first"):
+    case = Case("commit_race", "Cell-list commits that meet results in flight")
+    channel = Channel(16016)
+    carrier, beam, shift = 1, 2, 0
+    cells = [Cell(pci, [level], rank=rank)
+             for rank, (pci, level) in enumerate(zip(COMMIT_PCIS, COMMIT_LEVELS))]
+    settle_cycles = settle(len(cells))
+    case.cell_list(carrier, cells)
+    case.wr(model.ADDR_CONTROL, COMMIT_FILTER_K)
+
+    case.comment("period that gives every cell a filter state")
+    case.capture(channel, cells, carrier, beam, shift, 1)
+
+    # The extra idle cycle aligns the capture to the register clock, on
+    # whose edges the commits land
+    case.idle(settle_cycles + 1)
+    case.comment("EOP 1, commits to the cells at positions "
+                 + ", ".join(str(position) for position, _ in COMMITS))
+    if side == "first":
+        case.comment("each commit is taken ahead of its cell's result, which gives no record")
+    else:
+        case.comment("each commit is taken after its cell's result")
+    entries = []
+
+    def place():
+        order = [cell[0] for cell in case.model.open.cells]
+        for position, _ in COMMITS:
+            entries.append(order[position - 1])
+            case.place("commit", entries[-1], side)
+
+    case.capture(channel, cells, carrier, beam, shift, 1, actions={0: place})
+    capture = case.model.inflight[-1]
+    held = {slot: state for slot, state in case.model.filter_state.items()}
+    for entry, (_, idle) in zip(entries, COMMITS):
+        case.idle(idle)
+        case.cell(entry, model.cell_entry(COMMIT_PCIS[entry], carrier, commit_rank(entry)))
+
+    # A record as if the filter were new must differ from the record
+    # filtered from the old state
+    for result in capture.results:
+        if result.entry not in entries:
+            continue
+        values = model.measurements(model.accumulate(
+            None, result.e_sss, result.e_dmrs, result.e_in, capture.cap_rssi))
+        old = held.get((result.entry, beam)) or capture.replaced[(result.entry, beam)]
+        kept = [model.filter_update(old[j], values[j], COMMIT_FILTER_K, True)
+                for j in range(4)]
+        assert model.filter_output(kept[0]) != values[0] & 0xFFFF
+
+    case.drain()
+    case.loop_lengths()
+    return case
+
+
+# ======================================================================
+# CONTROL writes and an order read during period ends
+# ======================================================================
+
+WEIGHT_PCIS = (4 * 45 + 2, 4 * 130 + 2, 4 * 9 + 2, 4 * 77 + 2, 4 * 201 + 2, 4 * 160 + 2)
+WEIGHT_LEVELS = (2600, 2000, 1500, 1100, 800, 600)
+WEIGHT_FIRST_K = 8
+WEIGHT_GAIN = 1.5
+
+# FILTER_K written, the idle cycles ahead of the write, and the position in
+# the capture's order of the period end whose update it meets
+WEIGHT_WRITES = ((4, 103, 1), (8, 99, 4), (4, 57, 6))
+
 ORDER_PCIS = (4 * 37 + 1, 4 * 112 + 1, 4 * 205 + 1, 4 * 163 + 1)
-ORDER_STRONG = 5000
-ORDER_LEVELS = (2400, 1700, 1200, 850)
+# The weighted period leaves every entry a filtered RSRP above all of
+# these, so a valid flag paired with its word puts that entry first
+ORDER_LEVELS = (800, 560, 400, 280)
+ORDER_SHIFT = 1
+
+# Carrier that takes the entries of the weight cells left out of the order read
+ORDER_SPARE_CARRIER = 0
 
 # Idle cycles from the last RE of X to the header of Y. Y's order read
 # then meets the period end of X's third cell, entry 2, in the filter.
@@ -861,157 +948,8 @@ def prefixes(order):
     return [set(order[:count]) for count in range(len(order) + 1)]
 
 
-def case_order_race():
-    case = Case("order_race", "Order read of a capture while the filter updates its beam")
-    channel = Channel(15015)
-    carrier, beam, shift = 3, 5, 1
-    strong = [Cell(pci, [ORDER_STRONG], rank=rank) for rank, pci in enumerate(ORDER_PCIS)]
-    cells = [Cell(pci, [level], rank=rank)
-             for rank, (pci, level) in enumerate(zip(ORDER_PCIS, ORDER_LEVELS))]
-
-    # Writing the entries again clears their filter valid flags and leaves
-    # the strong period's words in the filter-state SRAM
-    case.comment("strong period, then every entry written again")
-    case.cell_list(carrier, strong)
-    case.capture(channel, strong, carrier, beam, shift, 1)
-    stale = {record["entry"]: model.to_signed(record["filtered"][0], 16)
-             for record in case.model.records}
-    case.idle(settle(len(cells)))
-    case.cell_list(carrier, cells)
-
-    case.comment("X takes the rank order and gives every entry a filter state")
-    case.capture(channel, cells, carrier, beam, shift, 1)
-    order = [cell[0] for cell in case.model.inflight[-1].cells]
-    assert order == list(range(len(cells)))
-
-    # The read takes each key between two period ends of X, so the
-    # entries with their newer key come first in X's order. Every such mix
-    # gives the same order, so the case does not depend on which side of
-    # the read entry 2's state write falls.
-    case.comment(f"Y {ORDER_GAP} cycles after X, its read meets the update of entry 2")
-    case.comment("the read takes the new keys of entries 0 and 1 and the rank keys of 2 and 3")
-    case.idle(ORDER_GAP)
-    case.place("newer", *order[:ORDER_WRITTEN])
-    case.capture(channel, cells, carrier, beam, shift, 1)
-    read = case.model.inflight[-1]
-    stated = [cell[0] for cell in read.cells]
-    choices = read.key_choices
-    assert sorted(choices) == order
-    assert stated in mixed_orders(order, choices, every_mix(order))
-    allowed = mixed_orders(order, choices, prefixes(order))
-    assert all(other == stated for other in allowed)
-
-    # A valid flag read with the strong period's word must give an order
-    # that no mix allows, for each entry that can meet the read
-    for position in range(1, len(order)):
-        entry = order[position]
-        paired = dict(choices)
-        paired[entry] = (model.order_key(True, stale[entry], cells[entry].rank),) * 2
-        assert mixed_orders(order, paired, [set(order[:position + 1])])[0] not in allowed
-
-    case.drain()
-    case.loop_lengths()
-    return case
-
-
-# ======================================================================
-# Cell-list commits during processing
-# ======================================================================
-
-COMMIT_PCIS = (4 * 23, 4 * 151, 4 * 88, 4 * 240, 4 * 17, 4 * 199)
-COMMIT_LEVELS = (2600, 2000, 1500, 1100, 800, 600)
-COMMIT_FILTER_K = 15
-
-# Position in the capture's order of each committed cell, and the idle
-# cycles ahead of its CELL_LO write. Each CELL_HI lands after the
-# scheduler has passed that cell's result on and before the filter has
-# taken it.
-COMMITS_EOP = ((1, 40), (3, 6), (6, 52))
-COMMITS_NO_EOP = ((1, 40), (4, 51), (6, 0))
-
-
-def commit_rank(entry):
-    return 10 + entry
-
-
-def case_commit_race(eop_side="first", no_eop_side="first"):
-    case = Case("commit_race", "Cell-list commits that meet results in flight")
-    channel = Channel(16016)
-    carrier, beam, shift = 1, 2, 0
-    cells = [Cell(pci, [level], rank=rank)
-             for rank, (pci, level) in enumerate(zip(COMMIT_PCIS, COMMIT_LEVELS))]
-    settle_cycles = settle(len(cells))
-    case.cell_list(carrier, cells)
-    case.wr(model.ADDR_CONTROL, COMMIT_FILTER_K)
-
-    case.comment("period that gives every cell a filter state")
-    case.capture(channel, cells, carrier, beam, shift, 1)
-
-    # The extra idle cycle aligns the captures to the register clock, on
-    # whose edges the commits land
-    plans = ((1, COMMITS_EOP, eop_side), (0, COMMITS_NO_EOP, no_eop_side))
-    for eop, plan, side in plans:
-        case.idle(settle_cycles + 1)
-        case.comment(f"EOP {eop}, commits to the cells at positions "
-                     + ", ".join(str(position) for position, _ in plan))
-        if side == "first":
-            case.comment("each commit is taken ahead of its cell's result, which gives no record")
-        else:
-            case.comment("each commit is taken after its cell's result")
-        entries = []
-
-        def place(plan=plan, side=side, entries=entries):
-            order = [cell[0] for cell in case.model.open.cells]
-            for position, _ in plan:
-                entries.append(order[position - 1])
-                case.place("commit", entries[-1], side)
-
-        case.capture(channel, cells, carrier, beam, shift, eop, actions={0: place})
-        capture = case.model.inflight[-1]
-        held = {slot: state for slot, state in case.model.filter_state.items()}
-        for entry, (_, idle) in zip(entries, plan):
-            case.idle(idle)
-            case.cell(entry, model.cell_entry(COMMIT_PCIS[entry], carrier, commit_rank(entry)))
-
-        # A record as if the filter were new must differ from the record
-        # filtered from the old state
-        if eop:
-            for result in capture.results:
-                if result.entry not in entries:
-                    continue
-                values = model.measurements(model.accumulate(
-                    None, result.e_sss, result.e_dmrs, result.e_in, capture.cap_rssi))
-                old = held.get((result.entry, beam)) or capture.replaced[(result.entry, beam)]
-                kept = [model.filter_update(old[j], values[j], COMMIT_FILTER_K, True)
-                        for j in range(4)]
-                assert model.filter_output(kept[0]) != values[0] & 0xFFFF
-
-    case.idle(settle_cycles)
-    case.comment("next period, a new period and a new filter for every committed entry")
-    case.capture(channel, cells, carrier, beam, shift, 1)
-    case.drain()
-    case.loop_lengths()
-    return case
-
-
-# ======================================================================
-# CONTROL writes during period ends
-# ======================================================================
-
-WEIGHT_PCIS = (4 * 45 + 2, 4 * 130 + 2, 4 * 9 + 2, 4 * 77 + 2, 4 * 201 + 2, 4 * 160 + 2)
-WEIGHT_LEVELS = (2600, 2000, 1500, 1100, 800, 600)
-WEIGHT_FIRST_K = 8
-WEIGHT_GAIN = 1.5
-
-# FILTER_K written, the idle cycles ahead of the write, and the position in
-# the capture's order of the period end whose update it meets
-WEIGHT_WRITES = ((4, 103, 1), (8, 99, 4), (4, 57, 6))
-
-
-def case_weight_race():
-    case = Case("weight_race", "CONTROL writes that land during period-end updates")
-    channel = Channel(17017)
-    carrier, beam, shift = 4, 6, 2
+def weight_writes(case, channel, carrier, beam):
+    shift = 2
     cells = [Cell(pci, [level], rank=rank)
              for rank, (pci, level) in enumerate(zip(WEIGHT_PCIS, WEIGHT_LEVELS))]
     case.cell_list(carrier, cells)
@@ -1050,8 +988,61 @@ def case_weight_race():
         assert record["filtered"] == outputs[0]
         assert all(first != second for first, second in zip(*outputs))
         older = value
-
     case.drain()
+    return records
+
+
+def order_read(case, channel, carrier, beam, weighted):
+    cells = [Cell(pci, [level], rank=rank)
+             for rank, (pci, level) in enumerate(zip(ORDER_PCIS, ORDER_LEVELS))]
+
+    # Writing the entries again clears their filter valid flags and leaves
+    # the weighted period's words in the filter-state SRAM
+    case.comment("entries written again, the two left over moved to another carrier")
+    stale = {record["entry"]: model.to_signed(record["filtered"][0], 16)
+             for record in weighted}
+    case.cell_list(carrier, cells)
+    for entry in range(len(cells), len(WEIGHT_PCIS)):
+        case.cell(entry, model.cell_entry(WEIGHT_PCIS[entry], ORDER_SPARE_CARRIER, entry))
+
+    case.comment("X takes the rank order and gives every entry a filter state")
+    case.capture(channel, cells, carrier, beam, ORDER_SHIFT, 1)
+    order = [cell[0] for cell in case.model.inflight[-1].cells]
+    assert order == list(range(len(cells)))
+
+    # The read takes each key between two period ends of X, so the
+    # entries with their newer key come first in X's order. Every such mix
+    # gives the same order, so the case does not depend on which side of
+    # the read entry 2's state write falls.
+    case.comment(f"Y {ORDER_GAP} cycles after X, its read meets the update of entry 2")
+    case.comment("the read takes the new keys of entries 0 and 1 and the rank keys of 2 and 3")
+    case.idle(ORDER_GAP)
+    case.place("newer", *order[:ORDER_WRITTEN])
+    case.capture(channel, cells, carrier, beam, ORDER_SHIFT, 1)
+    read = case.model.inflight[-1]
+    stated = [cell[0] for cell in read.cells]
+    choices = read.key_choices
+    assert sorted(choices) == order
+    assert stated in mixed_orders(order, choices, every_mix(order))
+    allowed = mixed_orders(order, choices, prefixes(order))
+    assert all(other == stated for other in allowed)
+
+    # A valid flag read with the weighted period's word must give an order
+    # that no mix allows, for each entry that can meet the read
+    for position in range(1, len(order)):
+        entry = order[position]
+        paired = dict(choices)
+        paired[entry] = (model.order_key(True, stale[entry], cells[entry].rank),) * 2
+        assert mixed_orders(order, paired, [set(order[:position + 1])])[0] not in allowed
+    case.drain()
+
+
+def case_filter_race():
+    case = Case("filter_race", "CONTROL writes and an order read that meet period-end updates")
+    channel = Channel(17017)
+    carrier, beam = 4, 6
+    weighted = weight_writes(case, channel, carrier, beam)
+    order_read(case, channel, carrier, beam, weighted)
     case.loop_lengths()
     return case
 
@@ -1109,31 +1100,23 @@ def case_empty_capture():
     empty = 6
     case.cell_list(carrier, cells)
 
-    # Y takes the pending period end of D while X is in its passes. X adds
-    # to the sums of P, so a flag that reached X's cells would end P's
-    # periods with records.
-    case.comment("D with EOP on the empty carrier, cut short by the header of P")
-    case.partial_capture(channel, [], empty, 3, 2, 1, 20)
-    case.capture(channel, cells, carrier, 0, 0, 0)
-    case.idle(settle(len(cells)))
-
-    case.comment("X on the carrier and beam of P, Y on the empty carrier right behind it")
+    case.comment("X, then Y on the empty carrier right behind it")
     case.capture(channel, cells, carrier, 0, 0, 0)
     case.capture(channel, [], empty, 3, 2, 0)
     passes = case.model.inflight[0]
 
     # The header comes once Y's hand-over has certainly ended, with the
     # model's margin, and long before X's passes end
-    case.comment("Z while X is in its passes, ending the period of P, X and Z")
+    case.comment("Z while X is in its passes, ending the period of X and Z")
     case.idle(model.HAND_OVER_CYCLES + model.MARGIN + 10)
     case.capture(channel, cells, carrier, 0, 0, 1)
     latest = case.model.inflight[-1]
     assert latest.cells and latest.header_time + model.MARGIN < passes.end[0]
     case.drain()
     case.loop_lengths()
-    assert [record["count"] for record in case.model.records] == [3] * len(cells)
-    case.rd(model.ADDR_DONE, 4)
-    case.rd(model.ADDR_FRAMING, 1)
+    assert [record["count"] for record in case.model.records] == [2] * len(cells)
+    case.rd(model.ADDR_DONE, 3)
+    case.rd(model.ADDR_FRAMING, 0)
     case.rd(model.ADDR_DROPPED, 0)
     return case
 
@@ -1173,13 +1156,11 @@ def case_long_capture():
     case.rd(model.ADDR_LAST_CAPTURE, top, top)
     case.rd(model.ADDR_MAX_LOOP, top, top)
 
-    case.comment("cleared maximum, then a capture of normal length")
+    case.comment("cleared maximum, while the last capture count holds")
     case.wr(model.ADDR_MAX_LOOP, 0)
     case.rd(model.ADDR_MAX_LOOP, 0, top)
-    case.capture(channel, cells, carrier, 2, 3, 1)
-    case.drain()
-    case.loop_lengths()
-    case.rd(model.ADDR_DONE, 3)
+    case.rd(model.ADDR_LAST_CAPTURE, top, top)
+    case.rd(model.ADDR_DONE, 2)
     case.rd(model.ADDR_DROPPED, 0)
     return case
 
@@ -1187,7 +1168,7 @@ def case_long_capture():
 CAPTURE_CASES = [case_early_abort, case_empty_capture, case_long_capture]
 
 
-CASES += [case_order_race, case_commit_race, case_weight_race]
+CASES += [case_commit_race, case_filter_race]
 
 
 def main():

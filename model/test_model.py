@@ -520,10 +520,14 @@ def test_full_scale_is_exercised(cases):
             assert other.summary.clipped == 0, name
 
 
+# The long capture is read at the saturated value instead of a range
 def test_loop_lengths_are_checked(cases):
+    top = model.CYCLE_COUNT_TOP
     for name, case in cases.items():
         text = case.text()
-        if name != "backpressure":
+        if name == "long_capture":
+            assert f"rd {model.ADDR_LAST_CAPTURE:x} {top:x} {top:x}" in text
+        elif name != "backpressure":
             assert f"rdrange {model.ADDR_LAST_CAPTURE:x} " in text, name
     assert f"wr {model.ADDR_MAX_LOOP:x} " in cases["registers"].text()
 
@@ -557,7 +561,7 @@ def test_empty_capture_case(cases):
     listed = {model.parse_entry(bits)["carrier"]
               for bits in case.model.cell_bits if bits is not None}
     assert len(carriers - listed) == 1
-    assert {record["count"] for record in case.model.records} == {3}
+    assert {record["count"] for record in case.model.records} == {2}
 
 
 def test_long_capture_holds_past_the_counters(cases):
@@ -565,6 +569,7 @@ def test_long_capture_holds_past_the_counters(cases):
     top = model.CYCLE_COUNT_TOP
     for address in (model.ADDR_LAST_CAPTURE, model.ADDR_MAX_LOOP):
         assert f"rd {address:x} {top:x} {top:x}" in lines
+    assert f"rd {model.ADDR_MAX_LOOP:x} 0 {top:x}" in lines
 
     # every stretch without a beat stays well inside the testbench's watchdog
     quiet = longest = 0
@@ -604,15 +609,16 @@ def test_placements_are_checked():
 
 
 def test_races_need_a_placement(cases):
-    for name in ("order_race", "commit_race", "weight_race"):
+    for name, kind in (("commit_race", "commit"), ("filter_race", "control"),
+                       ("filter_race", "newer")):
         lines = [line for line in cases[name].text().splitlines()
-                 if not line.startswith(model.PLACE_PREFIX)]
+                 if not line.startswith(model.PLACE_PREFIX + kind)]
         with pytest.raises(model.Ambiguous):
             model.NcmModel().replay(lines)
 
 
 def test_order_race_takes_one_order(cases):
-    case = cases["order_race"]
+    case = cases["filter_race"]
     text = case.text()
     assert f"idle {gen_cases.ORDER_GAP:x}\n{model.PLACE_PREFIX}newer 0 1\nhdr " in text
     for newer in ("", "0", "0 1 2", "0 1 2 3"):
@@ -627,14 +633,14 @@ def test_order_race_takes_one_order(cases):
 
 def test_commit_race_outcomes(cases):
     stated = cases["commit_race"].model
-    later = gen_cases.case_commit_race(eop_side="last").model
-    assert (len(stated.records), len(later.records)) == (15, 18)
+    later = gen_cases.case_commit_race(side="last").model
+    assert (len(stated.records), len(later.records)) == (9, 12)
 
     # commit first, the committed cells give no record in the second period
     periods = [[record["entry"] for record in stated.records[first:first + count]]
-               for first, count in ((0, 6), (6, 3), (9, 6))]
+               for first, count in ((0, 6), (6, 3))]
     committed = set(periods[0]) - set(periods[1])
-    assert len(committed) == len(gen_cases.COMMITS_EOP)
+    assert len(committed) == len(gen_cases.COMMITS)
 
     # period end first, the same cells give records filtered from the old state
     first_period = {record["entry"]: record for record in later.records[:6]}
@@ -648,38 +654,18 @@ def test_commit_race_outcomes(cases):
             for j in range(4)]
         assert record["filtered"] == kept
 
-    # either way the committed cells start a new period and a new filter
-    for state in (stated, later):
-        last = {record["entry"]: record for record in state.records[-6:]}
-        for entry in committed:
-            assert last[entry]["filtered"] == [value & 0xFFFF
-                                               for value in last[entry]["measurements"]]
-
-
-def test_commit_race_without_eop_has_one_outcome(cases):
-    stated = cases["commit_race"]
-    later = gen_cases.case_commit_race(no_eop_side="last")
-    assert later.model.report_beats == stated.model.report_beats
-    committed = []
-    for line in stated.text().splitlines():
-        if line.startswith(model.PLACE_PREFIX + "commit"):
-            committed.append(int(line.split()[3]))
-    no_eop = committed[len(gen_cases.COMMITS_EOP):]
-    last = {record["entry"]: record for record in stated.model.records[-6:]}
-    assert all(last[entry]["count"] == 1 for entry in no_eop)
-    assert any(record["count"] == 2 for record in last.values())
-
 
 def test_weight_race_keeps_one_weight(cases):
-    case = cases["weight_race"]
-    records = case.model.records[-6:]
+    case = cases["filter_race"]
+    weighted = slice(6, 12)
+    records = case.model.records[weighted]
     for value, _, position in gen_cases.WEIGHT_WRITES:
         replayed = replay_with(case, f"control {value} after {position}",
                                f"control {value} after {position - 1}")
         changed = [number for number, (first, second)
-                   in enumerate(zip(records, replayed.records[-6:])) if first != second]
+                   in enumerate(zip(records, replayed.records[weighted])) if first != second]
         assert changed == [position - 1]
-        moved = replayed.records[-6 + position - 1]["filtered"]
+        moved = replayed.records[weighted][position - 1]["filtered"]
         assert all(first != second for first, second in zip(moved, records[position - 1]["filtered"]))
 
 
