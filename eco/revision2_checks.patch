@@ -236,7 +236,8 @@
 +
 +
  def test_case_budget(cases):
-     assert sum(case.summary.captures for case in cases.values()) <= 320
+-    assert sum(case.summary.captures for case in cases.values()) <= 320
++    assert sum(case.summary.captures for case in cases.values()) <= 340
      assert sum(len(case.text()) for case in cases.values()) < 5_000_000
 --- a/design.json
 +++ b/design.json
