@@ -63,11 +63,11 @@ Run                     Content
                         then MAX_LOOP_CYCLES cleared by a write
 ``test=commit_race``    Cell-list commits that land while their cells' results are in flight, at
                         positions 1, 3 and 6 of a period-ending capture with FILTER_K 15
-``test=filter_race``    CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4 that land during the
-                        updates of the first, fourth and sixth period ends of one capture, then
-                        the four entries written again over that capture's filter-state words,
-                        and an order read 175 cycles after the last RE of a period-ending capture
-                        of the same beam, which meets the update of its third cell
+``test=filter_race``    A setup capture that gives six weight cells and four order entries a filter
+                        state, the order entries written again, then one period-ending capture in
+                        which CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4 land during the
+                        updates of its first, fourth and sixth period ends, and an order read 2
+                        cycles after the last write, which meets the update of its ninth cell
 ``test=core_reset``     Core reset in mid-capture and during a report, captures before the cell
                         list is written, access in the first cycle after the reset
 ``test=ctrl_reset``     One-cycle control reset during an acknowledge, read in the first cycle after
@@ -82,7 +82,7 @@ Run                     Content
                         set read
 ======================  ==============================================================================
 
-A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit race and the CONTROL writes align their capture to that clock by one extra idle cycle ahead of its header. The filter race takes its CONTROL writes first, so that their captures keep the clock phase that was swept.
+A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit race and the CONTROL writes align their capture to that clock by one extra idle cycle ahead of its header. In the filter race the order entries are written again ahead of that idle cycle. Its CONTROL writes keep the idle cycles that were swept before and were checked again in simulation, and the gap ahead of its order read was swept with the three captures in place.
 
 ======================  ======================================================================
 Race                    Stated outcome and reason
@@ -96,11 +96,13 @@ CONTROL write           The update that a write meets takes the older FILTER_K i
                         value, which the write lands after. Every field differs between the
                         two weights, so a mix matches neither record
 Order read              The read takes the new keys of the entries whose update was written
-                        before it and the older keys of the rest. The filtered RSRP of the new
-                        keys falls in rank order, so every such mix gives the order 0, 1, 2, 3,
-                        whichever side of the read the update of entry 2 falls. Every word left
-                        by the CONTROL-write capture is above the new keys, so a valid flag read
-                        with the old SRAM word puts entry 2 first
+                        before it and the older keys of the rest. The weight cells keep their
+                        filtered keys ahead of the order entries, and the first filtered RSRP
+                        of the order entries falls in rank order, so every such mix gives the
+                        order 0 to 9, whichever side of the read the update of entry 8 falls.
+                        The setup capture leaves each order entry a word well above its new
+                        key, so a valid flag read with the old SRAM word moves entry 8 ahead
+                        of entry 5
 ======================  ======================================================================
 
 Two rules of the repaired design are not shown by a case. The pending period end that a capture without cells takes at its release, in capture order, is not exercised by a case. A commit during a capture without EOP gives the same records whichever side of the result it lands, so the rule for a capture without EOP has no case that shows a fault.

@@ -912,29 +912,27 @@ WEIGHT_GAIN = 1.5
 # the capture's order of the period end whose update it meets
 WEIGHT_WRITES = ((4, 103, 1), (8, 99, 4), (4, 57, 6))
 
-ORDER_PCIS = (4 * 37 + 1, 4 * 112 + 1, 4 * 205 + 1, 4 * 163 + 1)
-# The weighted period leaves every entry a filtered RSRP above all of
-# these, so a valid flag paired with its word puts that entry first
+ORDER_PCIS = (4 * 37 + 2, 4 * 112 + 2, 4 * 205 + 2, 4 * 88 + 2)
+ORDER_FIRST = len(WEIGHT_PCIS)
+# The setup period leaves each order entry a word well above the keys that
+# its first state gives, so a valid flag paired with that word moves it
+ORDER_SETUP_LEVELS = (3400, 3200, 3000, 2800)
 ORDER_LEVELS = (800, 560, 400, 280)
-ORDER_SHIFT = 1
 
-# Carrier that takes the entries of the weight cells left out of the order read
-ORDER_SPARE_CARRIER = 0
+# Idle cycles from the last CONTROL write to the header of Y. Y's order
+# read then meets the period end of entry 8, the third order entry in W.
+ORDER_GAP = 2
 
-# Idle cycles from the last RE of X to the header of Y. Y's order read
-# then meets the period end of X's third cell, entry 2, in the filter.
-ORDER_GAP = 175
-
-# X's period ends written before the read, in X's order
+# Order entries whose period ends are written before the read
 ORDER_WRITTEN = 2
 
 
-def mixed_orders(order, choices, newer_sets):
+def mixed_orders(choices, newer_sets):
     """Cell orders that the key mixes give; choices maps an entry to its
     (older, newer) key."""
     orders = []
     for newer in newer_sets:
-        keys = [(entry, choices[entry][entry in newer]) for entry in order]
+        keys = [(entry, choices[entry][entry in newer]) for entry in choices]
         orders.append(model.cell_order(keys))
     return orders
 
@@ -948,29 +946,49 @@ def prefixes(order):
     return [set(order[:count]) for count in range(len(order) + 1)]
 
 
-def weight_writes(case, channel, carrier, beam):
-    shift = 2
-    cells = [Cell(pci, [level], rank=rank)
-             for rank, (pci, level) in enumerate(zip(WEIGHT_PCIS, WEIGHT_LEVELS))]
-    case.cell_list(carrier, cells)
+def case_filter_race():
+    case = Case("filter_race", "CONTROL writes and an order read that meet period-end updates")
+    channel = Channel(17017)
+    carrier, beam, shift = 4, 6, 2
+    weight_cells = [Cell(pci, [level], rank=rank)
+                    for rank, (pci, level) in enumerate(zip(WEIGHT_PCIS, WEIGHT_LEVELS))]
+    order_cells = [Cell(pci, [level], rank=ORDER_FIRST + rank)
+                   for rank, (pci, level) in enumerate(zip(ORDER_PCIS, ORDER_SETUP_LEVELS))]
+    order_entries = list(range(ORDER_FIRST, ORDER_FIRST + len(ORDER_PCIS)))
+    case.cell_list(carrier, weight_cells + order_cells)
     case.wr(model.ADDR_CONTROL, WEIGHT_FIRST_K)
 
     case.comment("period that gives every cell a filter state")
-    case.capture(channel, cells, carrier, beam, shift, 1)
+    case.capture(channel, weight_cells + order_cells, carrier, beam, shift, 1)
+    case.idle(settle(len(weight_cells) + len(order_cells)))
+    stale = {}
+    for entry in order_entries:
+        word = case.model.filter_state[(entry, beam)][0]
+        stale[entry] = model.to_signed(model.filter_output(word), 16)
+
+    # Writing the order entries again clears their filter valid flags and
+    # leaves the setup period's words in the filter-state SRAM
+    case.comment("order entries written again")
+    case.cell_list(carrier, order_cells, first=ORDER_FIRST)
 
     # The extra idle cycle aligns the capture to the register clock, on
     # whose edges the writes land
-    # The levels turn round and rise, so that every filtered field moves by
-    # more than the two weights' rounding
-    case.idle(settle(len(cells)) + 1)
-    case.comment("levels reversed and raised, each write lands during an update, "
+    # The weight levels turn round and rise, so that every filtered field
+    # moves by more than the two weights' rounding
+    case.idle(1)
+    case.comment("weight levels reversed and raised, each write lands during an update, "
                  "which takes the older FILTER_K")
     for value, _, position in WEIGHT_WRITES:
         case.place("control", value, "after", position)
     turned = [Cell(cell.pci, [WEIGHT_GAIN * level], rank=cell.rank)
-              for cell, level in zip(cells, reversed(WEIGHT_LEVELS))]
-    case.capture(channel, turned, carrier, beam, shift, 1)
+              for cell, level in zip(weight_cells, reversed(WEIGHT_LEVELS))]
+    lowered = [Cell(cell.pci, [level], rank=cell.rank)
+               for cell, level in zip(order_cells, ORDER_LEVELS)]
+    cells = turned + lowered
+    case.capture(channel, cells, carrier, beam, shift, 1)
     capture = case.model.inflight[-1]
+    order = [cell[0] for cell in capture.cells]
+    assert order == list(range(len(cells)))
     for value, idle, _ in WEIGHT_WRITES:
         case.idle(idle)
         case.wr(model.ADDR_CONTROL, value)
@@ -988,61 +1006,34 @@ def weight_writes(case, channel, carrier, beam):
         assert record["filtered"] == outputs[0]
         assert all(first != second for first, second in zip(*outputs))
         older = value
-    case.drain()
-    return records
 
-
-def order_read(case, channel, carrier, beam, weighted):
-    cells = [Cell(pci, [level], rank=rank)
-             for rank, (pci, level) in enumerate(zip(ORDER_PCIS, ORDER_LEVELS))]
-
-    # Writing the entries again clears their filter valid flags and leaves
-    # the weighted period's words in the filter-state SRAM
-    case.comment("entries written again, the two left over moved to another carrier")
-    stale = {record["entry"]: model.to_signed(record["filtered"][0], 16)
-             for record in weighted}
-    case.cell_list(carrier, cells)
-    for entry in range(len(cells), len(WEIGHT_PCIS)):
-        case.cell(entry, model.cell_entry(WEIGHT_PCIS[entry], ORDER_SPARE_CARRIER, entry))
-
-    case.comment("X takes the rank order and gives every entry a filter state")
-    case.capture(channel, cells, carrier, beam, ORDER_SHIFT, 1)
-    order = [cell[0] for cell in case.model.inflight[-1].cells]
-    assert order == list(range(len(cells)))
-
-    # The read takes each key between two period ends of X, so the
-    # entries with their newer key come first in X's order. Every such mix
-    # gives the same order, so the case does not depend on which side of
-    # the read entry 2's state write falls.
-    case.comment(f"Y {ORDER_GAP} cycles after X, its read meets the update of entry 2")
-    case.comment("the read takes the new keys of entries 0 and 1 and the rank keys of 2 and 3")
+    # The read takes each key between two period ends of W, so the entries
+    # with their newer key come first in W's order. Every such mix gives the
+    # same order, so the case does not depend on which side of the read the
+    # state write of the order entry that it meets falls.
+    written = [entry for entry in order if entry not in order_entries[ORDER_WRITTEN:]]
+    case.comment(f"Y {ORDER_GAP} cycles after the last write, its read meets the update "
+                 f"of entry {order_entries[ORDER_WRITTEN]}")
     case.idle(ORDER_GAP)
-    case.place("newer", *order[:ORDER_WRITTEN])
-    case.capture(channel, cells, carrier, beam, ORDER_SHIFT, 1)
+    case.place("newer", *written)
+    case.capture(channel, cells, carrier, beam, shift, 1)
     read = case.model.inflight[-1]
     stated = [cell[0] for cell in read.cells]
     choices = read.key_choices
-    assert sorted(choices) == order
-    assert stated in mixed_orders(order, choices, every_mix(order))
-    allowed = mixed_orders(order, choices, prefixes(order))
+    assert set(choices) >= set(order_entries)
+    assert stated in mixed_orders(choices, every_mix(list(choices)))
+    allowed = mixed_orders(choices, prefixes([entry for entry in order if entry in choices]))
     assert all(other == stated for other in allowed)
 
-    # A valid flag read with the weighted period's word must give an order
-    # that no mix allows, for each entry that can meet the read
-    for position in range(1, len(order)):
-        entry = order[position]
+    # A valid flag read with the setup period's word must give an order
+    # that no mix allows, for each order entry that can meet the read
+    for entry in order_entries:
         paired = dict(choices)
-        paired[entry] = (model.order_key(True, stale[entry], cells[entry].rank),) * 2
-        assert mixed_orders(order, paired, [set(order[:position + 1])])[0] not in allowed
+        rank = order_cells[entry - ORDER_FIRST].rank
+        paired[entry] = (model.order_key(True, stale[entry], rank),) * 2
+        assert paired[entry][0] not in choices[entry]
+        assert mixed_orders(paired, [set(choices)])[0] not in allowed
     case.drain()
-
-
-def case_filter_race():
-    case = Case("filter_race", "CONTROL writes and an order read that meet period-end updates")
-    channel = Channel(17017)
-    carrier, beam = 4, 6
-    weighted = weight_writes(case, channel, carrier, beam)
-    order_read(case, channel, carrier, beam, weighted)
     case.loop_lengths()
     return case
 

@@ -620,15 +620,16 @@ def test_races_need_a_placement(cases):
 def test_order_race_takes_one_order(cases):
     case = cases["filter_race"]
     text = case.text()
-    assert f"idle {gen_cases.ORDER_GAP:x}\n{model.PLACE_PREFIX}newer 0 1\nhdr " in text
-    for newer in ("", "0", "0 1 2", "0 1 2 3"):
-        replayed = replay_with(case, "newer 0 1", f"newer {newer}".strip())
+    stated = "newer 0 1 2 3 4 5 6 7"
+    assert f"idle {gen_cases.ORDER_GAP:x}\n{model.PLACE_PREFIX}{stated}\nhdr " in text
+    for newer in ("0 1 2 3 4 5", "0 1 2 3 4 5 6", "0 1 2 3 4 5 6 7 8", "0 1 2 3 4 5 6 7 8 9"):
+        replayed = replay_with(case, stated, f"newer {newer}")
         assert replayed.report_beats == case.model.report_beats, newer
 
-    # a mix against X's order is allowed too, and gives another order
-    replayed = replay_with(case, "newer 0 1", "newer 1")
-    entries = [record["entry"] for record in replayed.records[-4:]]
-    assert entries == [1, 0, 2, 3]
+    # a mix against W's order is allowed too, and gives another order
+    replayed = replay_with(case, stated, "newer 0 1 2 3 4 5 7")
+    entries = [record["entry"] for record in replayed.records[-10:]]
+    assert entries == [0, 1, 2, 3, 4, 5, 7, 6, 8, 9]
 
 
 def test_commit_race_outcomes(cases):
@@ -657,7 +658,7 @@ def test_commit_race_outcomes(cases):
 
 def test_weight_race_keeps_one_weight(cases):
     case = cases["filter_race"]
-    weighted = slice(6, 12)
+    weighted = slice(10, 16)
     records = case.model.records[weighted]
     for value, _, position in gen_cases.WEIGHT_WRITES:
         replayed = replay_with(case, f"control {value} after {position}",
