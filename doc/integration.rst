@@ -48,11 +48,11 @@ The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 
 =================================  ==============================================  ============
 Level                              Chains 0 to 7 (``clk``)                         Chain 8
 =================================  ==============================================  ============
-Frozen design, late change,        2,236 flops each, chain 7 2,237                 85
+Frozen design, late change,        2,238 flops each, chain 0 2,237                 85
 revision 2
-Speed grade                        2,236 flops each, chains 3 and 7 2,237          87
-Compact derivative                 2,234 flops on chains 0, 2 and 5, 2,235 on      87
-                                   chains 1, 3, 4, 6 and 7
+Speed grade                        2,238 flops each                                87
+Compact derivative                 2,236 flops on chains 0, 1, 3, 4 and 6, 2,237   87
+                                   on chains 2, 5 and 7
 =================================  ==============================================  ============
 
 Every scan flop has only an inverted output, so each stage inverts the shifted data, and the expected output of a chain follows from its length. Shift is timed at 100 MHz on both clocks.

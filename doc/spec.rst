@@ -575,7 +575,7 @@ Closure takes its steps in a fixed order, each judged at placement first: synthe
 13.3 Spare cells
 ----------------
 
-The spare cells follow section 8.4, except that every cluster's flop is on ``clk``. The two clusters nearest the mean place of the ``ctrl_clk`` registers each hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf, stitched into the ``ctrl_clk`` chain with D tied low, so that a fix in the register port's ``ctrl_clk`` logic finds a spare flop too. The front end's ``clk`` registers (the request synchronizer and revision 2's flag) keep their ``clk`` spare flops within reach. The floorplan check asks for at least two ``ctrl_clk`` spare flops and measures the reach of each clock's spare flops from that clock's registers.
+The spare cells follow section 8.4, except that every cluster's flop is on ``clk``. Two clusters each hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf, stitched into the ``ctrl_clk`` chain with D tied low, so that a fix in the register port's ``ctrl_clk`` logic finds a spare flop too. Of the eight clusters nearest the mean place of the ``ctrl_clk`` registers at global placement, the two are those that leave the farthest ``ctrl_clk`` register closest to one of them. The front end's ``clk`` registers (the request synchronizer and revision 2's flag) keep their ``clk`` spare flops within reach. The floorplan check asks for at least two ``ctrl_clk`` spare flops and measures the reach of each clock's spare flops from that clock's registers.
 
 14 Compact derivative
 =====================
@@ -668,12 +668,12 @@ The grid has the layers, widths and pitches of section 8.2. The M7 offset is 5.2
 14.6 Clock tree
 ---------------
 
-The clock root stays at the south ``clk`` pin. The tree follows section 8.2 with a skew bound of 30 ps in place of 20 ps, because at 20 ps the tree builder kept back 45 ps for routing and built this tree three levels deeper than needed, for the same skew and 0.6 mW more clock power. Two rules of the derivative's own level, which the released levels do not use, are added. A clock gate whose branch is late is fed from higher up only where its branch then arrives at most 8 ps before the free registers' mean at FF. After the gate moves, each SRAM's feed is chosen again from its leaf's new arrival and the delay that its clock buffer then shows, so that the 40 ps SRAM lead of section 8.2 holds on the final tree.
+The clock root stays at the south ``clk`` pin. The tree follows section 8.2 with a skew bound of 30 ps in place of 20 ps, because at 20 ps the tree builder kept back 45 ps for routing and built this tree three levels deeper than needed, for the same skew and 0.6 mW more clock power. Two rules of the derivative's own level, which the released levels do not use, are added. A clock gate whose branch is late is fed from higher up only where its branch then arrives at most 8 ps before the free registers' mean at FF. After the gate moves, each SRAM's feed is chosen again from its leaf's new arrival and the delay that its clock buffer then shows, so that the 40 ps SRAM lead of section 8.2 is aimed at on the final tree. On the derivative's shallow tree the SRAM buffers hang near the root and delay every leaf, so the lead is not met, and the hold buffers exceed the bound of section 13.1.
 
 14.7 Spare cells
 ----------------
 
-The spare cells follow section 13.3. The clusters stand on the released grid with more added where a cell would lie beyond reach, every cluster's flop on ``clk``, and the two clusters nearest the ``ctrl_clk`` registers hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf and chain 8. The flop stands in the middle of its cluster's row, so that the reach of the cluster, measured from its center, is also the reach of its flop.
+The spare cells follow section 13.3. The clusters stand on the released grid with more added where a cell would lie beyond reach, every cluster's flop on ``clk``, and two clusters chosen as in section 13.3 hold one more ``SDFHx1`` on a ``ctrl_clk`` leaf and chain 8. The flop stands in the middle of its cluster's row, so that the reach of the cluster, measured from its center, is also the reach of its flop.
 
 
 14.8 Timing repair
