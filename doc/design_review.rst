@@ -20,8 +20,9 @@ R3     serious   End-of-period filtering of 256 entries cannot finish while the 
 R4     serious   A full report queue stops the filter while the passes go on,    A full queue stalls the filter and the passes of a period-      ``test=backpressure``
                  or holds the half and stalls ``re_ready``                       ending capture only; a capture with no free half is received
                                                                                  for RSSI, discarded and counted (interface 6.3, 6.4)
-R5     serious   A capture with no cell never returns its half, and after two    A capture without cells returns its half at once; STATUS shows  ``test=core_reset``
-                 such captures ``re_ready`` stays low                            a core reset (2.4, interface 5.2)
+R5     serious   A capture with no cell never returns its half, and after two    A capture without cells returns its half                        ``test=core_reset``
+                 such captures ``re_ready`` stays low                            at hand-over; STATUS shows a core reset
+                                                                                 (2.4, interface 5.2)
 R6     serious   A rank write-back rewrites the whole cell-list word and a       Only the register port writes the list, one 46-bit commit; a    ``test=cell_list``
                  46-bit entry written in two accesses can be read half new       rewritten entry is stale in the capture (interface 5.3, 6.1)
 R7     serious   A rewritten entry keeps the old cell's energy and filter state  A commit clears the entry's energy and filter valid flags       ``test=cell_list``
