@@ -62,11 +62,6 @@
       "+test=framing",
       "+test=backpressure",
       "+test=backpressure +seed=2",
-      "+test=early_abort",
-      "+test=empty_capture",
-      "+test=long_capture",
-      "+test=commit_race",
-      "+test=filter_race",
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=cell_list",

@@ -40,7 +40,7 @@ Command               Action
 2 Runs
 ======
 
-The bench runs are listed below. Each is one plusargs entry of the design description, and all of them together take under 40 seconds in the simulator's two-state build.
+The bench runs are listed below. Each is one plusargs entry of the design description, and all of them together take under 40 seconds in the simulator's two-state build. The design check of the sign-off allows at most twelve runs, and the testbench takes one case per run. The five fault scenarios therefore run as the last segment of a host case, after a core reset, and the host's own scenarios stay as they were.
 
 ======================  ==============================================================================
 Run                     Content
@@ -50,37 +50,48 @@ Run                     Content
                         activity for power
 ``test=cancel``         Two- and three-cell captures, beam order flip, RSRQ with two beams, full
                         scale with -32768 components, components one bit above -32768 and 0 in
-                        every position
+                        every position, then the filter race segment
 ``test=framing``        Dropped RE, early LAST_CAP, extra kept RE, header in mid-capture, dropped
-                        RE while the cell set is read
+                        RE while the cell set is read, then the early abort segment
 ``test=backpressure``   ``rpt_ready`` low across two periods, then random and 0-1-1 patterns
-``test=early_abort``    Framing error in the seventh RE of a capture whose header follows the last RE
-                        of another, then a capture of another carrier, whose 25 entries must each be
-                        processed once
-``test=empty_capture``  Capture without cells right behind a 32-cell capture, which frees its half
-                        at hand-over for a period-ending capture during the passes
-``test=long_capture``   Period-ending capture held by the full report path for over 65,535 cycles,
-                        then MAX_LOOP_CYCLES cleared by a write
-``test=commit_race``    Cell-list commits that land while their cells' results are in flight, at
-                        positions 1, 3 and 6 of a period-ending capture with FILTER_K 15
-``test=filter_race``    A setup capture that gives six weight cells and four order entries a filter
-                        state, the order entries written again, then one period-ending capture in
-                        which CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4 land during the
-                        updates of its first, fourth and sixth period ends, and an order read 2
-                        cycles after the last write, which meets the update of its ninth cell
 ``test=core_reset``     Core reset in mid-capture and during a report, captures before the cell
                         list is written, access in the first cycle after the reset
 ``test=ctrl_reset``     One-cycle control reset during an acknowledge, read in the first cycle after
-``test=cell_list``      Cell-list writes during a capture, a cell replaced between periods
+``test=cell_list``      Cell-list writes during a capture, a cell replaced between periods, then
+                        the commit race segment
 ``test=period``         Discarded period-ending capture, count normalization
 ``test=shift``          Strong cell of another DMRS shift cancelled from the SSS
 ``test=registers``      Register map, reset values, write clears and unmapped addresses,
-                        MAX_LOOP_CYCLES cleared by a write
+                        MAX_LOOP_CYCLES cleared by a write, then the long capture segment
 ``test=full_list``      All 32 entries in one carrier with tied and filtered keys, periods of two
                         captures on every beam, back-to-back captures in both halves, a one-cell
                         capture ahead of a 31-cell set read, headers in mid-capture during the
-                        set read
+                        set read, then the empty capture segment
 ======================  ==============================================================================
+
+The fault segments are listed below. Each starts with the comment line ``# NAME: title`` after its core reset.
+
+=================  ===============  =============================================================================
+Segment            Host case        Content
+=================  ===============  =============================================================================
+``early_abort``    ``framing``      Framing error in the seventh RE of a capture whose header follows the last
+                                    RE of another, then a capture of another carrier, whose 25 entries must
+                                    each be processed once
+``empty_capture``  ``full_list``    Capture without cells right behind a 32-cell capture, which frees its half
+                                    at hand-over for a period-ending capture during the passes
+``long_capture``   ``registers``    Period-ending capture held by the full report path for over 65,535
+                                    cycles, then MAX_LOOP_CYCLES cleared by a write
+``commit_race``    ``cell_list``    Cell-list commits that land while their cells' results are in flight, at
+                                    positions 1, 3 and 6 of a period-ending capture with FILTER_K 15
+``filter_race``    ``cancel``       A setup capture that gives six weight cells and four order entries a
+                                    filter state, the order entries written again, then one period-ending
+                                    capture in which CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4
+                                    land during the updates of its first, fourth and sixth period ends, and
+                                    an order read 2 cycles after the last write, which meets the update of
+                                    its ninth cell
+=================  ===============  =============================================================================
+
+The core reset ahead of a segment is not of a fixed length. ``clk`` and ``ctrl_clk`` return to one phase every 4,000 ``clk`` cycles, and each reset is long enough (1,088 to 3,906 cycles) that the segment's commands, from its second one on, start at the same phase as in a run of the scenario alone. The race idle counts below were swept in such runs, so they hold in the host unchanged. A change to a host case ahead of its segment moves that phase, and the reset length must then be found again in simulation.
 
 A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit race and the CONTROL writes align their capture to that clock by one extra idle cycle ahead of its header. In the filter race the order entries are written again ahead of that idle cycle. Its CONTROL writes keep the idle cycles that were swept before and were checked again in simulation, and the gap ahead of its order read was swept with the three captures in place.
 
@@ -109,7 +120,7 @@ Two rules of the repaired design are not shown by a case. The pending period end
 
 In a four-state simulation the clock gates take the behavioural model in ``tb/cells``, which follows the cell's Liberty function.
 
-After a drain, a case reads LAST_CAPTURE_CYCLES against the range of the specification, section 4.6, with n taken from the last capture that had cells. It also reads MAX_LOOP_CYCLES against 34 to 46 cycles, the 34 reads of a pass and the loop interval. Both reads are left out where a capture was handed over while ``rpt_ready`` was not held at 1, because its passes may then stall. The long-capture run instead reads both at 0xFFFF, after a stall long enough that each count certainly exceeds 65,535 cycles.
+After a drain, a case reads LAST_CAPTURE_CYCLES against the range of the specification, section 4.6, with n taken from the last capture that had cells. It also reads MAX_LOOP_CYCLES against 34 to 46 cycles, the 34 reads of a pass and the loop interval. Both reads are left out where a capture was handed over while ``rpt_ready`` was not held at 1, because its passes may then stall. The long-capture segment instead reads both at 0xFFFF, after a stall long enough that each count certainly exceeds 65,535 cycles.
 
 3 Figures
 =========

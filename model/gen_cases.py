@@ -132,6 +132,7 @@ class Case:
         self.timed = None
         self.steady = True
         self.looped = False
+        self.segments = {}
 
     # ------------------------------------------------------------------
     # Commands
@@ -246,6 +247,12 @@ class Case:
         self.timed = None
         self.steady = True
         self.looped = False
+
+    def segment(self, name, title, cycles):
+        """A core reset that starts the segment of another scenario."""
+        self.corereset(cycles)
+        self.comment(f"{name}: {title}")
+        self.segments[name] = (len(self.lines), len(self.model.records))
 
     def ctrlreset(self, cycles):
         self.lines.append(f"ctrlreset {cycles:x}")
@@ -419,7 +426,7 @@ def case_cancel():
     case.drain()
     case.loop_lengths()
     case.rd(model.ADDR_DONE, 12)
-    return case
+    return filter_race(case)
 
 
 def case_framing():
@@ -465,7 +472,7 @@ def case_framing():
     case.loop_lengths()
     case.rd(model.ADDR_FRAMING, 5)
     case.rd(model.ADDR_DONE, 3)
-    return case
+    return early_abort(case)
 
 
 def case_backpressure():
@@ -617,7 +624,7 @@ def case_cell_list():
     case.capture(channel, present, 4, 0, 0, 1)
     case.drain()
     case.loop_lengths()
-    return case
+    return commit_race(case)
 
 
 def case_period():
@@ -769,7 +776,7 @@ def case_registers():
     case.wr(model.ADDR_FRAMING, 0)
     case.rd(model.ADDR_DONE, 0)
     case.rd(model.ADDR_FRAMING, 0)
-    return case
+    return long_capture(case)
 
 
 def case_full_list():
@@ -823,7 +830,22 @@ def case_full_list():
     case.loop_lengths()
     case.rd(model.ADDR_FRAMING, 8)
     case.rd(model.ADDR_DROPPED, 0)
-    return case
+    return empty_capture(case)
+
+
+# ======================================================================
+# Fault segments
+# ======================================================================
+
+# Core reset in clk cycles ahead of each fault scenario in its host case.
+# clk and ctrl_clk return to one phase every 4,000 clk cycles. Each length
+# starts the scenario's second command at the same phase as in a run of its
+# own, where the race cases' idle counts were swept. The first write ends
+# 5 ctrl_clk cycles sooner than after the power-up reset, so the reset ends
+# 22 clk cycles later in that period. A change to the host case ahead of
+# the reset moves the phase, and the lengths must then be found again.
+SEGMENT_RESETS = {"early_abort": 2928, "empty_capture": 3906, "long_capture": 1088,
+                  "commit_race": 1708, "filter_race": 3562}
 
 
 # ======================================================================
@@ -845,8 +867,9 @@ def commit_rank(entry):
     return 10 + entry
 
 
-def case_commit_race(side="first"):
-    case = Case("commit_race", "Cell-list commits that meet results in flight")
+def commit_race(case, side="first"):
+    case.segment("commit_race", "Cell-list commits that meet results in flight",
+                 SEGMENT_RESETS["commit_race"])
     channel = Channel(16016)
     carrier, beam, shift = 1, 2, 0
     cells = [Cell(pci, [level], rank=rank)
@@ -946,8 +969,9 @@ def prefixes(order):
     return [set(order[:count]) for count in range(len(order) + 1)]
 
 
-def case_filter_race():
-    case = Case("filter_race", "CONTROL writes and an order read that meet period-end updates")
+def filter_race(case):
+    case.segment("filter_race", "CONTROL writes and an order read that meet period-end updates",
+                 SEGMENT_RESETS["filter_race"])
     channel = Channel(17017)
     carrier, beam, shift = 4, 6, 2
     weight_cells = [Cell(pci, [level], rank=rank)
@@ -1044,15 +1068,16 @@ CASES = [case_workload, case_cancel, case_framing, case_backpressure, case_core_
 
 
 def build_cases():
-    return [make() for make in CASES + CAPTURE_CASES]
+    return [make() for make in CASES]
 
 
 # ======================================================================
 # Capture starts, empty captures and long captures
 # ======================================================================
 
-def case_early_abort():
-    case = Case("early_abort", "Framing error right after a capture's start, cell set of the next")
+def early_abort(case):
+    case.segment("early_abort", "Framing error right after a capture's start, cell set of the next",
+                 SEGMENT_RESETS["early_abort"])
     rng = random.Random(1515)
     channel = Channel(15515)
     short = spread_cells(rng, 7, 2, 3000, 12)
@@ -1082,8 +1107,9 @@ def case_early_abort():
     return case
 
 
-def case_empty_capture():
-    case = Case("empty_capture", "Capture without cells frees its half at hand-over")
+def empty_capture(case):
+    case.segment("empty_capture", "Capture without cells frees its half at hand-over",
+                 SEGMENT_RESETS["empty_capture"])
     rng = random.Random(1616)
     channel = Channel(16616)
     cells = spread_cells(rng, 32, 0, 3000, 30, beams=8)
@@ -1105,7 +1131,8 @@ def case_empty_capture():
     assert latest.cells and latest.header_time + model.MARGIN < passes.end[0]
     case.drain()
     case.loop_lengths()
-    assert [record["count"] for record in case.model.records] == [2] * len(cells)
+    first = case.segments["empty_capture"][1]
+    assert [record["count"] for record in case.model.records[first:]] == [2] * len(cells)
     case.rd(model.ADDR_DONE, 3)
     case.rd(model.ADDR_FRAMING, 0)
     case.rd(model.ADDR_DROPPED, 0)
@@ -1117,8 +1144,9 @@ def case_empty_capture():
 STRAY_INTERVAL = 10000
 
 
-def case_long_capture():
-    case = Case("long_capture", "Capture held past 65,535 cycles by the report path")
+def long_capture(case):
+    case.segment("long_capture", "Capture held past 65,535 cycles by the report path",
+                 SEGMENT_RESETS["long_capture"])
     rng = random.Random(1717)
     channel = Channel(17717)
     cells = spread_cells(rng, 32, 3, 3000, 30, beams=8)
@@ -1154,12 +1182,6 @@ def case_long_capture():
     case.rd(model.ADDR_DONE, 2)
     case.rd(model.ADDR_DROPPED, 0)
     return case
-
-
-CAPTURE_CASES = [case_early_abort, case_empty_capture, case_long_capture]
-
-
-CASES += [case_commit_race, case_filter_race]
 
 
 def main():

@@ -461,6 +461,26 @@ def cases():
     return {case.name: case for case in gen_cases.build_cases()}
 
 
+def segment(cases, name):
+    """The host case of a fault scenario, the scenario's lines and its records."""
+    hosts = [case for case in cases.values() if name in case.segments]
+    assert len(hosts) == 1, name
+    host = hosts[0]
+    line, record = host.segments[name]
+    return host, host.text().splitlines()[line:], host.model.records[record:]
+
+
+def test_fault_segments_follow_a_core_reset(cases):
+    for name, cycles in gen_cases.SEGMENT_RESETS.items():
+        host, lines, _ = segment(cases, name)
+        every = host.text().splitlines()
+        start = len(every) - len(lines)
+        assert every[start - 2] == f"corereset {cycles:x}", name
+        assert every[start - 1].startswith(f"# {name}: "), name
+        assert not any(line.startswith("corereset ") for line in lines), name
+        assert name not in cases
+
+
 def test_cases_are_up_to_date(cases):
     for name, case in cases.items():
         path = gen_cases.CASE_DIR / f"{name}.txt"
@@ -524,11 +544,10 @@ def test_full_scale_is_exercised(cases):
 def test_loop_lengths_are_checked(cases):
     top = model.CYCLE_COUNT_TOP
     for name, case in cases.items():
-        text = case.text()
-        if name == "long_capture":
-            assert f"rd {model.ADDR_LAST_CAPTURE:x} {top:x} {top:x}" in text
-        elif name != "backpressure":
-            assert f"rdrange {model.ADDR_LAST_CAPTURE:x} " in text, name
+        if name != "backpressure":
+            assert f"rdrange {model.ADDR_LAST_CAPTURE:x} " in case.text(), name
+    _, lines, _ = segment(cases, "long_capture")
+    assert f"rd {model.ADDR_LAST_CAPTURE:x} {top:x} {top:x}" in lines
     assert f"wr {model.ADDR_MAX_LOOP:x} " in cases["registers"].text()
 
 
@@ -540,7 +559,7 @@ def test_components_next_to_minimum(cases):
 
 
 def test_early_abort_follows_its_capture(cases):
-    lines = [line for line in cases["early_abort"].text().splitlines()
+    lines = [line for line in segment(cases, "early_abort")[1]
              if not line.startswith(("#", "rpt ", "rssi "))]
     headers = [number for number, line in enumerate(lines) if line.startswith("hdr ")]
     assert len(headers) == 3
@@ -555,17 +574,17 @@ def test_early_abort_follows_its_capture(cases):
 
 
 def test_empty_capture_case(cases):
-    case = cases["empty_capture"]
+    case, lines, records = segment(cases, "empty_capture")
     carriers = {model.parse_header(int(line.split()[1], 16))[0]
-                for line in case.text().splitlines() if line.startswith("hdr ")}
+                for line in lines if line.startswith("hdr ")}
     listed = {model.parse_entry(bits)["carrier"]
               for bits in case.model.cell_bits if bits is not None}
     assert len(carriers - listed) == 1
-    assert {record["count"] for record in case.model.records} == {2}
+    assert {record["count"] for record in records} == {2}
 
 
 def test_long_capture_holds_past_the_counters(cases):
-    lines = cases["long_capture"].text().splitlines()
+    lines = segment(cases, "long_capture")[1]
     top = model.CYCLE_COUNT_TOP
     for address in (model.ADDR_LAST_CAPTURE, model.ADDR_MAX_LOOP):
         assert f"rd {address:x} {top:x} {top:x}" in lines
@@ -611,15 +630,17 @@ def test_placements_are_checked():
 def test_races_need_a_placement(cases):
     for name, kind in (("commit_race", "commit"), ("filter_race", "control"),
                        ("filter_race", "newer")):
-        lines = [line for line in cases[name].text().splitlines()
+        host, scenario, _ = segment(cases, name)
+        assert any(line.startswith(model.PLACE_PREFIX + kind) for line in scenario)
+        lines = [line for line in host.text().splitlines()
                  if not line.startswith(model.PLACE_PREFIX + kind)]
         with pytest.raises(model.Ambiguous):
             model.NcmModel().replay(lines)
 
 
 def test_order_race_takes_one_order(cases):
-    case = cases["filter_race"]
-    text = case.text()
+    case, lines, _ = segment(cases, "filter_race")
+    text = "\n".join(lines)
     stated = "newer 0 1 2 3 4 5 6 7"
     assert f"idle {gen_cases.ORDER_GAP:x}\n{model.PLACE_PREFIX}{stated}\nhdr " in text
     for newer in ("0 1 2 3 4 5", "0 1 2 3 4 5 6", "0 1 2 3 4 5 6 7 8", "0 1 2 3 4 5 6 7 8 9"):
@@ -633,12 +654,13 @@ def test_order_race_takes_one_order(cases):
 
 
 def test_commit_race_outcomes(cases):
-    stated = cases["commit_race"].model
-    later = gen_cases.case_commit_race(side="last").model
-    assert (len(stated.records), len(later.records)) == (9, 12)
+    _, _, stated = segment(cases, "commit_race")
+    probe = gen_cases.commit_race(gen_cases.Case("probe", "probe"), side="last")
+    later = probe.model
+    assert (len(stated), len(later.records)) == (9, 12)
 
     # commit first, the committed cells give no record in the second period
-    periods = [[record["entry"] for record in stated.records[first:first + count]]
+    periods = [[record["entry"] for record in stated[first:first + count]]
                for first, count in ((0, 6), (6, 3))]
     committed = set(periods[0]) - set(periods[1])
     assert len(committed) == len(gen_cases.COMMITS)
@@ -657,8 +679,9 @@ def test_commit_race_outcomes(cases):
 
 
 def test_weight_race_keeps_one_weight(cases):
-    case = cases["filter_race"]
-    weighted = slice(10, 16)
+    case, _, _ = segment(cases, "filter_race")
+    start = case.segments["filter_race"][1]
+    weighted = slice(start + 10, start + 16)
     records = case.model.records[weighted]
     for value, _, position in gen_cases.WEIGHT_WRITES:
         replayed = replay_with(case, f"control {value} after {position}",
