@@ -81,8 +81,8 @@ Segment            Host case        Content
                                     at hand-over for a period-ending capture during the passes
 ``long_capture``   ``registers``    Period-ending capture held by the full report path for over 65,535
                                     cycles, then MAX_LOOP_CYCLES cleared by a write
-``commit_race``    ``cell_list``    Cell-list commits that land while their cells' results are in flight, at
-                                    positions 1, 3 and 6 of a period-ending capture with FILTER_K 15
+``commit_race``    ``cell_list``    Cell-list commits to the cells at positions 1, 3 and 6 of a period-ending
+                                    capture with FILTER_K 15, the first while its cell's result is in flight
 ``filter_race``    ``cancel``       A setup capture that gives six weight cells and four order entries a
                                     filter state, the order entries written again, then one period-ending
                                     capture in which CONTROL writes of FILTER_K 8 to 4, 4 to 8 and 8 to 4
@@ -93,15 +93,17 @@ Segment            Host case        Content
 
 The core reset ahead of a segment is not of a fixed length. ``clk`` and ``ctrl_clk`` return to one phase every 4,000 ``clk`` cycles, and each reset is long enough (1,088 to 3,906 cycles) that the segment's commands, from its second one on, start at the same phase as in a run of the scenario alone. The race idle counts below were swept in such runs, so they hold in the host unchanged. A change to a host case ahead of its segment moves that phase, and the reset length must then be found again in simulation.
 
-A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit race and the CONTROL writes align their capture to that clock by one extra idle cycle ahead of its header. In the filter race the order entries are written again ahead of that idle cycle. Its CONTROL writes keep the idle cycles that were swept before and were checked again in simulation, and the gap ahead of its order read was swept with the three captures in place.
+A race that the interface allows two outcomes for is fixed in its case by a comment line of the form ``# place ...``, which the model reads and the testbench skips. The race cases state the outcomes below, and their landing cycles were found by sweeping the idle cycles in simulation. A register write lands on a ``ctrl_clk`` edge, so the commit race and the CONTROL writes align their capture to that clock by one extra idle cycle ahead of its header. The speed grade runs the same cases with a 833 ps ``clk``, at which a commit's two writes take about 13 ``clk`` cycles more than at 941 ps. The commit race therefore lands each commit later in the capture at 833 ps, and its idle counts were swept at both periods. In the filter race the order entries are written again ahead of that idle cycle. Its CONTROL writes keep the idle cycles that were swept before and were checked again in simulation, and the gap ahead of its order read was swept with the three captures in place.
 
 ======================  ======================================================================
 Race                    Stated outcome and reason
 ======================  ======================================================================
-Commit                  Each commit is taken ahead of its cell's result (no record, a new
-                        period and a new filter), because it lands before the filter has taken
-                        the result and a commit must catch its entry's results up to the state
-                        write
+Commit                  The commit at position 1 is taken ahead of its cell's result (no record,
+                        a new period and a new filter), because it lands before the filter has
+                        taken the result and a commit must catch its entry's results up to the
+                        state write. The commits at positions 3 and 6 are taken after their
+                        cells' results (a record filtered from the old state, then a new
+                        period), because they land after the state write at both periods
 CONTROL write           The update that a write meets takes the older FILTER_K in all four
                         values, because the filter takes the weight once, before the first
                         value, which the write lands after. Every field differs between the
@@ -115,6 +117,16 @@ Order read              The read takes the new keys of the entries whose update 
                         key, so a valid flag read with the old SRAM word moves entry 8 ahead
                         of entry 5
 ======================  ======================================================================
+
+The commits of the commit race land as listed below, in ``clk`` cycles after the scheduler passes the committed cell's result on. The filter's state write of that result is at cycle 17, so a commit is taken ahead of the result up to cycle 17 and after it from cycle 18. The commit at position 1 is the one that meets its result in flight, and the design before the repair gives a record for it.
+
+========  =========  ===========  ===========
+Position  Outcome    At 941 ps    At 833 ps
+========  =========  ===========  ===========
+1         Ahead      5            12
+3         After      28           45
+6         After      30           61
+========  =========  ===========  ===========
 
 Two rules of the repaired design are not shown by a case. The pending period end that a capture without cells takes at its release, in capture order, is not exercised by a case. A commit during a capture without EOP gives the same records whichever side of the result it lands, so the rule for a capture without EOP has no case that shows a fault.
 

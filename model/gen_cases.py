@@ -856,18 +856,23 @@ COMMIT_PCIS = (4 * 23, 4 * 151, 4 * 88, 4 * 240, 4 * 17, 4 * 199)
 COMMIT_LEVELS = (2600, 2000, 1500, 1100, 800, 600)
 COMMIT_FILTER_K = 15
 
-# Position in the capture's order of each committed cell, and the idle
-# cycles ahead of its CELL_LO write. Each CELL_HI lands after the
-# scheduler has passed that cell's result on and before the filter has
-# taken it.
-COMMITS = ((1, 40), (3, 6), (6, 52))
+# Position in the capture's order of each committed cell, the idle cycles
+# ahead of its CELL_LO write and the outcome stated for it. Commits land on
+# ctrl_clk edges, so at an 833 ps clk each one lands more clk cycles into
+# the capture than at 941 ps (7, 17 and 31 cycles here). Only the first
+# fits the 17 cycles between the scheduler passing its result on and the
+# filter's state write at both periods, 5 and 12 cycles in. The other two
+# are stated after the state write and land 11 and 28, then 13 and 44
+# cycles past it. Each idle count sits amid neighbours that give the same
+# landing cycle at both periods.
+COMMITS = ((1, 44, "first"), (3, 27, "last"), (6, 53, "last"))
 
 
 def commit_rank(entry):
     return 10 + entry
 
 
-def commit_race(case, side="first"):
+def commit_race(case, side=None):
     case.segment("commit_race", "Cell-list commits that meet results in flight",
                  SEGMENT_RESETS["commit_race"])
     channel = Channel(16016)
@@ -885,23 +890,25 @@ def commit_race(case, side="first"):
     # whose edges the commits land
     case.idle(settle_cycles + 1)
     case.comment("EOP 1, commits to the cells at positions "
-                 + ", ".join(str(position) for position, _ in COMMITS))
-    if side == "first":
-        case.comment("each commit is taken ahead of its cell's result, which gives no record")
-    else:
-        case.comment("each commit is taken after its cell's result")
+                 + ", ".join(str(position) for position, _, _ in COMMITS))
+    sides = [side or stated for _, _, stated in COMMITS]
+    for (position, _, _), taken in zip(COMMITS, sides):
+        if taken == "first":
+            case.comment(f"commit at position {position} taken ahead of its cell's result, no record")
+        else:
+            case.comment(f"commit at position {position} taken after its cell's result")
     entries = []
 
     def place():
         order = [cell[0] for cell in case.model.open.cells]
-        for position, _ in COMMITS:
+        for (position, _, _), taken in zip(COMMITS, sides):
             entries.append(order[position - 1])
-            case.place("commit", entries[-1], side)
+            case.place("commit", entries[-1], taken)
 
     case.capture(channel, cells, carrier, beam, shift, 1, actions={0: place})
     capture = case.model.inflight[-1]
     held = {slot: state for slot, state in case.model.filter_state.items()}
-    for entry, (_, idle) in zip(entries, COMMITS):
+    for entry, (_, idle, _) in zip(entries, COMMITS):
         case.idle(idle)
         case.cell(entry, model.cell_entry(COMMIT_PCIS[entry], carrier, commit_rank(entry)))
 

@@ -657,25 +657,32 @@ def test_commit_race_outcomes(cases):
     _, _, stated = segment(cases, "commit_race")
     probe = gen_cases.commit_race(gen_cases.Case("probe", "probe"), side="last")
     later = probe.model
-    assert (len(stated), len(later.records)) == (9, 12)
+    sides = [side for _, _, side in gen_cases.COMMITS]
+    assert "first" in sides
+    assert (len(stated), len(later.records)) == (12 - sides.count("first"), 12)
 
-    # commit first, the committed cells give no record in the second period
-    periods = [[record["entry"] for record in stated[first:first + count]]
-               for first, count in ((0, 6), (6, 3))]
-    committed = set(periods[0]) - set(periods[1])
-    assert len(committed) == len(gen_cases.COMMITS)
-
-    # period end first, the same cells give records filtered from the old state
+    # period end first, the committed cells give records filtered from the old state
+    order = [record["entry"] for record in stated[:6]]
     first_period = {record["entry"]: record for record in later.records[:6]}
     second_period = {record["entry"]: record for record in later.records[6:12]}
-    assert set(second_period) == set(first_period)
-    for entry in committed:
+    assert set(second_period) == set(first_period) == set(order)
+    for position, _, _ in gen_cases.COMMITS:
+        entry = order[position - 1]
         old = [value << 16 for value in first_period[entry]["filtered"]]
         record = second_period[entry]
         kept = [model.filter_output(model.filter_update(
             model.to_signed(old[j], 32), record["measurements"][j], gen_cases.COMMIT_FILTER_K, True))
             for j in range(4)]
         assert record["filtered"] == kept
+
+    # commit first, the cell gives no record in the second period
+    taken = {record["entry"]: record for record in stated[6:]}
+    for (position, _, side) in gen_cases.COMMITS:
+        entry = order[position - 1]
+        if side == "first":
+            assert entry not in taken
+        else:
+            assert taken[entry]["filtered"] == second_period[entry]["filtered"]
 
 
 def test_weight_race_keeps_one_weight(cases):
