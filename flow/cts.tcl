@@ -97,6 +97,9 @@ proc feed_net {leaf target inst} {
     set feed {}
     set net $leaf
     while {[set driver [driver_of $net]] ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+        if {![below_root [[$driver findITerm A] getNet]]} {
+            break
+        }
         set net [[$driver findITerm A] getNet]
         set feed $net
         set feed_arrival [net_arrival $net]
@@ -105,9 +108,21 @@ proc feed_net {leaf target inst} {
         }
     }
     if {$feed eq {}} {
-        error "no tree net feeds the leaf [$leaf getName] for [$inst getName]"
+        set feed $leaf
+        set feed_arrival [net_arrival $leaf]
     }
     return [list $feed $feed_arrival]
+}
+
+# The clock port's net and the root buffer's net span the die, so an SRAM
+# clock buffer on them slows every leaf and sees a slow edge itself: a net
+# qualifies as a feed only when a buffer below the root drives it.
+proc below_root {net} {
+    set driver [driver_of $net]
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+    }
+    return [expr {[driver_of [[$driver findITerm A] getNet]] ne {}}]
 }
 
 # Mean arrival at FF of the registers on a leaf net.
@@ -205,7 +220,8 @@ proc lead_rounds {} {
             set lead [expr {$leaf_arrival - $arrival}]
             set driver [driver_of $feed]
             if {$lead < $macro_clock_lead - $macro_clock_tolerance && $driver ne {}
-                && [string match BUF* [[$driver getMaster] getName]]} {
+                && [string match BUF* [[$driver getMaster] getName]]
+                && [below_root [[$driver findITerm A] getNet]]} {
                 set buffer [driver_of [[$block findITerm $clock_pin] getNet]]
                 set parent [[$driver findITerm A] getNet]
                 [$buffer findITerm A] connect $parent
