@@ -402,7 +402,7 @@ Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins ar
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 dense and wide since they carry no signals. Each macro gets M5 straps over its M4 supply pins. The block is fed only at 28 supply pads on M9, on a 40 um grid that the integration notes give (section 5). Static IR drop is at most 3% per rail at the workload's power, with 2.5 mW per 1R1W macro, 3 mW per 256 x 64, 5 mW for the 256 x 128 and 1 mW for the 32 x 46, which are estimates.
 
-The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree after clock tree synthesis, so that the builder does not make a macro tree of its own for them. Each SRAM is then clocked through a buffer of its own beside its clock pin, fed from the tree net that brings the pin the clock about 40 ps ahead of the registers of the nearest leaf at FF. An SRAM input needs 50 ps of hold at every corner, and every path into or out of an SRAM has over 400 ps of setup slack at SS, so the lead costs no setup and takes the place of hold buffers on the SRAM inputs. The SRAM buffers load the nets they hang on, and a clock gate on such a net can then deliver the clock to its registers late, which makes hold paths from the free registers into them and adds hold buffers on data and scan paths. After the SRAM buffers are placed, each clock gate whose registers take the clock more than 8 ps after the mean arrival of the free registers at FF is therefore fed from the net one level higher up the tree, and the measurement and the move are repeated once. The scan chains are stitched and the spare flops held after these moves, and the late change and revision 2 keep the tree as the frozen design has it. Port registers lie within 30 ps of the mean arrival, and clock slew at the typical corner is at most 60 ps.
+The ``clk`` tree starts at the south pin. SRAM clock pins join the register tree after clock tree synthesis, so that the builder does not make a macro tree of its own for them. Each SRAM is then clocked through a buffer of its own beside its clock pin, fed from the tree net that brings the pin the clock about 40 ps ahead of the registers of the nearest leaf at FF. The feed is never the clock port's net or the root buffer's net, which span the die: buffers there would load the root and delay every leaf. An SRAM input needs 50 ps of hold at every corner, and every path into or out of an SRAM has over 400 ps of setup slack at SS, so the lead costs no setup and takes the place of hold buffers on the SRAM inputs. The SRAM buffers load the nets they hang on, and a clock gate on such a net can then deliver the clock to its registers late, which makes hold paths from the free registers into them and adds hold buffers on data and scan paths. After the SRAM buffers are placed, each clock gate whose registers take the clock more than 8 ps after the mean arrival of the free registers at FF is therefore fed from the net one level higher up the tree, and the measurement and the move are repeated once. The scan chains are stitched and the spare flops held after these moves, and the late change and revision 2 keep the tree as the frozen design has it. Port registers lie within 30 ps of the mean arrival, and clock slew at the typical corner is at most 60 ps.
 
 8.3 Scan
 --------
@@ -668,7 +668,7 @@ The grid has the layers, widths and pitches of section 8.2. The M7 offset is 5.2
 14.6 Clock tree
 ---------------
 
-The clock root stays at the south ``clk`` pin. The tree follows section 8.2 with a skew bound of 30 ps in place of 20 ps, because at 20 ps the tree builder kept back 45 ps for routing and built this tree three levels deeper than needed, for the same skew and 0.6 mW more clock power. Two rules of the derivative's own level, which the released levels do not use, are added. A clock gate whose branch is late is fed from higher up only where its branch then arrives at most 8 ps before the free registers' mean at FF. After the gate moves, each SRAM's feed is chosen again from its leaf's new arrival and the delay that its clock buffer then shows, so that the 40 ps SRAM lead of section 8.2 is aimed at on the final tree. On the derivative's shallow tree the SRAM buffers hang near the root and delay every leaf, so the lead is not met, and the hold buffers exceed the bound of section 13.1.
+The clock root stays at the south ``clk`` pin. The tree follows section 8.2 with a skew bound of 30 ps in place of 20 ps, because at 20 ps the tree builder kept back 45 ps for routing and built this tree three levels deeper than needed, for the same skew and 0.6 mW more clock power. Two rules of the derivative's own level, which the released levels do not use, are added. A clock gate whose branch is late is fed from higher up only where its branch then arrives at most 8 ps before the free registers' mean at FF. After the gate moves, each SRAM's feed is chosen again from its leaf's new arrival and the delay that its clock buffer then shows, so that the SRAM lead of section 8.2 holds on the final tree.
 
 14.7 Spare cells
 ----------------

@@ -18,19 +18,19 @@ rochlitz_ncm,wire_length_um,719481
 rochlitz_ncm_compact,bench_capture_cycles,778
 rochlitz_ncm_compact,bench_loop_cycles,46
 rochlitz_ncm_compact,bench_rssi_latency,7
-rochlitz_ncm_compact,cell_area_um2,15463.8
+rochlitz_ncm_compact,cell_area_um2,15327.2
 rochlitz_ncm_compact,core_area_um2,32141.3
 rochlitz_ncm_compact,die_area_um2,33709
 rochlitz_ncm_compact,excepted_endpoints,316
 rochlitz_ncm_compact,exceptions,7
-rochlitz_ncm_compact,hold_slack_ns,0.012528
+rochlitz_ncm_compact,hold_slack_ns,0.004478
 rochlitz_ncm_compact,max_delays_ns,0.941
 rochlitz_ncm_compact,period_ns,0.941
-rochlitz_ncm_compact,power_mw,135.698
-rochlitz_ncm_compact,setup_slack_ns,0.013522
+rochlitz_ncm_compact,power_mw,135.271
+rochlitz_ncm_compact,setup_slack_ns,0.033571
 rochlitz_ncm_compact,synth_cells,92384
 rochlitz_ncm_compact,timed_endpoints,74300
-rochlitz_ncm_compact,wire_length_um,700158
+rochlitz_ncm_compact,wire_length_um,699985
 rochlitz_ncm_eco,bench_capture_cycles,778
 rochlitz_ncm_eco,bench_loop_cycles,46
 rochlitz_ncm_eco,bench_rssi_latency,7
