@@ -131,6 +131,30 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 123    Release, five PASS (ar)      0249814   +40.1     0         +1.0       0         0      15,351      ``102_compact_derivative.rst``
 124    CI from a fresh clone (as)   0249814   --        --        --         --        --     --          ``102_compact_derivative.rst``
 125    CI from a fresh clone (as)   9ec2e10   --        --        --         --        --     --          ``102_compact_derivative.rst``
+126    CI from a fresh clone (as)   e83105f   --        --        --         --        --     --          ``102_compact_derivative.rst``
+127    Rebuild of release 1.5 (at)  94f2b60   --        --        --         --        --     --          ``127_rtl_repair.rst``
+128    Repair, three levels         13d900e   +31.0     0         +1.4       0         0      15,448      ``127_rtl_repair.rst``
+129    Grade, finish                13d900e   +21.5     0         -1.5       0         0      15,667      ``127_rtl_repair.rst``
+130    Compact, finish (au)         13d900e   +26.1     0         +8.9       0         0      15,342      ``127_rtl_repair.rst``
+131    Grade timing sign-off (av)   13d900e   +25.6     0         +2.9       --        --     15,667      ``127_rtl_repair.rst``
+132    Frozen sign-off, PASS (aw)   13d900e   +35.4     0         +4.4       --        0      15,448      ``127_rtl_repair.rst``
+133    Compact, finish              a57a76e   +26.3     0         +13.7      0         0      15,464      ``127_rtl_repair.rst``
+134    Change record (ax)           a57a76e   +35.4     0         +4.4       --        --     15,472      ``127_rtl_repair.rst``
+135    Revision 2 record (ax)       a57a76e   +35.4     0         +4.3       --        --     15,472      ``127_rtl_repair.rst``
+136    Compact record (ax)          a57a76e   +13.5     0         +12.5      --        --     15,464      ``127_rtl_repair.rst``
+137    Grade record (ax)            a57a76e   +25.6     0         +2.9       --        --     15,667      ``127_rtl_repair.rst``
+138    CI from a fresh clone (ay)   2e287a1   --        --        --         --        --     --          ``127_rtl_repair.rst``
+139    Function checks (az)         5f95685   --        --        --         --        --     --          ``127_rtl_repair.rst``
+140    Release, three PASS (ba)     5f95685   +35.4     0         +4.4       0         0      15,448      ``127_rtl_repair.rst``
+141    CI from a fresh clone (as)   5f95685   --        --        --         --        --     --          ``127_rtl_repair.rst``
+142    Grade, finish                35ba026   +18.8     0         -1.5       0         0      15,669      ``127_rtl_repair.rst``
+143    Compact release, FAIL (bb)   5f95685   +13.5     0         +12.5      --        --     15,464      ``127_rtl_repair.rst``
+144    Compact, finish              d5fd7cb   +25.7     0         +12.0      0         0      15,327      ``127_rtl_repair.rst``
+145    Compact record (ax)          d5fd7cb   +33.6     0         +4.5       --        --     15,327      ``127_rtl_repair.rst``
+146    Grade release, PASS          aaa23c1   +23.1     0         +2.7       --        0      15,669      ``127_rtl_repair.rst``
+147    Compact release, PASS        aaa23c1   +33.6     0         +4.5       --        0      15,327      ``127_rtl_repair.rst``
+148    Function checks (bc)         aaa23c1   --        --        --         --        --     --          ``127_rtl_repair.rst``
+149    CI from a fresh clone (as)   aaa23c1   --        --        --         --        --     --          ``127_rtl_repair.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -176,6 +200,16 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (aq) Working tree on commit e385e84 with slew and load repaired once more after the setup and hold repair on global routes, scan_en still under case analysis; the DEF equalled run 117's.
 (ar) As (n), for five databases, in 136 minutes at eight sign-off cores: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30), ``rochlitz_ncm_metal`` (30), ``rochlitz_ncm_fast`` (30) and ``rochlitz_ncm_compact`` (29), each with the record 18 of 18. The DEFs equal runs 81, 96, 97 and 121. The figures are the frozen design's; the derivative's are those of run 122.
 (as) 21 of 21 steps passed in about 17 minutes, with an empty HOME.
+(at) From a clean clone of commit 94f2b60 on a new machine with an empty build folder: the frozen design's DEF equals run 81's (ac32d9330c5f), in 4 minutes.
+(au) The floorplan check failed one rule: a ``ctrl_clk`` register 20.57 um from the nearer ``ctrl_clk`` spare flop, against 20 um.
+(av) The sign-off's slack check alone (``--only slack``), in 10 minutes.
+(aw) Whole sign-off with ``--record``, 28 checks; the bench ran the twelve runs of its start, since the first fault cases landed during the run.
+(ax) The checks that give the recorded figures alone (``--only bench,size,placement,routing,power,slack,constrained,exceptions``) with ``--record``.
+(ay) The first sign-off step failed: the design check allows twelve bench runs and found 17. A release run started beside it was stopped at its first layout.
+(az) The frozen design's lock, design, bench and coverage checks (``--only``) in the working tree.
+(ba) As (n), for five databases, stopped by hand during the speed grade's sign-off, in 96 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30) and ``rochlitz_ncm_metal`` (30), each with the record 18 of 18; the speed grade failed bench (a race case timed for 941 ps) and electrical (scan enable slew). The DEFs equal run 128's.
+(bb) Run 133's database with the release bars; electrical failed on 9 SRAM clock buffer inputs at 539 ps, and the run was stopped.
+(bc) Lock, design, bench, coverage, mutant and gate-level checks (``--only``) of the frozen design, the late change and revision 2.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
