@@ -108,7 +108,7 @@ The speed grade now repairs the scan enable tree's slew at the route stage as th
 
 Run 143, the derivative's sign-off with the release bars on run 133's database, failed the electrical check: 9 SRAM clock buffer inputs at 539 ps at SS. They hung on the clock port's net and the root buffer's net, the same cause as the derivative's hold buffers (section 5). The run was stopped. The clock tree stage now takes an SRAM feed only from a net driven by a buffer below the root (d5fd7cb). Run 144 built the derivative again with it (DEF 6705c8418790): the SRAM leads after the gate moves are 47 to 76 ps, the tree stage's hold TNS -6.0 ns (was -9.5 ns), the route stage inserted 1,579 hold buffers (was 2,006), and sign-off's electrical and slack checks passed. The frozen design's clock tree stage DEF is unchanged by the rule (4b36d344cbce), and so is the speed grade's.
 
-Run 142's speed grade passed its whole sign-off with the release bars on aaa23c1 (run 146, 30 checks, 30 minutes), and run 144's derivative, after run 145 had renewed its recorded figures, passed too (run 147, 29 checks, 24 minutes). Run 148 ran the lock, design, bench, coverage, mutant and gate-level checks of the frozen design, the late change and revision 2 on aaa23c1, whose databases equal run 140's. Run 149 is CI from a fresh clone of aaa23c1 with an empty HOME.
+Run 142's speed grade passed its whole sign-off with the release bars on aaa23c1 (run 146, 30 checks, 30 minutes), and run 144's derivative, after run 145 had renewed its recorded figures, passed too (run 147, 29 checks, 24 minutes). Run 148 ran the lock, design, bench, coverage, mutant and gate-level checks of the frozen design, the late change and revision 2 on aaa23c1, whose databases equal run 140's (the late change's and revision 2's after their patched trees were written again from aaa23c1; a first try read the trees of an earlier commit and failed the design check on 17 runs). Run 149, CI from a fresh clone of aaa23c1 with an empty HOME, passed 21 of 21 steps in 18 minutes.
 
 7 What was not run or not met
 =============================
