@@ -872,13 +872,17 @@ def commit_rank(entry):
     return 10 + entry
 
 
+def ranked_cells(pcis, levels, first_rank=0):
+    return [Cell(pci, [level], rank=first_rank + rank)
+            for rank, (pci, level) in enumerate(zip(pcis, levels))]
+
+
 def commit_race(case, side=None):
     case.segment("commit_race", "Cell-list commits that meet results in flight",
                  SEGMENT_RESETS["commit_race"])
     channel = Channel(16016)
     carrier, beam, shift = 1, 2, 0
-    cells = [Cell(pci, [level], rank=rank)
-             for rank, (pci, level) in enumerate(zip(COMMIT_PCIS, COMMIT_LEVELS))]
+    cells = ranked_cells(COMMIT_PCIS, COMMIT_LEVELS)
     settle_cycles = settle(len(cells))
     case.cell_list(carrier, cells)
     case.wr(model.ADDR_CONTROL, COMMIT_FILTER_K)
@@ -981,10 +985,8 @@ def filter_race(case):
                  SEGMENT_RESETS["filter_race"])
     channel = Channel(17017)
     carrier, beam, shift = 4, 6, 2
-    weight_cells = [Cell(pci, [level], rank=rank)
-                    for rank, (pci, level) in enumerate(zip(WEIGHT_PCIS, WEIGHT_LEVELS))]
-    order_cells = [Cell(pci, [level], rank=ORDER_FIRST + rank)
-                   for rank, (pci, level) in enumerate(zip(ORDER_PCIS, ORDER_SETUP_LEVELS))]
+    weight_cells = ranked_cells(WEIGHT_PCIS, WEIGHT_LEVELS)
+    order_cells = ranked_cells(ORDER_PCIS, ORDER_SETUP_LEVELS, ORDER_FIRST)
     order_entries = list(range(ORDER_FIRST, ORDER_FIRST + len(ORDER_PCIS)))
     case.cell_list(carrier, weight_cells + order_cells)
     case.wr(model.ADDR_CONTROL, WEIGHT_FIRST_K)
