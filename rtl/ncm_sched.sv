@@ -322,12 +322,23 @@ module ncm_sched (
 
     assign scan_req   = sort_state == SORT_READ;
     logic [1:0] sort_startable;
+    logic       sort_live;
 
     // A start on the half of a running sort means that sort belongs to a
     // capture already discarded, so it ends like an abort and the new
     // capture's pending sort reads the set again from entry 0.
     assign sort_abort = sort_state != SORT_IDLE
                       && ((cap_abort && sort_half == fill_half) || (cap_start && sort_half == cap_half));
+
+    // A sort that was ended waits in SORT_ORDER or SORT_ANSWER until its
+    // order read is answered, with the half and entry of a discarded
+    // capture. Only a live sort marks the entries it has read stale, so
+    // those leftovers never act for the capture that next holds its half.
+    // Its other state acts on nothing: every step of an ended sort leads to
+    // SORT_IDLE without an insert, and a set read granted to it is answered
+    // before a new sort can wait for one, since cap_start follows cap_abort
+    // by two cycles at least and no other half waits behind the fill half.
+    assign sort_live = sort_state != SORT_IDLE && !sort_cancel;
 
     // a half aborted in this cycle is not started
     assign sort_startable = sort_pending & ~(cap_abort ? (2'b01 << fill_half) : 2'b00);
@@ -533,7 +544,7 @@ module ncm_sched (
             end else if (commit_now) begin
                 if (sorted[h]) begin
                     stale[h][commit_entry] <= 1'b1;
-                end else if (sort_state != SORT_IDLE && sort_half == 1'(h)) begin
+                end else if (sort_live && sort_half == 1'(h)) begin
                     if (commit_entry < scan_entry || (commit_entry == scan_entry && scan_sampled
                                                       && sort_state != SORT_READ)) begin
                         stale[h][commit_entry] <= 1'b1;
