@@ -235,11 +235,15 @@ proc place_cluster {slot origin} {
     if {$clock eq {}} {
         set clock [nearest_clock $center_x $center_y]
     }
+    # A cluster joins a fence's group only when the fence holds all of it,
+    # because the placement check fails on a member beyond the fence.
     set group {}
+    set right [expr {$x + $cluster_width}]
+    set top [expr {$y + $height}]
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-            if {$center_x >= [$box xMin] && $center_x < [$box xMax]
-                && $center_y >= [$box yMin] && $center_y < [$box yMax]
+            if {$x >= [$box xMin] && $right <= [$box xMax]
+                && $y >= [$box yMin] && $top <= [$box yMax]
                 && [llength [$region getGroups]] > 0} {
                 set group [lindex [$region getGroups] 0]
             }
