@@ -732,6 +732,8 @@ class NcmModel:
         self.placed_commits = {}
         self.placed_weights = []
         self.newer_keys = None
+        self.placed_read = None
+        self.landing = None
         self.seq = 0
         self.open = None
         self.inflight = []
@@ -854,6 +856,17 @@ class NcmModel:
             if any(cell[0] == entry for cell in capture.cells):
                 if capture.end[1] + MARGIN > self.now:
                     raise Ambiguous(f"commit to entry {entry} during processing")
+        # A commit placed in the next set read leaves the capture being
+        # filled as it was, and the next header takes the stated side
+        if self.placed_read is not None and self.placed_read[0] == entry:
+            if self.open is None or any(cell[0] == entry for cell in self.open.cells):
+                raise ValueError(f"commit to entry {entry} placed in a set read it does not meet")
+            held = {beam: self.filter_state.get((entry, beam)) for beam in range(BEAMS)}
+            self.landing = (entry, self.placed_read[1], self.cell_bits[entry],
+                            self.cell_valid[entry], held)
+            self.placed_read = None
+            self._clear_entry(entry, bits)
+            return
         if self.open is not None and self.open.has_half:
             if self.now < self.open.header_time + MARGIN:
                 raise Ambiguous(f"commit to entry {entry} near the read of the set")
@@ -861,6 +874,9 @@ class NcmModel:
                 self.open.stale.add(entry)
         if background:
             self.last_commit = self.now
+        self._clear_entry(entry, bits)
+
+    def _clear_entry(self, entry, bits):
         self.cell_bits[entry] = bits
         self.cell_valid[entry] = bool((bits >> 18) & 1)
         for beam in range(BEAMS):
@@ -893,6 +909,9 @@ class NcmModel:
         newer E...: the next order read that meets a period end of its
         beam takes the updated key of the entries listed and the older key
         of every other entry.
+        set E commit|read: the next commit to entry E lands in the set read
+        of the next capture that has a half, before or after the read of E.
+        The capture being filled when the commit is issued must not hold E.
         """
         if kind == "commit":
             entry, side = fields
@@ -906,6 +925,11 @@ class NcmModel:
             self.placed_weights.append([int(value), int(after), None])
         elif kind == "newer":
             self.newer_keys = {int(entry) for entry in fields}
+        elif kind == "set":
+            entry, side = fields
+            if side not in ("commit", "read"):
+                raise ValueError(f"set placement {side}")
+            self.placed_read = (int(entry), side)
         else:
             raise ValueError(f"unknown placement {kind}")
 
@@ -1153,16 +1177,24 @@ class NcmModel:
         self.newer_keys = None
         if updating and newer is None:
             raise Ambiguous("order read while the same beam is processed")
+        landing = self.landing
+        self.landing = None
+        read_bits = list(self.cell_bits)
+        read_valid = list(self.cell_valid)
+        held = {}
+        if landing is not None and landing[1] == "read":
+            read_bits[landing[0]], read_valid[landing[0]] = landing[2:4]
+            held[landing[0]] = landing[4][capture.beam]
         keys = []
         cells = {}
         for entry in range(ENTRIES):
-            bits = self.cell_bits[entry]
-            if not self.cell_valid[entry] or bits is None:
+            bits = read_bits[entry]
+            if not read_valid[entry] or bits is None:
                 continue
             entry_fields = parse_entry(bits)
             if entry_fields["carrier"] != capture.carrier:
                 continue
-            state = self.filter_state.get((entry, capture.beam))
+            state = held[entry] if entry in held else self.filter_state.get((entry, capture.beam))
             older = self._older_state(entry, capture.beam, updating, state)
             if older is not state:
                 capture.key_choices[entry] = (self._key(older, entry_fields),
@@ -1173,6 +1205,7 @@ class NcmModel:
             pci = entry_fields["pci"]
             cells[entry] = (entry, pci, pci % 4 == capture.shift)
         capture.cells = [cells[entry] for entry in cell_order(keys)]
+        capture.stale.update(entry for entry in held if entry in cells)
 
         # The read waits for the other half's, and may end later than the
         # sum of its steps while the filter holds its state SRAM
