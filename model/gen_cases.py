@@ -304,6 +304,17 @@ class Case:
             if tag is not None:
                 self.beat(tag, word)
 
+    def cut_capture(self, channel, cells, carrier, beam, shift, eop, beats, actions):
+        """The header and the first beats of a capture, in frame, with actions
+        as in capture."""
+        words, clipped = channel.capture(cells, beam)
+        self._count(words[:beats], clipped)
+        self.hdr(carrier, beam, shift, eop)
+        for number, word in enumerate(words[:beats]):
+            if number in actions:
+                actions[number]()
+            self.re(word)
+
     def _count(self, words, clipped):
         self.summary.captures += 1
         self.summary.clipped += clipped
@@ -819,10 +830,14 @@ def case_full_list():
     # The header of the one-cell capture ends the long capture at several
     # points of its set read, most of them inside an insertion
     case.comment("headers in mid-capture while the cell set is read")
-    for beats in (100, 130, 160, 190, 220, 260):
-        case.partial_capture(channel, rest, 5, 4, 1, 0, beats)
+    for beats in (100, SET_COMMIT_BEATS, 160, 190, 220, 260):
+        gap = settle(2)
+        if beats == SET_COMMIT_BEATS:
+            gap -= set_commit(case, channel, rest, lone)
+        else:
+            case.partial_capture(channel, rest, 5, 4, 1, 0, beats)
         case.capture(channel, [lone], 6, 5, 1, 1)
-        case.idle(settle(2))
+        case.idle(gap)
     for beats in (40, 90):
         case.partial_capture(channel, rest, 5, 4, 1, 1, beats)
     case.capture(channel, rest, 5, 4, 1, 1)
@@ -831,6 +846,28 @@ def case_full_list():
     case.rd(model.ADDR_FRAMING, 8)
     case.rd(model.ADDR_DROPPED, 0)
     return empty_capture(case)
+
+
+# The long capture's read is ended in the order read of entry 10, which is
+# still answered in the cycle after the one-cell capture's start. The commit
+# of entry 0 must land in that one cycle, ahead of the new read of entry 0.
+# The idle count sets the phase of the register clock so that it does at
+# both periods, and the write at beats 116 to 119 lands there at both.
+SET_COMMIT_BEATS = 127
+SET_COMMIT_IDLE = 31
+SET_COMMIT_WRITE = 118
+
+
+def set_commit(case, channel, rest, lone):
+    """The long capture of a commit to entry 0 that lands in the set read
+    of the next; returns the cycles it adds."""
+    case.comment("CELL_HI of entry 0 written again, its commit lands in the next set read")
+    case.idle(SET_COMMIT_IDLE)
+    case.place("set", 0, "commit")
+    bits = model.cell_entry(lone.pci, 6, lone.rank)
+    case.cut_capture(channel, rest, 5, 4, 1, 0, SET_COMMIT_BEATS, {
+        SET_COMMIT_WRITE: lambda: case.wrbg(model.ADDR_CELL_LIST + 4, bits >> 32)})
+    return SET_COMMIT_IDLE + SET_COMMIT_BEATS - 130
 
 
 # ======================================================================

@@ -700,6 +700,35 @@ def test_weight_race_keeps_one_weight(cases):
         assert all(first != second for first, second in zip(moved, records[position - 1]["filtered"]))
 
 
+def test_set_read_commit_is_taken_first(cases):
+    case = cases["full_list"]
+    lines = case.text().splitlines()
+    stated = model.PLACE_PREFIX + "set 0 commit"
+    assert lines.count(stated) == 1
+    start = lines.index(stated)
+    headers = [number for number in range(start, len(lines)) if lines[number].startswith("hdr ")][:2]
+    write = lines.index("wrbg 404 0")
+    assert headers[0] + 1 + gen_cases.SET_COMMIT_WRITE == write
+    assert headers[1] - headers[0] == gen_cases.SET_COMMIT_BEATS + 2
+
+    # read first, the cell is stale in the one-cell capture and gives no record
+    replayed = replay_with(case, "set 0 commit", "set 0 read")
+    assert len(replayed.records) == len(case.model.records) - 1
+
+    # without the commit the record is filtered from the old state
+    unwritten = model.NcmModel()
+    unwritten.replay(lines[:write] + lines[write + 1:])
+    first = case.model.records
+    second = unwritten.records
+    changed = [number for number, (one, other) in enumerate(zip(first, second))
+               if one["filtered"] != other["filtered"]]
+    assert changed and first[changed[0]]["entry"] == 0
+
+    # the commit lands in the read of the set, so it needs its placement
+    with pytest.raises(model.Ambiguous):
+        model.NcmModel().replay([line for line in lines if line != stated])
+
+
 def test_full_list_uses_every_entry(cases):
     lines = cases["full_list"].text().splitlines()
     entries = set()
