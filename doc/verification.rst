@@ -66,7 +66,8 @@ Run                     Content
 ``test=full_list``      All 32 entries in one carrier with tied and filtered keys, periods of two
                         captures on every beam, back-to-back captures in both halves, a one-cell
                         capture ahead of a 31-cell set read, headers in mid-capture during the
-                        set read, then the empty capture segment
+                        set read, one of them with a commit that lands in the next set read,
+                        then the empty capture segment
 ======================  ==============================================================================
 
 The fault segments are listed below. Each starts with the comment line ``# NAME: title`` after its core reset.
@@ -116,6 +117,9 @@ Order read              The read takes the new keys of the entries whose update 
                         The setup capture leaves each order entry a word well above its new
                         key, so a valid flag read with the old SRAM word moves entry 8 ahead
                         of entry 5
+Set read                The commit of entry 0 is taken ahead of the one-cell capture's read
+                        of entry 0 (a record from a new filter), because it lands before that
+                        read begins. Read first would leave the cell stale and give no record
 ======================  ======================================================================
 
 The commits of the commit race land as listed below, in ``clk`` cycles after the scheduler passes the committed cell's result on. The filter's state write of that result is at cycle 17, so a commit is taken ahead of the result up to cycle 17 and after it from cycle 18. The commit at position 1 is the one that meets its result in flight, and the design before the repair gives a record for it.
@@ -127,6 +131,8 @@ Position  Outcome    At 941 ps    At 833 ps
 3         After      28           45
 6         After      30           61
 ========  =========  ===========  ===========
+
+The set-read commit is written in the background during a 31-cell capture, whose header is followed after 127 RE beats by the one-cell capture's header on the same half. The framing error ends the long capture's sort while it waits for the order read of entry 10, and that read is still answered in the cycle after the one-cell capture's start. The commit lands in exactly that cycle, 3 ``clk`` cycles after ``cap_abort``, at 941 ps and at 833 ps, and the new read of entry 0 begins two cycles later. The design before the repair took the ended sort for the read of the half there, held entry 0 stale and gave no record. The window is one cycle wide, so the idle cycles ahead of the capture were swept to a register clock phase at which the write at beats 116 to 119 lands in it at both periods. The idle cycles after the one-cell capture are shortened by as many cycles as the scenario adds, so the captures that follow, and the empty capture segment, keep their cycles.
 
 Two rules of the repaired design are not shown by a case. The pending period end that a capture without cells takes at its release, in capture order, is not exercised by a case. A commit during a capture without EOP gives the same records whichever side of the result it lands, so the rule for a capture without EOP has no case that shows a fault.
 
