@@ -313,6 +313,7 @@ write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells $filler_cells $layout_dir/final.v
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 set setup_final [endpoint_slack $new_endpoints max ss]
 set hold_final [expr {min([endpoint_slack $new_endpoints min ss], [endpoint_slack $new_endpoints min ff])}]
 stage_report eco [list \

@@ -33,4 +33,5 @@ write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells $filler_cells $layout_dir/final.v
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 stage_report final [list "SLVT share" [format "%.1f %%" [slvt_share]]]

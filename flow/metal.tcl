@@ -423,6 +423,7 @@ puts $result
 write_db $layout_dir/final.odb
 write_verilog -remove_cells $filler_cells $layout_dir/final.v
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 set setup_final [endpoint_slack $endpoints max ss]
 set hold_final [expr {min([endpoint_slack $endpoints min ss], [endpoint_slack $endpoints min ff])}]
 

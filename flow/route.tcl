@@ -48,8 +48,13 @@ if {$overflow > 0} {
 }
 
 # ---------------------------------------------------------------- repair on global routes
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read without wires, they
+# picked one 7 ps late at FF and hid input hold misses, so they are read
+# again once the wires are estimated or extracted.
 global_route -start_incremental
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 repair_design -case_ports -slew_margin $slew_margin
 repair_setup_and_hold -global_routing 1 [list -hold_margin $setup_hold_margin] $route_hold_margin
 
@@ -69,6 +74,7 @@ if {$overflow > 0} {
     error "global route overflow after repair at $overflow gcell edges, see $congestion"
 }
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 write_congestion_map $layout_dir/route_congestion_map.txt $signal_layers
 stage_report route_global [list "overflow edges" $overflow "SLVT share" [format "%.1f %%" [slvt_share]]]
 
@@ -83,4 +89,5 @@ if {[file exists $layout_dir/route_drc.rpt]} {
 write_db $layout_dir/route.odb
 write_def $layout_dir/routed.def
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 stage_report route [list "overflow edges" $overflow "DRC violations" $violations "SLVT share" [format "%.1f %%" [slvt_share]]]
