@@ -22,7 +22,7 @@ View                                Content
 ``rochlitz_ncm.pins``               Pin order by edge
 ==================================  ============================================================
 
-The kit gives one set of extraction rules, so the parasitics are the same at every corner (sign-off reads 112.3 pF of wire capacitance at SS, TT and FF, run 132). Each timing model is written in a session with only its own corner loaded, from constraints without the driving cells of the ports, so that the model's clock-to-output is not that of another corner.
+The kit gives one set of extraction rules, so the parasitics are the same at every corner (sign-off reads 109.8 pF of wire capacitance at SS, TT and FF, run 161). Each timing model is written in a session with only its own corner loaded, from constraints without the driving cells of the ports, so that the model's clock-to-output is not that of another corner.
 
 2 Clocks and resets
 ===================
@@ -48,7 +48,7 @@ The register port is asynchronous to ``clk`` and timed on ``ctrl_clk`` with 2.0 
 =================================  ==============================================  ============
 Level                              Chains 0 to 7 (``clk``)                         Chain 8
 =================================  ==============================================  ============
-Frozen design, late change,        2,238 flops each, chain 0 2,237                 85
+Frozen design, late change,        2,238 flops each, chains 0 and 4 2,237          86
 revision 2
 Speed grade                        2,238 flops each                                87
 Compact derivative                 2,236 flops on chains 0, 1, 3, 4 and 6, 2,237   87
@@ -62,19 +62,19 @@ Every scan flop has only an inverted output, so each stage inverts the shifted d
 
 The supplies VDD and VSS are pins on M9, which with M8 carries only power. The block is fed through 28 supply pads of 12 x 12 um on a 40 um grid, centred at (15 + 40 i, 8 + 40 j) um from the die origin for i = 0 to 6 and j = 0 to 3. A pad is VDD where i + j is even and VSS where it is odd, so each rail has 14 pads, and each pad's pin is the part of its rail's M9 straps under it. The top level must land one bump on every pad. The grid below them has M8 straps of 1.6 um at a 5.4 um pitch and M9 straps of 4.0 um at a 10 um pitch, one VDD and VSS pair centred under each pad column, so nothing of the top level's grid is needed inside the block.
 
-At the workload's 135.9 mW (TT) the static drop of the frozen database is 1.89% on VDD and 1.86% on VSS (sign-off, run 132). The pads of each rail carry about 194 mA together, 14 mA a pad on average and up to 28.5 mA (VDD) and 29.9 mA (VSS) at the pads beside the north and south residual banks (``make pad-currents``, from the drop solution of run 132). The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
+At the workload's 135.6 mW (TT) the static drop of the frozen database is 1.88% on VDD and 1.86% on VSS (sign-off, run 161). The pads of each rail carry about 194 mA together, 14 mA a pad on average and up to 28.6 mA (VDD) and 29.7 mA (VSS) at the pads beside the north and south residual banks (``make pad-currents``, from the drop solution of run 161). The block's static IR-drop limit is 3% per rail. In a hierarchy the limit is shared between the levels, since their drops add: the top level's grid must be designed so that its own drop and the block's together stay within the chip's budget.
 
 6 Late change
 =============
 
-The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,166 cells were added in the accumulator column beside the beam SRAMs and 917 removed, and no other cell moved, spare cells included (run 128). Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.
+The changed database makes the energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11; interface, section 8). It was made from the frozen database by an engineering change (``make eco-layout``): the next-state logic of 259 accumulator registers was replaced by that of the patched RTL's synthesis, 1,124 cells were added in the accumulator column beside the beam SRAMs and 947 removed, and no other cell moved, spare cells included (run 155). Outline, pins, pin order, macros, power grid, clock tree and scan chains are those of the frozen database, so the top level needs no change beyond taking the new views. The clock latency, port budgets and power pads of sections 2, 3 and 5 hold for both databases.
 
 7 Revision 2 and spare cells
 ============================
 
-Revision 2 adds STATUS bit 3 REPORT_STALL and reads ID 0x4E434D02 (interface, section 9). It was made from the late change's routed database in the metal layers alone (``make metal-layout``): 37 spare gates and one spare flop of ten clusters were reconnected, 75 nets were routed again on M1 to M7, and no cell was added, removed, moved or resized (run 128). Base layers, fill, pins, pin order, outline, clock tree, scan chains and the supply layers are those of the late change, so the top level takes the new GDS, netlist, parasitics and timing models and nothing else.
+Revision 2 adds STATUS bit 3 REPORT_STALL and reads ID 0x4E434D02 (interface, section 9). It was made from the late change's routed database in the metal layers alone (``make metal-layout``): 37 spare gates and one spare flop of eleven clusters were reconnected, 76 nets were routed again on M1 to M7, and no cell was added, removed, moved or resized (run 155). Base layers, fill, pins, pin order, outline, clock tree, scan chains and the supply layers are those of the late change, so the top level takes the new GDS, netlist, parasitics and timing models and nothing else.
 
-The frozen design, the late change, revision 2 and the speed grade carry 80 clusters of spare cells in their base layers (specification, section 8.4), and the compact derivative 67 (section 9). Every standard cell lies within 20 um of a cluster, or 45 um in the narrow SRAM pin channels. Revision 2 uses ten of its 80 clusters. A later metal-only fix starts from revision 2's database and takes spares of the 70 clusters still whole or the unused cells of the others. The spare flops of the released databases are on scan chains and clock leaves of ``clk``, with D tied low, so a fix that uses one reconnects its D alone.
+The frozen design, the late change, revision 2 and the speed grade carry 80 clusters of spare cells in their base layers (specification, section 8.4), and the compact derivative 67 (section 9). Every standard cell lies within 20 um of a cluster, or 45 um in the narrow SRAM pin channels. Revision 2 uses eleven of its 80 clusters. A later metal-only fix starts from revision 2's database and takes spares of the 69 clusters still whole or the unused cells of the others. Each spare flop of the released databases is on the clock leaves and scan chain of its nearest register's clock, with D tied low, so a fix that uses one reconnects its D alone. Cluster 45's flop, beside the register port, is on ``ctrl_clk`` and chain 8, and the other 79 are on ``clk``.
 
 
 8 Speed grade

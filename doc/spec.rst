@@ -432,7 +432,7 @@ Gate outputs are left open. A reach measured as x plus y covers a square turned 
 
 Each spare flop takes the clock port of the register nearest to it, and the tree builder hangs it on a leaf of that clock. The clock tree stage stitches it into its leaf's chain like every other flop, with SE on ``scan_en``, so only its D is tied low. The gates, ties and tie nets are held against repair, buffer removal and tie-fanout repair from insertion. The flops are held only once the tree and the chains are built, because the tree builder stops on a held flop.
 
-A metal-only change reconnects spare cells of the clusters nearest to the logic that it joins and reroutes only the nets that it touches. It reconnects only the D pin of a spare flop, so the clock tree, the chains and full scan stay as they are. The starting utilization remains that of the synthesized netlist (54.31%), and the spare area comes on top of it.
+A metal-only change reconnects spare cells of the clusters nearest to the logic that it joins and reroutes only the nets that it touches. It reconnects only the D pin of a spare flop, so the clock tree, the chains and full scan stay as they are. The starting utilization remains that of the synthesized netlist (54.10%), and the spare area comes on top of it.
 
 9 Late change
 =============
@@ -592,10 +592,10 @@ Item                        Frozen design                       Compact derivati
 ==========================  ==================================  ==================================
 Die                         273.78 x 136.89 um, 37,478 um2      183.60 x 183.60 um, 33,709 um2
 Core                        269.46 x 132.57 um, 35,722 um2      179.28 x 179.28 um, 32,141 um2
-Starting utilization        54.31%                              60.24%
+Starting utilization        54.10%                              60.30%
 ==========================  ==================================  ==================================
 
-The starting utilization is that of revision 2's synthesized netlist (92,384 cells, 13,139.6 um2) with the 6,060.5 um2 of macros and 161.1 um2 of taps and end caps, over the core. The frozen design's five regions do not fit the new width. Scaled by area to the new height they would be about 11, 49, 63, 23 and 33 um wide (area-scaled widths), but the macros keep their size, so the space outside macros and halos falls from 28,442 to 24,927 um2 and the average density rises by about 14%. Four bank columns side by side would also need about 74 um. The floorplan is therefore laid out again from the data flow.
+The starting utilization is that of revision 2's synthesized netlist (92,636 cells, 13,158.4 um2) with the 6,060.5 um2 of macros and 161.1 um2 of taps and end caps, over the core. The frozen design's five regions do not fit the new width. Scaled by area to the new height they would be about 11, 49, 63, 23 and 33 um wide (area-scaled widths), but the macros keep their size, so the space outside macros and halos falls from 28,442 to 24,927 um2 and the average density rises by about 14%. Four bank columns side by side would also need about 74 um. The floorplan is therefore laid out again from the data flow.
 
 14.2 Floorplan
 --------------
@@ -605,23 +605,23 @@ Macros stack two deep against the north and south edges, 0.96 um apart (20 M4 tr
 ==============================  ===========  ===========  ======  ================================================
 Macro                           x um         y um         Orient  Place
 ==============================  ===========  ===========  ======  ================================================
-Banks 0 and 1                   24.138       147.840,     MY      West bank column, north stack, bank 0 on the
+Banks 0 and 1                   24.462       147.840,     MY      West bank column, north stack, bank 0 on the
                                              113.280              edge
-Banks 4 and 5                   24.138       2.160,       MY      West bank column, south stack, bank 4 on the
+Banks 4 and 5                   24.462       2.160,       MY      West bank column, south stack, bank 4 on the
                                              36.720               edge
-Banks 2 and 3                   49.950       147.840,     R0      East bank column, north stack, bank 2 on the
+Banks 2 and 3                   50.382       147.840,     R0      East bank column, north stack, bank 2 on the
                                              113.280              edge
-Banks 6 and 7                   49.950       2.160,       R0      East bank column, south stack, bank 6 on the
+Banks 6 and 7                   50.382       2.160,       R0      East bank column, south stack, bank 6 on the
                                              36.720               edge
-``u_sss_energy``, ``u_inoise``  130.680      139.440,     MY      Energy column, north stack, SSS on the edge
+``u_sss_energy``, ``u_inoise``  130.572      139.440,     MY      Energy column, north stack, SSS on the edge
                                              96.480
-``u_dmrs_energy``               130.680      2.160        MY      Energy column, south edge
+``u_dmrs_energy``               130.572      2.160        MY      Energy column, south edge
 ``u_filter_state``              164.720      97.440       R0      North-east corner, facing the energy column
 ``u_report_queue``              173.070      2.160        R0      South-east corner, facing the DMRS SRAM
-``u_cell_list``                 107.298      2.160        R0      South edge of the center, in the scheduler fence
+``u_cell_list``                 107.190      2.160        R0      South edge of the center, in the scheduler fence
 ==============================  ===========  ===========  ======  ================================================
 
-The three shared channels are 17.45 um between the bank columns, 17.32 um between the energy column and the filter state, and 25.67 um between the DMRS SRAM and the report queue. The bank columns move east by whole sites until no M3 or M5 track lies on a pin edge, as in section 8.1.
+The three shared channels are 17.56 um between the bank columns, 17.43 um between the energy column and the filter state, and 25.78 um between the DMRS SRAM and the report queue. The bank columns move east by whole sites until no M3 or M5 track lies on a pin edge, as in section 8.1.
 
 The regions are derived by the floorplan script from the unit areas of revision 2's netlist, with every flop counted as the scan flop that replaces it, at one common density of at most 65% and no less width than the macros and channels of a region need. The late change is in the derivative's RTL, so the accumulator keeps no lower-density reserve and shares the east field.
 
@@ -629,21 +629,21 @@ The regions are derived by the floorplan script from the unit areas of revision 
 Region       Width um   At placement   Density   Contents
                         um2
 ===========  =========  =============  ========  ===================================================
-West band    13.392     1,472.9        0.613     Capture, framing and the RSSI path
-Residual     51.192     4,253.1        0.614     Bank columns, lanes in the shared channel and the
+West band    13.392     1,480.1        0.616     Capture, framing and the RSSI path
+Residual     51.354     4,279.8        0.615     Bank columns, lanes in the shared channel and the
                                                  middle band, generators and replay store
-Center       63.882     6,981.5        0.613     Reduction, bins, channel estimates, scheduler fence
+Center       63.666     6,974.6        0.615     Reduction, bins, channel estimates, scheduler fence
                                                  with the cell list, register port fence
-East field   50.814     1,737.6        0.324     Energy column, accumulator and filter logic in the
+East field   50.868     1,729.4        0.322     Energy column, accumulator and filter logic in the
                                                  channel, filter state, report queue and output stage
 ===========  =========  =============  ========  ===================================================
 
-The east field is at its least width, set by the two macro columns and their shared channel, so the common density of the other three regions is 0.613. The register port's fence (24.6 x 12.4 um at the north pins) and the scheduler's fence (28.9 x 94.2 um against the energy column) hold their units at 0.55.
+The east field is at its least width, set by the two macro columns and their shared channel, so the common density of the other three regions is 0.615. The register port's fence (24.5 x 12.2 um at the north pins) and the scheduler's fence (29.3 x 94.2 um against the energy column) hold their units at 0.55.
 
 14.3 Middle band
 ----------------
 
-The middle band of the residual field lies between y 70.32 and 113.28 um (42.96 um). Below M5 it is the field's only east-west passage, with 1,193 M2, 895 M4 and 671 M6 tracks, of which 2,315 are left after the global-route reserve of section 8.1 and the M6 straps. Revision 2's netlist has 3,692 nets that join a unit west of the center to one in the center or east (the frozen design: 3,720 on 3,519 band tracks). They need the M6 tracks over the macros as well, 1,903 more, which brings their load to 88% (the frozen design: 83%). The floorplan record gives these counts before placement, and global route is judged with no gcell over capacity.
+The middle band of the residual field lies between y 70.32 and 113.28 um (42.96 um). Below M5 it is the field's only east-west passage, with 1,193 M2, 895 M4 and 671 M6 tracks, of which 2,315 are left after the global-route reserve of section 8.1 and the M6 straps. Revision 2's netlist has 3,793 nets that join a unit west of the center to one in the center or east (the frozen design: 3,609 on 3,519 band tracks). They need the M6 tracks over the macros as well, 1,903 more, which brings their load to 90% (the frozen design: 81%). The floorplan record gives these counts before placement, and global route is judged with no gcell over capacity.
 
 14.4 Pins
 ---------
