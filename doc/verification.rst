@@ -132,7 +132,7 @@ Position  Outcome    At 941 ps    At 833 ps
 6         After      30           61
 ========  =========  ===========  ===========
 
-The set-read commit is written in the background during a 31-cell capture, whose header is followed after 127 RE beats by the one-cell capture's header on the same half. The framing error ends the long capture's sort while it waits for the order read of entry 10, and that read is still answered in the cycle after the one-cell capture's start. The commit lands in exactly that cycle, 3 ``clk`` cycles after ``cap_abort``, at 941 ps and at 833 ps, and the new read of entry 0 begins two cycles later. The design before the repair took the ended sort for the read of the half there, held entry 0 stale and gave no record. The window is one cycle wide, so the idle cycles ahead of the capture were swept to a register clock phase at which the write at beats 116 to 119 lands in it at both periods. The idle cycles after the one-cell capture are shortened by as many cycles as the scenario adds, so the captures that follow, and the empty capture segment, keep their cycles.
+The set-read commit is written in the background during a 31-cell capture, whose header is followed after 127 RE beats by the one-cell capture's header on the same half. The framing error ends the long capture's sort while it waits for the order read of entry 10, and that read is still answered in the cycle after the one-cell capture's start. The commit lands in exactly that cycle, 3 ``clk`` cycles after ``cap_abort``, at 941 ps and at 833 ps, and the new read of entry 0 begins two cycles later. A design that took the ended sort for the read of the half would hold entry 0 stale there and give no record. The window is one cycle wide, so the idle cycles ahead of the capture were swept to a register clock phase at which the write at beats 116 to 119 lands in it at both periods. The idle cycles after the one-cell capture are shortened by as many cycles as the scenario adds, so the captures that follow, and the empty capture segment, keep their cycles.
 
 Two rules of the repaired design are not shown by a case. The pending period end that a capture without cells takes at its release, in capture order, is not exercised by a case. A commit during a capture without EOP gives the same records whichever side of the result it lands, so the rule for a capture without EOP has no case that shows a fault.
 
