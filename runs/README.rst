@@ -155,6 +155,20 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 147    Compact release, PASS        aaa23c1   +33.6     0         +4.5       --        0      15,327      ``127_rtl_repair.rst``
 148    Function checks (bc)         aaa23c1   --        --        --         --        --     --          ``127_rtl_repair.rst``
 149    CI from a fresh clone (as)   aaa23c1   --        --        --         --        --     --          ``127_rtl_repair.rst``
+150    Five levels, FAIL (bd)       6dd7d1d   +24.1     0         +5.9       0         0      15,380      ``150_ended_sort.rst``
+151    Five levels                  cb3af89   +24.1     0         +5.9       0         0      15,380      ``150_ended_sort.rst``
+152    Frozen record, FAIL (be)     cb3af89   +29.0     0         -1.9       --        --     15,380      ``150_ended_sort.rst``
+153    Compact record, stopped      cb3af89   --        --        --         --        --     --          ``150_ended_sort.rst``
+154    Change record, stopped       cb3af89   --        --        --         --        --     --          ``150_ended_sort.rst``
+155    Five levels                  34a7df1   +14.4     0         +1.2       0         0      15,384      ``150_ended_sort.rst``
+156    Frozen record (ax)           34a7df1   +24.0     0         +4.2       --        --     15,384      ``150_ended_sort.rst``
+157    Grade record (bf)            34a7df1   +29.6     0         +9.8       --        --     15,878      ``150_ended_sort.rst``
+158    Compact record (bf)          34a7df1   +37.4     0         +11.3      --        --     15,342      ``150_ended_sort.rst``
+159    Change record (ax)           34a7df1   +24.2     0         +4.0       --        --     15,403      ``150_ended_sort.rst``
+160    Revision 2 record (ax)       34a7df1   +24.2     0         +4.3       --        --     15,403      ``150_ended_sort.rst``
+161    Release, five PASS (bg)      acd24db   +24.0     0         +4.2       0         0      15,384      ``150_ended_sort.rst``
+162    CI from a fresh clone (bi)   acd24db   --        --        --         --        --     --          ``150_ended_sort.rst``
+163    Frozen clocks check (bh)     34a7df1   --        --        --         --        --     --          ``150_ended_sort.rst``
 =====  ===========================  ========  ========  ========  =========  ========  =====  ==========  ===================================
 
 (a) The RTL as first integrated, before commit e4d12da landed it.
@@ -210,6 +224,12 @@ Run    Stage reached                Commit    WNS ps    TNS ps    Hold ps    Ove
 (ba) As (n), for five databases, stopped by hand during the speed grade's sign-off, in 96 minutes: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30) and ``rochlitz_ncm_metal`` (30), each with the record 18 of 18; the speed grade failed bench (a race case timed for 941 ps) and electrical (scan enable slew). The DEFs equal run 128's.
 (bb) Run 133's database with the release bars; electrical failed on 9 SRAM clock buffer inputs at 539 ps, and the run was stopped.
 (bc) Lock, design, bench, coverage, mutant and gate-level checks (``--only``) of the frozen design, the late change and revision 2.
+(bd) The compact derivative's finish stage failed its placement check on six cells of a spare cluster across a fence edge; the other four levels were built.
+(be) As (ax); the slack check failed on hold at FF from re_tag[14] and re_tag[15], which the flow had timed against a port reference picked without wires.
+(bf) As (ax); the routing check's rules item was killed by the machine's memory limit while three sign-off runs and the own checks ran side by side, and the release run passed it.
+(bg) As (n), for five databases, from a clean clone of the release commit with an empty HOME, in 147 minutes at eight sign-off cores: SIGNOFF PASS with the release bars for ``rochlitz_ncm`` (29 checks), ``rochlitz_ncm_eco`` (30), ``rochlitz_ncm_metal`` (30), ``rochlitz_ncm_fast`` (30) and ``rochlitz_ncm_compact`` (29), each with the record 18 of 18. The DEFs equal run 155's. The figures are the frozen design's.
+(bh) The sign-off's clocks and electrical checks alone (``--only``).
+(bi) 21 of 21 steps passed in 23 minutes, with an empty HOME, beside run 161.
 
 From run 10 on, WNS and TNS are those of the last stage reached: after the clock tree with placement wires for a run stopped at global route, extracted for a routed run. Hold is the worst at FF, overflow is in tracks over the adjusted capacity at the end of the first global route, and DRC counts the router's violations.
 
