@@ -2,138 +2,138 @@
 
 Rochlitz-NCM is the neighbor-cell SSB measurement engine of a handset modem. It stores the SSS and PBCH-DMRS resource elements of a capture for two receive antennas in eight residual banks, correlates every listed cell of the carrier against SSS and Gold references generated on the fly, strongest first, cancels each detected cell from the residual before the next one is correlated, and filters RSRP, RSRQ, RSSI and SINR per cell and beam into two-beat report records. It is one flat ASAP7 block, `rochlitz_ncm`, with 14 SRAM macros, clocked at 1.0625 GHz (941 ps), with a 250 MHz register port. Five routed databases are delivered: the frozen design, the late change (saturating beam energies), revision 2 (a report-stall flag and ID 0x4E434D02), which is made in the metal layers alone on spare cells of the late change's layout, the speed grade, a layout of its own of revision 2's function at 1.2 GHz (833 ps) in the frozen design's outline, pins and power grid, and the compact derivative, a layout of its own of revision 2's function at 941 ps in a 183.60 um square.
 
-![Routed layout, run 128](doc/images/routed.png)
+![Routed layout, run 155](doc/images/routed.png)
 
-The picture shows the routed frozen design of run 128 (`make doc-images`): residual banks in four columns on the north and south edges of the west half, the scheduler's fence around the cell list at the bottom of the center, the SSS and DMRS energy SRAMs on the north and south edges beside the accumulator channel, the I+N SRAM on the north edge east of that channel, the filter-state SRAM in the north-east corner, and the report queue on the south edge beside the report and RSSI pins. The 80 spare cell clusters are the short light green bars spread over the standard-cell area. The placed design of the same run is in `doc/images/placed.png`, and the gcell usage of its last global route in `doc/images/congestion.png` (blue empty, green about 70%, yellow 85%, red full; no gcell over capacity).
+The picture shows the routed frozen design of run 155 (`make doc-images`): residual banks in four columns on the north and south edges of the west half, the scheduler's fence around the cell list at the bottom of the center, the SSS and DMRS energy SRAMs on the north and south edges beside the accumulator channel, the I+N SRAM on the north edge east of that channel, the filter-state SRAM in the north-east corner, and the report queue on the south edge beside the report and RSSI pins. The 80 spare cell clusters are the short light green bars spread over the standard-cell area. The placed design of the same run is in `doc/images/placed.png`, and the gcell usage of its last global route in `doc/images/congestion.png` (blue empty, green about 70%, yellow 85%, red full; no gcell over capacity).
 
 ## Targets and results
 
-Release 1.6 is commit aaa23c1. It repairs six faults of the RTL in the scheduler, the accumulator and the filter (specification, sections 2.4, 4.1, 5.2, 5.4 and 6.2; interface, section 5.2), adds a bench case for each as a segment of an existing run, and lays every level out again from the repaired RTL with the released scripts: the frozen design by the whole flow, the late change and revision 2 by their scripted change and metal-only stages on the new frozen database, and the speed grade and the compact derivative by the whole flow with their own settings. Every script and patch of `eco/` is still part of the build. The runs are described in `runs/127_rtl_repair.rst`. Run 140 rebuilt all five databases from a clean clone of 5f95685 with `make signoff SIGNOFF_ARGS=--release`, beside the locked files and with an empty HOME. It gave SIGNOFF PASS with the release bars for `rochlitz_ncm` (29 checks passed), `rochlitz_ncm_eco` (30) and `rochlitz_ncm_metal` (30), each with the record 18 of 18, and the own checks and chain traces passed on the three. It failed the speed grade on a bench race case timed for 941 ps and on the slew of its scan enable tree, and was stopped before the derivative. The next commits time the race case for both clock periods, repair the grade's scan enable slew at the route stage, and keep the SRAM clock buffers off the clock root, which the derivative's sign-off (run 143) and census had shown. On aaa23c1 the speed grade (run 146, 30 checks) and the compact derivative (run 147, 29 checks) pass their whole sign-off with the release bars and the record, and the frozen design, the late change and revision 2, whose databases those commits leave byte for byte as run 140 built them, pass the lock, design, bench, coverage, mutant and gate-level checks on the final cases (run 148). The rows of `runs/signoff.csv` come from run 132 (the frozen design's whole sign-off) and runs 134 to 137 (the checks that give the recorded figures on the other levels) and run 145 (the derivative's new database), each with `--record`. The tables below give the frozen design's targets; the late change, revision 2, the speed grade and the derivative have sections of their own.
+Release 1.7 is commit acd24db. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it, with an empty HOME, built all five databases and gave SIGNOFF PASS with the release bars for each of them (run 161), and the project's own checks and chain traces passed on each. The rows of `runs/signoff.csv` were recorded on the same databases (runs 156 to 160). Every script and patch of `eco/` is still part of the build. The runs of each release are described in `runs/`, those of release 1.7 in `runs/150_ended_sort.rst`. The tables below give the frozen design's targets; the late change, revision 2, the speed grade and the derivative have sections of their own.
 
-**All five databases are signed off with the release bars**: the frozen design, the late change and revision 2 in run 140 on 5f95685, whose databases aaa23c1 keeps (run 148 repeats their function checks), and the speed grade and the derivative in runs 146 and 147 on aaa23c1. CI from a fresh clone of aaa23c1 with an empty HOME passes 21 of 21 steps in 18 minutes (run 149).
+**All five databases are signed off with the release bars in one run (run 161).** CI from a fresh clone of acd24db with an empty HOME passes 21 of 21 steps in 23 minutes, beside the release run (run 162).
 
-The table gives each target of the specification with the measured figure on the frozen database and the run that gave it. Runs are described in `runs/`, those of release 1.6 in `runs/127_rtl_repair.rst`. Run 128 is the routed database, which run 140 rebuilt byte for byte.
+The table gives each target of the specification with the measured figure on the frozen database and the run that gave it. Run 155 is the routed database, which run 161 rebuilt byte for byte, and run 156 recorded its figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +35.4 ps after routing (+31.0 ps by the flow) | run 132 on run 128 |
-| Hold at SS, TT and FF | >= 0 | +16.0 ps at SS, +8.0 ps at TT, +4.4 ps at FF | run 132 |
-| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 132 |
-| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 132 |
-| RSSI latency | <= 7 cycles | 7 cycles | run 132 |
-| Planned size | 50,000 cells (estimate) | 92,786 cells before scan, 100,731 routed | run 132 |
-| Utilization at the floorplan | 54% | 54.31% of the synthesized netlist (60.63% routed) | run 128 (own checks) |
-| Spare cells | about 80 clusters, < 1% of cell area, reach 20 um (45 um in narrow pin channels) | 80 clusters, 110.8 um2 (0.75%), worst reach 18.36 um and 41.34 um | floorplan check on run 128 |
-| Outline | die 273.78 x 136.89 um | die 273.78 x 136.89 um (37,478 um2), core 269.46 x 132.57 um | run 132 (goals) |
-| SLVT share | <= 28% of cells | 3.1% | run 128 (own checks) |
-| Port registers from the mean clock arrival | <= 30 ps | 8.2 ps at SS, 7.3 ps at FF (own checks); 21.8 ps at SS (sign-off) | runs 128 and 132 |
-| Clock slew at TT | <= 60 ps | 35.0 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 49.4 ps is the flow's figure on RC estimated from placement | run 132; run 128 (own checks) |
-| Signal slew and load | 320 ps; the check's load limit | worst 305.7 ps at SS; 14.9 fF at FF (limit 23.0) | run 132 |
-| Routing | no open, marker or short | 0 of 109,449 nets open, 0 markers, 0 shorts | run 132 |
-| DRC (flow deck) and LVS | no marker; no short or open | 258 rules, no marker; 0 shorts, 0 opens | run 132 |
-| Static IR drop | <= 3% per rail | VDD 1.89%, VSS 1.86%, fed at the 28 supply pads | run 132 |
-| Power on the workload | (reported) | 135.9 mW at TT, 105.2 mW of it the SRAM estimates | run 132 |
-| Bench runs, RTL and both netlists | all pass | 16 of 16 bench items (twelve runs, the fault cases among them); gate-level 24 of 24 | run 140 |
-| Final netlist against the RTL | equal | equivalence checker: synthesized netlist and clock tree stage's netlist proved; sign-off equiv: final equal to synthesized; rtl: every register paired, 0 differences, 3,680 of 55,648 points on random runs | runs 128 and 132 |
-| Line and branch coverage | >= 90% | 99.4% and 98.2% | run 140 |
-| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 140 |
-| Scan shift through all nine chains | every bit | 0 wrong bits, spare flops included | run 128 (own checks) |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +24.0 ps after routing (+14.4 ps by the flow) | run 156 on run 155 |
+| Hold at SS, TT and FF | >= 0 | +20.0 ps at SS, +9.5 ps at TT, +4.2 ps at FF | run 156 |
+| 16-cell capture, sustained workload | < 800 cycles | 778 cycles | run 156 |
+| Cancellation loop, first read to first read | <= 46 cycles | 46 cycles | run 156 |
+| RSSI latency | <= 7 cycles | 7 cycles | run 156 |
+| Planned size | 50,000 cells (estimate) | 92,336 cells before scan, 100,600 routed | run 156 |
+| Utilization at the floorplan | 54% | 54.10% of the synthesized netlist (60.45% routed) | run 155 (own checks) |
+| Spare cells | about 80 clusters, < 1% of cell area, reach 20 um (45 um in narrow pin channels) | 80 clusters, 110.8 um2 (0.75%), worst reach 18.33 um and 41.34 um | floorplan check on run 155 |
+| Outline | die 273.78 x 136.89 um | die 273.78 x 136.89 um (37,478 um2), core 269.46 x 132.57 um | run 156 |
+| SLVT share | <= 28% of cells | 3.8% | run 155 (own checks) |
+| Port registers from the mean clock arrival | <= 30 ps | 24.9 ps at SS, 17.4 ps at FF (own checks); 20.0 ps at SS (sign-off) | runs 155 and 161 |
+| Clock slew at TT | <= 60 ps | 46.8 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 78.4 ps is the flow's figure on RC estimated from placement | run 161; run 155 (own checks) |
+| Signal slew and load | 320 ps; the check's load limit | worst 238.5 ps at SS; 14.0 fF at FF (limit 23.0) | run 161 |
+| Routing | no open, marker or short | 0 of 109,306 nets open, 0 markers, 0 shorts | run 161 |
+| DRC (flow deck) and LVS | no marker; no short or open | 258 rules, no marker; 0 shorts, 0 opens | run 161 |
+| Static IR drop | <= 3% per rail | VDD 1.88%, VSS 1.86%, fed at the 28 supply pads | run 161 |
+| Power on the workload | (reported) | 135.6 mW at TT, 105.1 mW of it the SRAM estimates | run 156 |
+| Bench runs, RTL and both netlists | all pass | 16 of 16 bench items (twelve runs, the fault cases among them); gate-level 24 of 24 | run 161 |
+| Final netlist against the RTL | equal | equivalence checker: synthesized netlist and clock tree stage's netlist proved; sign-off equiv: final equal to synthesized; rtl: every register paired, 14,269 of 17,980 next states proved and the rest without a difference in 64 random runs | runs 155 and 161 |
+| Line and branch coverage | >= 90% | 99.4% and 98.2% | run 161 |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 161 |
+| Scan shift through all nine chains | every bit | 0 wrong bits, spare flops included | run 155 (own checks) |
 
-The rtl check pairs registers by name. The 3,680 points that rest on its random runs are squares, products and the adder trees behind them, grouped with their reasons in `runs/51_release_1_1.rst`, section 1.
+The rtl check pairs registers by name. The 3,711 next states that rest on its random runs are squares, products and the adder trees behind them, grouped with their reasons in `runs/51_release_1_1.rst`, section 1.
 
 ## Spare cells
 
-The frozen layout carries 80 clusters of spare cells (specification, section 8.4), inserted after global placement on a staggered 18 um grid and fixed. Each holds the eleven cells and the tie-low cell of the specification's table, all LVT. The spare flops are on `clk` leaves and scan chains with D tied low, so the chains hold 2,237 or 2,238 flops on `clk` and 85 on `ctrl_clk`. The floorplan check measures every standard cell within 18.36 um (x plus y) of a cluster, and within 41.34 um in the six SRAM pin channel sides too narrow for one (run 128, on the clock tree stage's DEF). The spares take 110.8 um2, 0.75% of the 14,838.8 um2 of standard cells without them, and utilization at the floorplan stays the netlist's 54.31%. `make check-floorplan-spare-bad` shows the check failing on the layout without the cluster whose loss leaves most cells beyond reach.
+The frozen layout carries 80 clusters of spare cells (specification, section 8.4), inserted after global placement on a staggered 18 um grid and fixed. Each holds the eleven cells and the tie-low cell of the specification's table, all LVT. Each spare flop takes the clock of its nearest register and stands on that clock's leaves and scan chain with D tied low. In run 155 the flop of cluster 45, beside the register port, is on `ctrl_clk` and the other 79 on `clk`, so the chains hold 2,237 or 2,238 flops on `clk` and 86 on `ctrl_clk`. The floorplan check measures every standard cell within 18.33 um (x plus y) of a cluster, and within 41.34 um in the six SRAM pin channel sides too narrow for one (run 155, on the clock tree stage's DEF). The spares take 110.8 um2, 0.75% of the 14,757.2 um2 of standard cells without them, and utilization at the floorplan stays the netlist's 54.10%. `make check-floorplan-spare-bad` shows the check failing on the layout without the cluster whose loss leaves most cells beyond reach.
 
 ## Hold buffers, area and power
 
-`make hold-census` counts the hold buffers by what they serve, the standard-cell area and the workload power split from a routed netlist and the power table of the sign-off run on it. The bounds below were set against release 1.2 (run 68's databases). Release 1.3's figures are on run 81's databases with the power of runs 82 (frozen design) and 88 (late change), release 1.6's on run 128's with the power of runs 132 and 134. The census files are in `runs/census/`.
+`make hold-census` counts the hold buffers by what they serve, the standard-cell area and the workload power split from a routed netlist and the power table of the sign-off run on it. The bounds below were set against release 1.2 (run 68's databases). Release 1.6's figures are on run 128's databases with the power of runs 132 (frozen design) and 134 (late change), release 1.7's on run 155's with the power of runs 156 and 159. The census files are in `runs/census/`.
 
-| Figure | Bound | Frozen design, 1.3 to 1.6 | Late change, 1.3 to 1.6 |
+| Figure | Bound | Frozen design, 1.6 to 1.7 | Late change, 1.6 to 1.7 |
 |---|---|---|---|
-| Hold buffers serving scan SI pins | at most 10% above 1.2 (1,424) | 1,430 to 1,271 | 1,430 to 1,271 |
-| Hold buffers in all | at most 10% above 1.2 (2,465) | 2,430 to 2,050 | 2,400 to 2,050 |
-| Standard-cell area | at most 1.2's plus spares plus 1% (15,468.8 um2) | 15,317.2 to 15,414.3 um2 | 15,336.8 to 15,437.8 um2 |
-| Workload power, sign-off at TT | given | 136.37 to 135.91 mW | 136.37 to 135.92 mW |
-| of it hold buffers | | 0.20 to 0.18 mW | 0.20 to 0.18 mW |
-| of it clock tree | | 6.85 to 6.52 mW | 6.85 to 6.53 mW |
-| of it registers | | 13.54 to 13.59 mW | 13.54 to 13.59 mW |
-| of it other standard cells | | 10.62 to 10.46 mW | 10.62 to 10.46 mW |
-| of it SRAMs (estimates) | | 105.16 to 105.17 mW | 105.16 to 105.17 mW |
+| Hold buffers serving scan SI pins | at most 10% above 1.2 (1,424) | 1,271 to 1,550 (not met) | 1,271 to 1,550 (not met) |
+| Hold buffers in all | at most 10% above 1.2 (2,465) | 2,050 to 2,782 (not met) | 2,050 to 2,781 (not met) |
+| Standard-cell area | at most 1.2's plus spares plus 1% (15,468.8 um2) | 15,414.3 to 15,384.4 um2 | 15,437.8 to 15,403.1 um2 |
+| Workload power, sign-off at TT | given | 135.91 to 135.57 mW | 135.92 to 135.58 mW |
+| of it hold buffers | | 0.18 to 0.15 mW | 0.18 to 0.15 mW |
+| of it clock tree | | 6.52 to 6.41 mW | 6.53 to 6.41 mW |
+| of it registers | | 13.59 to 13.44 mW | 13.59 to 13.44 mW |
+| of it other standard cells | | 10.46 to 10.42 mW | 10.46 to 10.42 mW |
+| of it SRAMs (estimates) | | 105.17 to 105.15 mW | 105.17 to 105.15 mW |
 
-Release 1.3 left the SI count 6 over its bound after three clock tree attempts (runs 79 to 81, `runs/77_release_1_3.rst`, section 2). The layout of the repaired RTL, with the same scripts and settings, meets every bound: the SI links with a hold buffer between two leaves fell from 822 to 781 and inside a leaf from 390 to 368. The flow's hold margins (5 ps at the clock tree stage, 15 ps on global routes) are those of release 1.2.
+The hold buffer bounds are not met in release 1.7 (`signoff/pending`). The clock tree of the repaired RTL's placement spreads the `clk` arrivals at FF over 54 ps, where release 1.6's spread them over 37 ps, and the route stage's hold repair puts more buffers on flop D pins (1,119 against 647) and on SI links between two leaves (1,151 against 887). The flow's hold margins (5 ps at the clock tree stage, 15 ps on global routes) are those of release 1.2 (`runs/150_ended_sort.rst`, section 5).
 
 ## Late change
 
 The late change makes the beam energy sums saturate and reports a saturated period in the record's SAT flag (specification, section 11). Its RTL, model and bench changes are patches in `eco/` that `make` applies to a copy under `build/eco/`, so the frozen design's files stay as they are. `make eco-layout` carries it into the frozen routed database as a scripted engineering change (`flow/eco.tcl`), and its sign-off configuration is `signoff/rochlitz_ncm_eco.toml`, with the same locked limits, a `[frozen]` table that keeps outline, pins, pin order and placement, and an include that the change's cone script writes with the removed cells and the bounds on the change's size. The change uses no spare cell: the 960 spare cells keep their masters, places and FIXED status.
 
-The equivalence checker proves the changed routed netlist equal to the patched RTL (`make eco-equiv-layout`, run 128). The table gives the change's own bounds and the figures that moved; every target of the frozen design's table holds for the changed database too (run 140).
+The equivalence checker proves the changed routed netlist equal to the patched RTL (`make eco-equiv-layout`, run 155). The table gives the change's own bounds and the figures that moved; every target of the frozen design's table holds for the changed database too (run 161).
 
 | Figure | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added | <= 1,309 (new cone cells and an eighth) | 1,166 (1,163 of the new cones, 3 of repair) | run 140 on run 128 |
-| Cells removed | <= 929 (the old cones) | 917 | run 140 |
-| Start cells moved or resized | 0 | 0 and 0 | run 140 |
-| Nets rerouted | <= 3,019 | 2,494 with other wires (the stage gave 1,507 to the router) | run 140; run 128 |
-| Outline, pins, pin order, placement | unchanged | 0 changes beyond the 917 removed cells | run 140 |
-| Setup at SS, hold at FF | >= 0 | +35.4 ps, +4.4 ps; the new logic +62.8 ps and +37.2 ps by the flow | run 140; run 128 |
-| Bench runs with saturation | all pass | 16 of 16 bench items, `test=period,saturation` among them; gate-level 24 of 24; the saturation case fails on the frozen RTL | run 140; eco/VERIFICATION.rst |
-| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 140 |
-| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 140 |
-| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.86%; 135.9 mW | run 140 |
+| Cells added | <= 1,263 (new cone cells and an eighth) | 1,124 (1,122 of the new cones, 2 of repair) | run 161 on run 155 |
+| Cells removed | <= 957 (the old cones) | 947 | run 161 |
+| Start cells moved or resized | 0 | 0 and 0 | run 161 |
+| Nets rerouted | <= 3,013 | 2,493 with other wires (the stage gave 1,472 to the router) | run 161; run 155 |
+| Outline, pins, pin order, placement | unchanged | 0 changes beyond the 947 removed cells | run 161 |
+| Setup at SS, hold at FF | >= 0 | +24.2 ps, +4.0 ps; the new logic +39.0 ps and +35.6 ps by the flow | run 159; run 155 |
+| Bench runs with saturation | all pass | 16 of 16 bench items, `test=period,saturation` among them; gate-level 24 of 24; the saturation case fails on the frozen RTL | run 161; eco/VERIFICATION.rst |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 161 |
+| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 161 |
+| Static IR drop, power | <= 3% | VDD 1.88%, VSS 1.86%; 135.6 mW | run 161; run 159 |
 
 ## Revision 2
 
 Revision 2 adds STATUS bit 3 REPORT_STALL (W1C, reset 0), set in every `clk` cycle in which the filter is held because the report path cannot take a record, with a set winning over a write of 1 in the same cycle, and raises ID to 0x4E434D02 (specification, section 12; interface, section 9). Its RTL, model and bench changes are patches in `eco/` that `make` applies after the late change's, to a copy under `build/metal/`. The bench case of release 1.3 (stall, read, clear, each reset alone, ID) fails on the late change's RTL and passes on revision 2. Release 1.4 adds the release case, in a bench top of its own (`eco/revision2_checks.patch`): it times the end of the backpressure to the cycle in which a clearing write lands, so that a set in that cycle must win, and fails on an RTL whose clear wins (`eco/README.rst`, sections 5.4 and 5.5).
 
-`make metal-layout` (`flow/metal.tcl`) maps the patched netlist's difference, given as 37 gates of the spare masters in `eco/revision2_patch.v`, onto spare cells of the late change's routed database by query, each on the nearest free spare of its master, and the flag register onto spare flop `spare_42_flop0`. It reconnects their pins, gives only the touched nets to the router and holds every other net's wires in place while it routes. Before it writes the database it compares its DEF with the late change's and stops if any other net, a cell or a layer above M7 changed (`make metal-wires-bad` shows the comparison failing). Its configuration, `signoff/rochlitz_ncm_metal.toml`, has the same locked limits and a `[frozen]` table from the late change's routed database that keeps base layers, pins, pin order, outline and clock tree and holds V7, M8, V8 and M9, with goals of zero cells added, removed, moved and resized. The equivalence checker proves the routed netlist equal to the revision 2 RTL (`make metal-equiv-layout`, run 128), with the spare flop compared under the flag register's name.
+`make metal-layout` (`flow/metal.tcl`) maps the patched netlist's difference, given as 37 gates of the spare masters in `eco/revision2_patch.v`, onto spare cells of the late change's routed database by query, each on the nearest free spare of its master, and the flag register onto spare flop `spare_42_flop0`. It reconnects their pins, gives only the touched nets to the router and holds every other net's wires in place while it routes. Before it writes the database it compares its DEF with the late change's and stops if any other net, a cell or a layer above M7 changed (`make metal-wires-bad` shows the comparison failing). Its configuration, `signoff/rochlitz_ncm_metal.toml`, has the same locked limits and a `[frozen]` table from the late change's routed database that keeps base layers, pins, pin order, outline and clock tree and holds V7, M8, V8 and M9, with goals of zero cells added, removed, moved and resized. The equivalence checker proves the routed netlist equal to the revision 2 RTL (`make metal-equiv-layout`, run 155), with the spare flop compared under the flag register's name.
 
 | Figure | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 140 on run 128 |
-| Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 140 |
-| Spares used | | 37 gates and one flop of 10 clusters (42, 78, 41, 36, 79, 25, 45, 37, 17, 24), 2.3 to 42.4 um from the pins they meet | run 128 (`metal_spares.txt`) |
-| Nets touched, masks with changed wires | only touched nets | 75 nets and no other; V1 to V6 and M1 to M7 | runs 128 and 140 |
-| Setup at SS, hold at SS, TT and FF | >= 0 | +35.4 ps; +15.6, +7.6 and +4.3 ps; the new logic +64.2 ps and +45.3 ps by the flow | run 140; run 128 |
-| Bench runs with revision 2's cases | all pass | 16 of 16 bench items, `test=registers,report_stall,stall_release` among them; gate-level 24 of 24; the cases fail on the late change's RTL, and the release case on an RTL whose clear wins | run 140; `eco/README.rst` |
-| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 140 |
-| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 140 |
-| Scan shift, four-state reset check, chain trace of the routed DEF | every bit; pass | 0 wrong bits in nine chains; no control output X after reset; nine chains traced | run 140 (own checks) |
-| Static IR drop, power | <= 3% | VDD 1.89%, VSS 1.86%; 135.9 mW | run 140 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 | run 161 on run 155 |
+| Base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes in each | run 161 |
+| Spares used | | 37 gates and one flop of 11 clusters (24, 25, 31, 36, 37, 41, 42, 45, 74, 78, 79), 0.7 to 40.3 um from the pins they meet | run 155 (`metal_spares.txt`) |
+| Nets touched, masks with changed wires | only touched nets | 76 nets (37 new, 39 with other wires) and no other; V1 to V6 and M1 to M7 | runs 155 and 161 |
+| Setup at SS, hold at SS, TT and FF | >= 0 | +24.2 ps; +21.3, +10.2 and +4.3 ps; the new logic +97.6 ps and +45.9 ps by the flow | run 160; run 155 |
+| Bench runs with revision 2's cases | all pass | 16 of 16 bench items, `test=registers,report_stall,stall_release` among them; gate-level 24 of 24; the cases fail on the late change's RTL, and the release case on an RTL whose clear wins | run 161; `eco/README.rst` |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 161 |
+| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 161 |
+| Scan shift, four-state reset check, chain trace of the routed DEF | every bit; pass | 0 wrong bits in nine chains; no control output X after reset; nine chains traced | runs 155 and 161 (own checks) |
+| Static IR drop, power | <= 3% | VDD 1.88%, VSS 1.86%; 135.6 mW | run 161; run 160 |
 
 ## Speed grade
 
 The speed grade `rochlitz_ncm_fast` builds revision 2's patched RTL again on every layer with `clk` at 833 ps (specification, section 13). It keeps the frozen design's outline, pins, pin order, macro places and orientations and power grid, so the top level can place either grade in the same spot (integration notes, section 8). `make fast-layout` runs the released stage scripts with the grade's settings file (`flow/settings_fast.tcl`) and constraints under `build/fast`, and `signoff/rochlitz_ncm_fast.toml` includes only the grade's locked limits, with a `[frozen]` table that keeps pins, pin order and outline against the frozen design's routed DEF. The grade closed at synthesis (high effort), sizing and buffering in LVT at placement, and SLVT in the clock tree stage's repair, without clock skew or an RTL patch (`runs/97_speed_grade.rst`).
 
-![Speed grade, routed, run 142](doc/images/fast_routed.png)
+![Speed grade, routed, run 155](doc/images/fast_routed.png)
 
-The table gives each target of the grade with the run that gave it. Run 142 is the grade's routed database (the repaired RTL, with the scan enable tree's slew repaired at the route stage), and run 146 its whole sign-off with the release bars (SIGNOFF PASS, 30 checks passed). Its row of `runs/signoff.csv` comes from run 137 on the database of run 129, which differs by 22 cells on the scan enable tree; run 146's record check found every figure within 2% of it.
+The table gives each target of the grade with the run that gave it. Run 155 built the grade's routed database, run 157 recorded its figures, and run 161 is its whole sign-off with the release bars (SIGNOFF PASS, 30 checks passed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 833 ps, WNS >= 0 | +23.1 ps after routing (+18.8 ps by the flow) | run 146 on run 142 |
-| Hold at SS, TT and FF, both modes | >= 0 | +24.6 ps at SS, +8.8 ps at TT, +2.7 ps at FF (the flow reads -1.5 ps at FF on an SI pin) | run 146 |
-| Port budgets | the released ones in ns | met in both modes | run 146 |
-| Crossing and asynchronous input bound | 0.833 ns in both modes | 0.833 ns | run 146 |
-| 16-cell capture, loop, RSSI latency | < 800, <= 46, <= 7 cycles | 778, 46 and 7 cycles | run 146 |
-| Outline, pins, pin order | the frozen design's | 0 changes against the frozen routed DEF | run 146 |
-| Macro places and orientations | the frozen floorplan's | 14 of 14 | run 142 (floorplan check) |
-| Planned size | 100,000 cells, at most 1.5 times synthesized | 93,487 cells by the size check, 102,336 placed | run 146 |
-| SLVT share | <= 28% of cells | 10.7% | run 142 (own checks) |
-| Port registers from the mean clock arrival | <= 30 ps at every corner | 7.3, 6.6 and 7.0 ps at SS, TT and FF (own checks); 21.9 ps at SS (sign-off) | runs 142 and 146 |
-| Clock slew at TT | <= 60 ps | 35.0 ps by sign-off's clocks check (17,991 flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 49.9 ps is the flow's figure on RC estimated from placement | run 146; run 142 (own checks) |
-| Signal slew and load | 320 ps; the check's load limit | worst 237.6 ps at SS; 11.2 fF (limit 23.0) | run 146 |
-| Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 110,697 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 146 |
-| Static IR drop | <= 3% per rail | VDD 2.13%, VSS 2.11% | run 146 |
-| Bench runs, RTL and netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 146 |
-| Routed netlist against revision 2's RTL | equal | proved by the equivalence checker | run 142 |
-| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 146 |
-| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 146 |
-| Scan shift through all nine chains, four-state reset check | every bit; no control output X | 0 wrong bits, 82 spare flops included (chain 8 holds 87 flops); pass | run 142 (own checks) |
-| Hold buffers (census) | <= 3,000 | 2,138, of them 1,434 on scan SI pins and 78 on SRAM pins | run 142 with run 146's power |
-| Standard-cell area (census) | <= 16,870 um2 | 15,635.0 um2 | run 142 with run 146's power |
-| Spare cells | 80 clusters with a `clk` flop each, two more flops on `ctrl_clk`, reach 20 um per clock | 80 clusters, `ctrl_clk` flops in clusters 45 and 79; `clk` registers within 18.31 um, `ctrl_clk` registers within 14.80 um | run 142 (floorplan check) |
-| Power on the workload at TT | reported beside revision 2 | 155.1 mW (revision 2: 135.9 mW), 118.6 mW of it the SRAM estimates scaled by 1.2 / 1.0625; leakage 2.04 mW (1.96 mW) | run 146; run 140 |
+| Core clock, setup at SS with 5% OCV | 833 ps, WNS >= 0 | +29.6 ps after routing (+25.0 ps by the flow) | run 157 on run 155 |
+| Hold at SS, TT and FF, both modes | >= 0 | +18.6 ps at SS, +12.5 ps at TT, +9.8 ps at FF | run 157 |
+| Port budgets | the released ones in ns | met in both modes | run 157 |
+| Crossing and asynchronous input bound | 0.833 ns in both modes | 0.833 ns | run 157 |
+| 16-cell capture, loop, RSSI latency | < 800, <= 46, <= 7 cycles | 778, 46 and 7 cycles | run 157 |
+| Outline, pins, pin order | the frozen design's | 0 changes against the frozen routed DEF | run 161 |
+| Macro places and orientations | the frozen floorplan's | 14 of 14 | run 155 (floorplan check) |
+| Planned size | 100,000 cells, at most 1.5 times synthesized | 93,881 cells by the size check, 104,014 placed | run 157 |
+| SLVT share | <= 28% of cells | 10.2% | run 155 (own checks) |
+| Port registers from the mean clock arrival | <= 30 ps at every corner | 8.6, 5.2 and 5.2 ps at SS, TT and FF (own checks); 24.5 ps at SS (sign-off) | runs 155 and 161 |
+| Clock slew at TT | <= 60 ps | 41.6 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 64.8 ps is the flow's figure on RC estimated from placement | run 161; run 155 (own checks) |
+| Signal slew and load | 320 ps; the check's load limit | worst 243.8 ps at SS; 13.2 fF (limit 23.0) | run 161 |
+| Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 111,986 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 161 |
+| Static IR drop | <= 3% per rail | VDD 2.13%, VSS 2.11% | run 161 |
+| Bench runs, RTL and netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 161 |
+| Routed netlist against revision 2's RTL | equal | proved by the equivalence checker | run 155 |
+| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 161 |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 161 |
+| Scan shift through all nine chains, four-state reset check | every bit; no control output X | 0 wrong bits, 82 spare flops included (chain 8 holds 87 flops); pass | run 155 (own checks) |
+| Hold buffers (census) | <= 3,000 | 2,032, of them 1,220 on scan SI pins and 86 on SRAM pins | run 155 with run 157's power |
+| Standard-cell area (census) | <= 16,870 um2 | 15,878.3 um2 | run 155 with run 157's power |
+| Spare cells | 80 clusters with a `clk` flop each, two more flops on `ctrl_clk`, reach 20 um per clock | 80 clusters, `ctrl_clk` flops in clusters 45 and 79; `clk` registers within 18.31 um, `ctrl_clk` registers within 15.07 um | run 155 (floorplan check) |
+| Power on the workload at TT | reported beside revision 2 | 154.1 mW (revision 2: 135.6 mW), 118.6 mW of it the SRAM estimates scaled by 1.2 / 1.0625; leakage 2.03 mW (1.96 mW) | run 157; run 160 |
 
 The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate, so their slack is an estimate, as is all SRAM power. `make fast-check-floorplan-bad` shows the floorplan check failing on a `ctrl_clk` spare flop moved onto `clk` and on a reference floorplan with one macro mirrored.
 
@@ -141,39 +141,39 @@ The SRAM paths are timed on the kit's typical-only SRAM views with a 10% derate,
 
 The compact derivative `rochlitz_ncm_compact` builds revision 2's function again on every layer at the released clock of 941 ps in a 183.60 um square, for a slot beside a derivative modem's FFT (specification, section 14; integration notes, section 9). Data still enters on the west edge and leaves on the east edge, and every interface keeps its edge and its pin order along that edge. The floorplan is laid out again from the data flow: macros stack two deep against the north and south edges, facing macros share one pin channel, and the regions are derived from the unit areas at one density of at most 65%. `make compact-layout` runs the released stage scripts with the level's settings file (`flow/settings_compact.tcl`) and macro arrangement (`flow/macros_stacked.tcl`) under `build/compact`, from revision 2's 941 ps netlist, and `signoff/rochlitz_ncm_compact.toml` includes only the derivative's locked limits. The records are in `runs/102_compact_derivative.rst` and, for the repaired RTL, `runs/127_rtl_repair.rst`.
 
-![Compact derivative, routed, run 144](doc/images/compact_routed.png)
+![Compact derivative, routed, run 155](doc/images/compact_routed.png)
 
-The table gives each target of the derivative with the run that gave it. Run 144 is its routed database, run 145 renewed its recorded figures with `--record`, and run 147 is its whole sign-off with the release bars (SIGNOFF PASS, 29 checks passed).
+The table gives each target of the derivative with the run that gave it. Run 155 built its routed database, run 158 recorded its figures, and run 161 is its whole sign-off with the release bars (SIGNOFF PASS, 29 checks passed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +33.6 ps after routing (+25.7 ps by the flow) | run 147 on run 144 |
-| Hold at SS, TT and FF, both modes | >= 0 | +16.0 ps at SS, +8.3 ps at TT, +4.5 ps at FF | run 147 |
-| Port budgets, crossing bound | the released ones; 0.941 ns | met in both modes | run 147 |
-| 16-cell capture, loop, RSSI latency | < 800, <= 46, <= 7 cycles | 778, 46 and 7 cycles | run 147 |
-| Outline | die 183.60 x 183.60 um (33,708 to 33,709 um2) | die 183.60 x 183.60 um (33,709 um2), core 179.28 x 179.28 um | run 147 (goals) |
-| Utilization at the floorplan | about 60% | 60.24% of revision 2's netlist (`build/metal/synth/rochlitz_ncm.v`, 92,384 cells), 67.04% routed | run 144 (own checks); run 147 |
-| Region densities | <= 65% in every region | 0.613 in the west band, residual field and center, 0.324 in the east field, by the floorplan record; at placement 0.59, 0.56, 0.60 and 0.55 | run 144 (floorplan check) |
-| Global route | no gcell over capacity | 0 over capacity (54.5% horizontal, 49.2% vertical usage) | run 144 |
-| Macros, stacks, shared channels | two deep, facing macros across one channel | 14 of 14, channels of 17.45, 17.37 and 25.72 um | run 144 (floorplan check) |
-| Pin sides and order | each edge and its order as in the frozen design | 82 west, 99 east, 79 north, 23 south, in the frozen floorplan's order | run 144 (floorplan check) |
-| Planned size | 100,000 cells, at most 1.5 times synthesized | 92,384 synthesized, 100,748 placed | run 147 |
-| SLVT share | <= 28% of cells | 6.7% | run 144 (own checks) |
-| Port registers from the mean clock arrival | <= 30 ps at every corner | 25.6, 23.6 and 22.0 ps at SS, TT and FF (own checks); 25.7 ps at SS (sign-off) | runs 144 and 147 |
-| Clock slew at TT | <= 60 ps | 42.3 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 65.6 ps is the flow's figure on RC estimated from placement | run 147; run 144 (own checks) |
-| Signal slew and load | 320 ps; the check's load limit | worst 245.2 ps at SS; 14.6 fF (limit 23.0) | run 147 |
-| Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 109,414 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 147 |
-| Static IR drop | <= 3% per rail | VDD 2.26%, VSS 2.20%, fed at the 25 supply pads | run 147 |
-| Bench runs, RTL and netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 147 |
-| Routed netlist against revision 2's RTL | equal | proved by the equivalence checker | run 144 |
-| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 147 |
-| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 147 |
-| Scan shift through all nine chains, four-state reset check | every bit; no control output X | 0 wrong bits, 69 spare flops included (chain 8 holds 87 flops); pass | run 144 (own checks) |
-| Hold buffers (census) | <= 3,000 | 2,782, of them 1,515 on scan SI pins and 20 on SRAM pins | run 144 with run 145's power |
-| Standard-cell area (census) | <= 16,870 um2 | 15,293.8 um2 | run 144 with run 145's power |
-| Spare cells | < 1% of cell area, reach 20 um per clock (45 um in narrow SRAM pin channels) | 67 clusters, 93.5 um2 (0.63%); `clk` registers within 18.95 um of a `clk` spare flop, `ctrl_clk` registers within 18.31 um; 42.4 um in narrow channels | run 144 (floorplan check) |
-| Power on the workload at TT | at most revision 2's 135.9 mW | 135.27 mW (revision 2: 135.92 mW), 105.15 mW of it the SRAM estimates; clock tree 5.98 mW (6.53 mW); leakage 1.99 mW (1.96 mW) | run 147; run 140 |
-| Wire length | beside revision 2's | 699,985 um (revision 2: 730,059 um) | run 147; run 140 |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +37.4 ps after routing (+30.0 ps by the flow) | run 158 on run 155 |
+| Hold at SS, TT and FF, both modes | >= 0 | +28.5 ps at SS, +20.3 ps at TT, +11.3 ps at FF | run 158 |
+| Port budgets, crossing bound | the released ones; 0.941 ns | met in both modes | run 158 |
+| 16-cell capture, loop, RSSI latency | < 800, <= 46, <= 7 cycles | 778, 46 and 7 cycles | run 158 |
+| Outline | die 183.60 x 183.60 um (33,708 to 33,709 um2) | die 183.60 x 183.60 um (33,709 um2), core 179.28 x 179.28 um | run 158 |
+| Utilization at the floorplan | about 60% | 60.30% of revision 2's netlist (`build/metal/synth/rochlitz_ncm.v`, 92,636 cells), 67.09% routed | run 155 (own checks); run 158 |
+| Region densities | <= 65% in every region | 0.616 in the west band, 0.615 in the residual field and center, 0.322 in the east field, by the floorplan record; at placement 0.59, 0.56, 0.60 and 0.55 | run 155 (floorplan check) |
+| Global route | no gcell over capacity | 0 over capacity (55.1% horizontal, 49.6% vertical usage) | run 155 |
+| Macros, stacks, shared channels | two deep, facing macros across one channel | 14 of 14, channels of 17.56, 17.43 and 25.78 um | run 155 (floorplan check) |
+| Pin sides and order | each edge and its order as in the frozen design | 82 west, 99 east, 79 north, 23 south, in the frozen floorplan's order | run 155 (floorplan check) |
+| Planned size | 100,000 cells, at most 1.5 times synthesized | 92,636 synthesized, 100,128 placed | run 158 |
+| SLVT share | <= 28% of cells | 5.5% | run 155 (own checks) |
+| Port registers from the mean clock arrival | <= 30 ps at every corner | 8.8, 12.0 and 13.6 ps at SS, TT and FF (own checks); 18.8 ps at SS (sign-off) | runs 155 and 161 |
+| Clock slew at TT | <= 60 ps | 42.9 ps by sign-off's clocks check (flop clock pins of both clocks, extracted parasitics, TT libraries). The own checks' 66.9 ps is the flow's figure on RC estimated from placement | run 161; run 155 (own checks) |
+| Signal slew and load | 320 ps; the check's load limit | worst 237.1 ps at SS; 14.6 fF (limit 23.0) | run 161 |
+| Routing, DRC (flow deck), LVS | no open, marker or short | 0 of 108,803 nets open, 0 shorts; 258 rules, no marker; 0 shorts, 0 opens | run 161 |
+| Static IR drop | <= 3% per rail | VDD 2.26%, VSS 2.20%, fed at the 25 supply pads | run 161 |
+| Bench runs, RTL and netlists | all pass | 16 of 16 bench items; gate-level 24 of 24 | run 161 |
+| Routed netlist against revision 2's RTL | equal | proved by the equivalence checker | run 155 |
+| Line and branch coverage | >= 90% | 99.4% and 98.4% | run 161 |
+| Mutants caught | >= 85% all, >= 70% control | 96.7% (29 of 30), 90% (18 of 20) | run 161 |
+| Scan shift through all nine chains, four-state reset check | every bit; no control output X | 0 wrong bits, 69 spare flops included (chain 8 holds 87 flops); pass | run 155 (own checks) |
+| Hold buffers (census) | <= 3,000 | 2,376, of them 1,440 on scan SI pins and 23 on SRAM pins | run 155 with run 158's power |
+| Standard-cell area (census) | <= 16,870 um2 | 15,341.8 um2 | run 155 with run 158's power |
+| Spare cells | < 1% of cell area, reach 20 um per clock (45 um in narrow SRAM pin channels) | 67 clusters, 93.5 um2 (0.63%); `clk` registers within 18.63 um of a `clk` spare flop, `ctrl_clk` registers within 14.36 um; 42.55 um in narrow channels | run 155 (floorplan check) |
+| Power on the workload at TT | at most revision 2's power | 135.82 mW, not met (revision 2: 135.58 mW), 105.17 mW of it the SRAM estimates; clock tree 6.27 mW (6.41 mW); leakage 1.97 mW (1.96 mW) | run 158; run 160 |
+| Wire length | beside revision 2's | 719,226 um (revision 2: 721,421 um) | run 158; run 160 |
 
 The SRAM paths are timed on the kit's typical-only SRAM views, so their slack is an estimate, as is all SRAM power. `make compact-check-floorplan-bad` shows the floorplan check failing on a bank moved off its stack and on two west pins swapped.
 
@@ -188,13 +188,21 @@ The SRAM paths are timed on the kit's typical-only SRAM views, so their slack is
 | 1.4 | 9512656 | runs 81 (frozen design, late change), 96 (revision 2) and 97 (speed grade), rebuilt by run 100 | SIGNOFF PASS for the speed grade (run 99), and for all four with the release bars from a clean clone (run 100) |
 | 1.5 | 0249814 | runs 81, 96, 97 and 121 (compact derivative), rebuilt by run 123 | SIGNOFF PASS for revision 2 (run 102) and the compact derivative (run 122), and for all five with the release bars from a clean clone (run 123) |
 | 1.6 | aaa23c1 | runs 128 (frozen design, late change, revision 2, rebuilt by run 140), 142 (speed grade) and 144 (compact derivative) | SIGNOFF PASS with the release bars for the frozen design, the late change and revision 2 from a clean clone of 5f95685 (run 140), for the speed grade and the derivative on aaa23c1 (runs 146 and 147), and function checks of the first three on aaa23c1 (run 148) |
+| 1.7 | acd24db | run 155, rebuilt by run 161 | SIGNOFF PASS with the release bars for all five in one run from a clean clone (run 161) |
+
+Release 1.7 differs from 1.6 in the following. Constraints and locked limits are unchanged, and every database is new.
+
+- RTL: the scheduler's stale rule acts only for a live sort, so a sort ended by an abort or by a new start on its half, while it waits for its order read, marks no entry stale for the next capture on that half (`runs/150_ended_sort.rst`, section 1).
+- Bench: a commit that lands in that window, placed in the `test=full_list` run's headers in mid-capture, with a `# place set` line that the model reads. No capture was added.
+- Flow: the route stage reads the constraints again once the wires are estimated and after extraction, and the finish, late change and revision 2 stages after extraction, so the port reference register is the one that sign-off picks. A spare cluster joins a fence's group only when it lies wholly inside the fence.
+- Records: every level's row of `runs/signoff.csv` is renewed on the release databases, the census files of release 1.7 are in `runs/census/`, and `signoff/pending` lists the frozen design's hold buffer census and the derivative's power.
 
 Release 1.6 differs from 1.5 in the following. Constraints and locked limits are unchanged, and every database is new.
 
 - RTL: the sorter stops the read of a capture aborted right after its start; the filter valid flag is set with the state write; a cell-list commit drops the results of its entry at every stage up to the filter's state write; a capture without cells frees its half once it is next in line; the filter takes FILTER_K at intake; LAST_CAPTURE_CYCLES saturates (`runs/127_rtl_repair.rst`, section 1). The revision 2 RTL patch is refreshed for the new filter lines.
 - Bench: a case for each fault, as a segment after a core reset in the runs `test=framing`, `test=full_list`, `test=registers`, `test=cell_list` and `test=cancel` (the sign-off allows twelve runs); the model frees an empty capture's half at hand-over, knows saturated cycle counts and takes a stated order for a race with a period end. Revision 2's case budget is 340 captures.
 - Spare cells: the two `ctrl_clk` spare flops go to the clusters, of the eight nearest the `ctrl_clk` registers, that leave the farthest of those registers closest.
-- Clock tree: an SRAM clock buffer is never fed from the clock port's net or the root buffer's net (the derivative's SRAM buffers there loaded the root and slowed their own edge to 539 ps). The speed grade repairs the slew of its scan enable tree at the route stage, as the derivative does.
+- Clock tree: an SRAM clock buffer is never fed from the clock port's net or the root buffer's net. The speed grade repairs the slew of its scan enable tree at the route stage, as the derivative does.
 - Documents: the interface, specification, unit and integration documents give the repaired behaviour and the rules and figures that were missing or wrong (cell-set read, `re_ready` stalls, reset width, register bits, chain lengths and spare clusters by level).
 - Records: every level's row of `runs/signoff.csv` is renewed, the census files of release 1.6 are in `runs/census/`, and `signoff/pending` is empty: the frozen design's SI hold buffers are within their bound.
 
@@ -250,16 +258,16 @@ Figures moved with the new netlist and placement: setup at SS from +36.1 to +26.
 
 ## Closed and open
 
-Closed: the five databases pass every check of the sign-off command with the release bars (run 140). The project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table, the chain trace of the routed DEF) pass on each level, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. Closed in this release: the six RTL faults with a bench case each, the frozen design's SI hold buffer bound (1,271 against 1,424), and the documents' false or missing rules. `signoff/pending` is empty.
+Closed: the five databases pass every check of the sign-off command with the release bars in one run from a clean clone of the release commit (run 161), and their recorded figures come from the same databases (runs 156 to 160). The project's own checks (scan shift through all nine chains, the four-state reset check of the netlist, the targets table, the chain trace of the routed DEF) pass on each level, the equivalence checker proves each routed netlist equal to its RTL, and the bench has no listed miss. Closed in this release: the stale marking of an ended sort, with its bench case.
 
 Open, each written down where it belongs:
 
-- The case budget of the late change's tree (320 captures, set by a locked patch) is full, and the frozen design's holds 119 of its 120, so the pending period end of a capture without cells and a commit against a capture without EOP have no fault case (`doc/verification.rst`).
-- The speed grade's flow figure for hold at FF reads -1.5 ps on the routed database, where sign-off reads +2.7 ps (run 146); no change was made on the database.
-- The speed grade's row of `runs/signoff.csv` is from its database before the scan enable slew repair (run 137); run 146 found every figure within 2% of it. The frozen design, the late change and revision 2 were not signed off whole on aaa23c1, whose changes leave their databases as they are (run 148 ran their function checks).
+- The frozen design's and the late change's hold buffers exceed their census bounds (2,782 against 2,465, and 1,550 on SI pins against 1,424), and the compact derivative's workload power exceeds revision 2's (135.82 against 135.58 mW). Both stand in `signoff/pending` with what was found of their causes (`runs/150_ended_sort.rst`, section 5).
+- The case budget of the late change's tree (320 captures, set by a locked patch) is full, and the frozen design's holds 119 of its 120, so the pending period end of a capture without cells and a commit against a capture without EOP have no fault case (`doc/verification.rst`). The set-read commit case adds no capture, and its landing window is one cycle wide at both clock periods.
+- The frozen design's port registers lie 24.9 ps from the mean clock arrival at SS by the own checks, within the 30 ps bound but 16.7 ps further than in release 1.6.
 - The released levels' clock gate feed rule has no bound on the early side and does not choose the SRAM feeds again (design review, rows L2 and L4). The compact derivative uses both rules.
-- The released levels' spare flops are all on `clk`, so a later fix in the register port's `ctrl_clk` logic has no spare flop of its clock there; the speed grade and the compact derivative have two each.
-- The rtl check leaves 3,680 of 55,648 compare points, all arithmetic, to its random runs (`runs/51_release_1_1.rst`, section 1); the equivalence checker proves them as part of the whole netlist.
+- The released levels have one spare flop on `ctrl_clk` (cluster 45), where the speed grade and the compact derivative have two.
+- The rtl check leaves 3,711 registers' next states, all arithmetic, to its random runs (`runs/51_release_1_1.rst`, section 1); the equivalence checker proves them as part of the whole netlist.
 - Four hand faults of the late change can change no record for any input, so no bench catches them (`eco/VERIFICATION.rst`).
 - The hand-off views hold one SPEF for all three corners, since the kit gives one set of extraction rules.
 - SRAM timing rests on typical-only views, SRAM power is the specification's estimate, and the SRAMs are black boxes to DRC and LVS.
